@@ -1,19 +1,4 @@
 #!/usr/bin/env python3
-"""Write the corr testbench's stimulus and expected decisions into tests/cases/corr_<run>_{stim,expect}.hex.
-
-Stimulus word (64 bits), command in [63:60]:
-  0 sample   [34:32] chan, [31:24] i, [23:16] q, [15:0] index
-  1 config   [27:16] cfg_thresh, [7:0] cfg_chan_en (applied once every decision is out)
-  2 mode     [33:32] smp_valid pattern (0 always, 1 random gaps, 2 one period in 213 cycles), [31:0] seed
-  3 pause    [15:0] cycles with cfg_run low, taken while the next sample waits
-  4 reset    [15:0] cycles from the last transfer to rst_n low, [16] smp_valid and cfg_run stay high
-  5 fill     BIST write of every address, [1:0] background, [2] inverted
-  6 march    March C- over the four backgrounds, [3:0] bist_fail expected after it
-  7 compare  BIST reads of addresses [7:0] to [15:8], [16] compare valid, [17] inverted,
-             [19:18] background, [20] cfg_run and smp_valid high meanwhile, [27:24] bist_fail expected after them
-  f end
-Expected word (72 bits), one per sample: [71:68] hit, [67:64] chan, [63:48] index, [47:24] peak, [23:0] power.
-"""
 import copy
 import pathlib
 import sys
@@ -26,6 +11,22 @@ from model import corr  # noqa: E402
 BACKGROUNDS = [0x5555, 0x3333, 0x0F0F, 0x0000]
 THRESH_RESET = 0x0C0
 CASES = ROOT / "tests" / "cases"
+
+
+# STIMULUS FORMAT
+# One 64-bit word per line, command in [63:60]:
+#   0 sample   [34:32] chan, [31:24] i, [23:16] q, [15:0] index
+#   1 config   [27:16] cfg_thresh, [7:0] cfg_chan_en, applied once every decision is out
+#   2 mode     [33:32] smp_valid pattern (0 always, 1 random gaps, 2 one period in 213 cycles), [31:0] seed
+#   3 pause    [15:0] cycles with cfg_run low, taken while the next sample waits
+#   4 reset    [15:0] cycles from the last transfer to rst_n low, [16] smp_valid and cfg_run stay high
+#   5 fill     BIST write of every address, [1:0] background, [2] inverted
+#   6 march    March C- over the four backgrounds, [3:0] bist_fail expected after it
+#   7 compare  BIST reads of addresses [7:0] to [15:8], [16] compare valid, [17] inverted, [19:18] background,
+#              [20] cfg_run and smp_valid high meanwhile, [27:24] bist_fail expected after them
+#   f end
+# The expected file has one 72-bit word per sample:
+#   [71:68] hit, [67:64] chan, [63:48] index, [47:24] peak, [23:0] power
 
 
 class Lcg:
@@ -51,10 +52,12 @@ class Case:
         self.stim = []
         self.expect = []
         self.decisions = []
+        self.configs = []
         self.factor = THRESH_RESET
         self.enable = 0xFF
         self.fail = 0
         self.spare = None  # addresses 192 to 255 keep what BIST wrote last
+        self.tracking_at_reset = []
 
     # COMMANDS
     def sample(self, chan, i, q, index):
@@ -64,6 +67,7 @@ class Case:
         self.expect.append((decision.hit << 68) | (chan << 64) | (decision.index << 48)
                            | (decision.peak << 24) | decision.power)
         self.decisions.append((len(self.decisions), index, decision))
+        self.configs.append((self.factor, self.enable))
         return decision
 
     def config(self, factor, enable):
@@ -79,6 +83,7 @@ class Case:
 
     def reset(self, delay, hold=False):
         assert delay >= 3  # the last sample is written in slot cycle 1
+        self.tracking_at_reset.append([chan for chan, ch in enumerate(self.model.channels) if ch.tracking])
         self.model.reset(clear_memory=False)
         self.fail = 0
         self.stim.append((4 << 60) | (int(hold) << 16) | delay)
@@ -106,8 +111,8 @@ class Case:
                     word = words.get(address, self.spare)
                     if word != expected:
                         self.fail |= 1 << bank
-        self.stim.append((7 << 60) | (self.fail << 24) | (int(waiting) << 20) | (background << 18) | (int(inverted) << 17)
-                         | (int(valid) << 16) | (last << 8) | first)
+        self.stim.append((7 << 60) | (self.fail << 24) | (int(waiting) << 20) | (background << 18)
+                         | (int(inverted) << 17) | (int(valid) << 16) | (last << 8) | first)
 
     def end(self):
         self.stim.append(0xF << 60)
@@ -130,7 +135,8 @@ class Case:
 
 # SIGNALS
 def noise(rng, length, amplitude):
-    return [(clip(rng.uniform(-amplitude, amplitude)), clip(rng.uniform(-amplitude, amplitude))) for _ in range(length)]
+    return [(clip(rng.uniform(-amplitude, amplitude)), clip(rng.uniform(-amplitude, amplitude)))
+            for _ in range(length)]
 
 
 def embed(samples, end, amplitude, coefficients):
@@ -142,15 +148,36 @@ def embed(samples, end, amplitude, coefficients):
             samples[n] = (clip(i + amplitude * real), clip(q + amplitude * imag))
 
 
-def interleave(case, signals, first_index, order=None):
-    """One sample of every channel per period, channel 0 first unless an order is given."""
+def strongest(coefficients, turn):
+    """Full-scale frame whose correlation peak is largest in re, im, -re, -im (turn 0 to 3) or in re + im (turn 4)."""
+    def sign(value):
+        return 127 if value >= 0 else -128
+    frame = []
+    for real, imag in coefficients:
+        if turn == 4:
+            frame.append((sign(real - imag), sign(real + imag)))
+            continue
+        i, q = sign(real), sign(imag)
+        for _ in range(turn):
+            i, q = clip(-q), i  # times j
+        frame.append((i, q))
+    return frame
+
+
+def interleave(case, signals, first_index, order=None, indices=None):
+    """One sample of every channel per period, channel 0 first unless an order is given.
+
+    The index counts periods from first_index, or is drawn from 'indices' for every sample: corr only carries it,
+    and random values show a peak index taken from the wrong channel or sample.
+    """
     periods = max(len(signal) for signal in signals.values())
     for period in range(periods):
         chans = order(period) if order else sorted(signals)
         for chan in chans:
             if period < len(signals[chan]):
                 i, q = signals[chan][period]
-                case.sample(chan, i, q, first_index + period)
+                index = indices.next() if indices else first_index + period
+                case.sample(chan, i, q, index)
 
 
 def hit_samples(case):
@@ -216,7 +243,7 @@ def power_case(coefficients):
     case.fill(background=0)
     case.mode(0)
 
-    def segment(length, seed):
+    def segment(length, seed, turns):
         local = Lcg(seed)
         signals = {
             0: [(-128, -128)] * length,
@@ -228,20 +255,28 @@ def power_case(coefficients):
             6: [(clip(n % 256 - 128), clip(127 - n % 256)) for n in range(length)],
             7: noise(local, length, 90),
         }
-        embed(signals[5], length - 30, 3, coefficients)
+        embed(signals[5], length - 8, 3, coefficients)
+        for chan, turn in zip((3, 6), turns):
+            end = length - 20
+            signals[chan][end - corr.PATTERN_LENGTH + 1:end + 1] = strongest(coefficients, turn)
         for n in range(0, length, 7):
             signals[7][n] = (-128, 127)
         return signals
 
-    interleave(case, segment(420, rng.next()), 0x0100)
+    interleave(case, segment(420, rng.next(), (0, 1)), 0x0100)
     case.reset(delay=10)
     case.fill()
-    interleave(case, segment(400, rng.next()), 0x0200)
+    interleave(case, segment(400, rng.next(), (2, 3)), 0x0200)
     case.reset(delay=30, hold=True)
-    interleave(case, segment(400, rng.next()), 0x0300)
+    interleave(case, segment(400, rng.next(), (4, 0)), 0x0300)
     case.end()
     powers = [decision.power for _, _, decision in case.decisions]
     assert max(powers) == 375 * 32768
+    parts = [(d.real, d.imag) for _, _, d in case.decisions]
+    assert max(re for re, _ in parts) > 1 << 17 and min(re for re, _ in parts) < -(1 << 17)
+    assert max(im for _, im in parts) > 1 << 17 and min(im for _, im in parts) < -(1 << 17)
+    assert max(d.magnitude for _, _, d in case.decisions) > 200000
+    assert all(5 in chans for chans in case.tracking_at_reset), case.tracking_at_reset
     return case
 
 
@@ -330,6 +365,33 @@ def bist_case(coefficients):
     return case
 
 
+def replay(case, factor_of, enable_of):
+    """Decisions again from the recorded correlations and powers, with the configuration changed."""
+    model = corr.Correlator(case.model.coefficients)
+    out = []
+    for (_, index, d), (factor, enable) in zip(case.decisions, case.configs):
+        model.channels[d.chan].fill = d.fill
+        again = model.decide(d.chan, index, d.real, d.imag, d.power, factor_of(factor), enable_of(enable))
+        out.append((again.hit, again.index, again.peak))
+    return out
+
+
+def insensitive_bits(case):
+    """Configuration bits that, stuck at 0 or 1, would leave every decision as it is."""
+    same = lambda value: value
+    base = replay(case, same, same)
+    missed = []
+    for bit in range(12):
+        for stuck in (lambda v, b=bit: v & ~(1 << b), lambda v, b=bit: v | (1 << b)):
+            if replay(case, stuck, same) == base:
+                missed.append(f"cfg_thresh[{bit}] {'0' if stuck(0) == 0 else '1'}")
+    for bit in range(8):
+        for stuck in (lambda v, b=bit: v & ~(1 << b), lambda v, b=bit: v | (1 << b)):
+            if replay(case, same, stuck) == base:
+                missed.append(f"cfg_chan_en[{bit}] {'0' if stuck(0) == 0 else '1'}")
+    return missed
+
+
 def equal_threshold_search(case, signals, first_index, candidates):
     """Pick the factor with the most tracking starts at M == T, so that >= against > is tested."""
     trial = copy.deepcopy(case.model)
@@ -380,23 +442,42 @@ def thresh_case(coefficients):
     case.config(factor, 0xFF)
     interleave(case, signals, 420)
 
-    signals = {chan: noise(rng, 100, 20) for chan in range(corr.CHANNELS)}
-    case.config(0x001, 0xA5)
-    interleave(case, signals, 540, order=shuffled)
+    # every low factor bit, cleared, lets more noise through
+    signals = {chan: noise(rng, 240, 1 + chan % 3) for chan in range(corr.CHANNELS)}
+    case.config(0x07F, 0xFF)
+    interleave(case, signals, 540, order=shuffled, indices=Lcg(0x1D))
+
+    # each high factor bit alone keeps noise out
+    index = 780
+    for factor in (0x0C0, 0x140, 0x240, 0x440, 0x840):
+        signals = {chan: noise(rng, 40, 3) for chan in range(corr.CHANNELS)}
+        case.config(factor, 0xFF)
+        interleave(case, signals, index)
+        index += 40
+
+    # every channel enabled and disabled while its noise is over the threshold
+    for enable in (0xA5, 0x5A):
+        signals = {chan: noise(rng, 50, 20) for chan in range(corr.CHANNELS)}
+        case.config(0x001, enable)
+        interleave(case, signals, index, order=shuffled, indices=Lcg(enable))
+        index += 50
 
     signals = {chan: noise(rng, 100, 10) for chan in range(corr.CHANNELS)}
     for chan in range(corr.CHANNELS):
         embed(signals[chan], 60 + chan, 6, coefficients)
     case.config(0xFFF, 0x5A)
     case.pause(40)
-    interleave(case, signals, 640)
+    interleave(case, signals, index)
+    index += 100
 
     signals = {chan: noise(rng, 60, 10) for chan in range(corr.CHANNELS)}
     for chan in range(corr.CHANNELS):
         embed(signals[chan], 30, 6, coefficients)
     case.config(0x000, 0xFF)
-    interleave(case, signals, 740)
+    interleave(case, signals, index)
     case.end()
+    missed = insensitive_bits(case)
+    assert not missed, missed
     return case
 
 

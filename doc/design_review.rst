@@ -1,0 +1,156 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice by reviewers who had only the requirements and
+the plan. Each finding below came with a failing case. The first review gave
+R1 to R15, the second, on the revised plan, S1 to S5. All are fixed in the
+specification.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At n = 399 (rotation 0) the first read held the 16 newest samples, so
+       lane 9 paired x[393] with c[0] and the result was corr(n - 16), one
+       sample in 16. At n = 400 lane 15 used m = -1 and lost c[374].
+     - high
+     - First read at ring position (p + 1) mod 384. Lanes j >= 16 - a use
+       m = (t - 1) mod 24.
+     - ``corr`` bench +test=align (peak at every n mod 16, bit exact)
+   * - R2
+     - A reset released through a ``spi_sclk`` synchronizer loses two command
+       bits of the first frame. Clearing the request on ``spi_cs_n`` high,
+       20 ns after the last edge, loses or repeats a write.
+     - high
+     - ``spi_cs_n`` resets only the bit counter and shift register. The
+       complete request is held until acknowledged. Minimum high time 100 ns.
+     - chip bench, pending (first frame after reset, ``spi_cs_n`` high
+       20 ns after the last edge, several phases)
+   * - R3
+     - A 0x5555 background left by BIST makes the first 375 slots of every
+       channel subtract power that was never added, so the threshold is wrong
+       until the next reset.
+     - high
+     - The last March background is all zero. A fill count holds decisions and
+       the subtraction until 375 samples.
+     - ``corr`` bench +test=power and +test=bist. Chip bench, pending
+       (frame right after BIST)
+   * - R4
+     - A ring position taken from the 16-bit index jumps from 255 to 0 at the
+       index wrap (65,536 mod 384 = 256) and scrambles 384 samples.
+     - medium
+     - ``corr`` and the frame buffers keep their own position counters. The
+       index is only reported.
+     - ``corr`` bench +test=wrap
+   * - R5
+     - A live stream longer than 649 samples lets a waiting channel's
+       preamble be overwritten.
+     - medium
+     - L bounded, see S3.
+     - chip bench, pending (eight hits, L = 960)
+   * - R6
+     - An ADC-domain reset alone moved the Gray write pointer by three bits,
+       and BIST time overflowed the FIFO at every power-up.
+     - high
+     - One FIFO reset for both sides, empty while either is in reset. ADC
+       domain held in reset until the datapath starts.
+     - chip bench, pending (ADC reset mid-traffic at several fill levels,
+       no overflow after BIST)
+   * - R7
+     - A registered ready high across a transfer let channel 1 in one cycle
+       after channel 0, so one sample was lost every period.
+     - high
+     - ``smp_ready`` is a one-cycle grant, at most one transfer in 25 cycles.
+     - ``corr`` bench +test=workload, and the grant check in every run
+   * - R8
+     - Output registers on ``clk`` with an enable had -3 ns of slack against
+       ``out_clk`` and no defined phase after reset.
+     - medium
+     - Output registers on ``out_div``, reset with the ``out_clk`` divider.
+       Pad rise and fall skew budgeted.
+     - run record, pending (func timing of ``out_*``, slow and fast)
+   * - R9
+     - No output pad's Liberty allows 10 pF, so the electrical check fails on
+       every output.
+     - high
+     - ``sg13g2_IOPadOut30mA`` everywhere, its pad pin listed as a macro pin
+       with the reason.
+     - run record, pending (electrical check, every corner and mode)
+   * - R10
+     - The boundary registers put the decision at cycle 38, the limit.
+     - medium
+     - Recount with the boundary registers. The decision register is the
+       ``det_`` register. Decision at 36.
+     - ``corr`` bench +test=workload, figure ``corr_latency_cycles``
+   * - R11
+     - 1.88 mm2 of contents in a 2.8 mm die is 37.5%, and four frame-buffer
+       pairs below ``corr`` leave 55 um pin channels.
+     - medium
+     - Die about 2.65 mm from the estimate. Three pairs below ``corr``, one
+       above the notch.
+     - run record, pending (utilization, floorplan picture)
+   * - R12
+     - Metal5 and Metal1 are both horizontal, so 12 of 13 rails got no via
+       from Metal5 straps.
+     - medium
+     - Vertical TopMetal1 straps with via stacks. Metal5 only over macros.
+     - run record, pending (grid and IR checks, both levels)
+   * - R13
+     - 12 lanes need 32 reads a slot and decide at cycle 43 or later, and do
+       not match the bank row.
+     - medium
+     - LANES fixed at 16.
+     - specification, section Lane count
+   * - R14
+     - Data and mask inputs need about 1 ns of hold. Driven per bit, 128 pins
+       on 12 macros need thousands of delay cells.
+     - medium
+     - Sample replicated on four lanes, four mask groups, narrow BIST
+       command, about 20 nets per macro.
+     - run record, pending (hold buffer count after CTS)
+   * - R15
+     - The plan did not keep accesses out of the cycles around an
+       ``A_BIST_EN`` change.
+     - medium
+     - The collars hold both memory enables low in those cycles.
+     - ``corr`` bench +test=bist. Chip bench, pending (check on every
+       macro's pins)
+   * - S1
+     - The threshold compared a linear magnitude with power, so a setting
+       right at one level is off by 10 for every 20 dB.
+     - high
+     - Fixed. M is compared with K x sqrt(P) / 16, level independent.
+     - ``corr`` bench +test=thresh (factors and noise levels)
+   * - S2
+     - Near-simultaneous hits lost reports, and streams could not be matched
+       to channels.
+     - high
+     - Fixed. One report queue of depth 8 read by host and streamer in the
+       same order. Overflow drops report and stream together.
+     - chip bench, pending (hits on all channels, pops during streams)
+   * - S3
+     - The L bound left out the time of the streams in between (L + 12 L /
+       213 + overhead <= 1,024).
+     - medium
+     - Fixed. L <= 960, ``STREAM_LEN`` clamps.
+     - chip bench, pending (eight hits, L = 960)
+   * - S4
+     - No reset covered the held SPI request, so a reset could repeat an old
+       write.
+     - high
+     - Fixed. The held request and toggle reset with ``rst_n`` and stay in
+       reset until the core has seen ``spi_cs_n`` high.
+     - chip bench, pending (reset in each cycle of a write crossing)
+   * - S5
+     - Scan capture paths between clock domains were never checked for hold.
+     - medium
+     - Fixed. The shift mode leaves ``scan_en`` free, so capture paths are
+       timed.
+     - run record, pending (shift-mode hold, fast corner)

@@ -1,0 +1,630 @@
+======================================
+Rangiroa-SYNC specification (the plan)
+======================================
+
+Design
+======
+
+Rangiroa-SYNC finds LDACS frames on eight channels at once and measures the
+occupancy of the DME band. It is a full chip on IHP SG13G2 with a pad ring,
+clocked at 133.125 MHz.
+
+An external dual 12-bit ADC delivers complex samples at 10 MSps with its own
+forwarded clock, and they cross into the core clock domain through an
+asynchronous FIFO. A time-multiplexed channelizer mixes the eight channels of the
+1 MHz raster to baseband, decimates each by 16 to 625 kSps and scales it to
+8-bit I and Q. The correlator matches every channel against the 375-sample
+synchronization pattern once per sample, without multipliers. A
+power-scaled threshold and a peak tracker turn the correlation into
+detections, which are queued for the host and stream the detected frame
+from its preamble out of a 16-bit port. A spectrum sensor keeps per-channel
+power and a pulse count, and an SPI port holds configuration and status.
+Twelve 256x64 SRAMs hold the correlation history and the frame buffers and
+are tested by a March BIST after every reset.
+
+Levels
+======
+
+The chip ``rangiroa`` holds the pad ring, the core logic, the eight frame
+buffers and one instance ``u_corr`` of the partition ``corr``, which holds
+the correlator and its four history banks. ``corr`` is hardened on its own
+because it is half of the cells and the wire-bound part of the design. It
+registers every input and output at its boundary, so every path across its
+edge is flop to flop. It has a testbench of its own at its ports, since the
+slot timing can only be observed there.
+
+Clocks and modes
+================
+
+.. table:: Clocks
+
+   ============ ============================================ ============== ==========================
+   SDC name     source                                       period         domain
+   ============ ============================================ ============== ==========================
+   ``clk``      pad ``clk``                                  7.5117 ns      core, BIST
+   ``clk``      pad ``clk`` (shift mode)                     50 ns          every flop, scan shift
+   ``adc_clk``  pad ``adc_clk``                              100 ns         ADC capture, FIFO write
+   ``spi_sclk`` pad ``spi_sclk``                             40 ns          SPI frame logic
+   ``out_clk``  ``clk`` / 2 on the falling edge, port        15.0235 ns     forwarded to the board
+   ``out_div``  ``clk`` / 2 on the rising edge               15.0235 ns     output registers
+   ============ ============================================ ============== ==========================
+
+``adc_clk`` and ``spi_sclk`` are asynchronous to ``clk``, and every crossing
+goes through a ``sync_2ff`` or the Gray-coded FIFO pointers. Uncertainty is
+0.22 ns for setup and 0.05 ns for hold on every clock.
+
+.. table:: Modes
+
+   ========= =========== ========= ===============================================
+   mode      test_mode   scan_en   clocks
+   ========= =========== ========= ===============================================
+   ``func``  0           0         all five functional clocks
+   ``bist``  0           0         functional clocks while the March test runs
+   ``shift`` 1           free      every flop on ``clk`` at 20 MHz
+   ========= =========== ========= ===============================================
+
+In test mode every flop is clocked from ``clk`` through a ``clock_mux``,
+every reset synchronizer passes the ``rst_n`` pad through, and every clock
+gate is enabled through its test enable. Every input is constrained with a
+1.0 ns transition (board edge rate), and every output drives 10 pF.
+
+Output port timing
+------------------
+
+Both dividers are reset together and released after a rising ``clk`` edge,
+so ``out_clk`` rises first and ``out_div`` a quarter of the output period
+later. Data changes 3.756 ns after each ``out_clk`` rise and is captured by
+the board at the next rise, with no multicycle exception. That leaves
+15.0235 - 3.756 - 6.8 = 4.47 ns of setup margin and 3.756 - 1.5 = 2.26 ns of
+hold margin. The ``clk`` pad's rise and fall delays differ by about 1 ns at
+the slow corner and move ``out_clk`` against the data in either direction,
+which leaves 3.25 ns and 1.21 ns after the uncertainties. Data and
+``out_clk`` leave through the same pad cell into the same load.
+
+Datapath
+========
+
+ADC capture and FIFO
+--------------------
+
+``adc_i`` and ``adc_q`` are registered on the rising edge of ``adc_clk``
+(input delay 5 to 45 ns) and written into an 8 x 24 bit FIFO with Gray
+pointers and two-flop synchronizers. One FIFO reset clears both pointers and
+all their synchronizers, and the FIFO reads as empty while either side is in
+reset. The ADC domain is in reset while ``rst_n`` is low, while
+``CONTROL.adc_reset`` is 1 and until the datapath starts after BIST, so no
+sample is taken and no overflow is flagged during BIST.
+
+A write into a full FIFO drops the sample and sets an overflow flag, sticky
+until the next FIFO reset and shown in ``STATUS`` and ``IRQ_STATUS``. The channelizer takes an input sample every 8 cycles at
+most, against 13.3 available, and is never stalled, so an overflow means an
+``adc_clk`` faster than specified.
+
+Channelizer
+-----------
+
+One complex sample (12-bit I and Q) per input sample is processed for the
+eight channels, one channel a cycle. Channel k (0 to 7) sits at
+(2k - 7) x 0.5 MHz from the ADC centre.
+
+- Phase: index ph_k in 0 to 19, 0 when the datapath starts. It is used, then
+  stepped by (2k - 7) modulo 20 on every input sample.
+- Table: C[m] = round(511 cos(2 pi m / 20)) and S[m] = round(511 sin(2 pi m /
+  20)), rounded half away from zero (C = 511, 486, 413, 300, 158, 0, ...).
+- Mix down: yi = (I C + Q S) >>> 9 and yq = (Q C - I S) >>> 9, arithmetic
+  shift (floor). The products are at most 2048 x 511 x sqrt(2), so yi and yq
+  fit 13 bits signed.
+- CIC: order 3, R = 16, M = 1, 25-bit two's complement with wrapping. The
+  gain is 16^3 = 2^12, so 13 + 12 = 25 bits hold every output. Integrators
+  run on every input sample, the comb on input samples 15, 31, ... counted
+  from 0. Each integrator adds the new output of the stage before it in the
+  same input sample, and each comb subtracts its input of the previous
+  decimated sample from its present input.
+- Scaling: out = saturate_8(cic >>> SCALE), SCALE 0 to 31, reset value 14.
+  At 14 an in-channel tone saturates above about 508 ADC LSB, 12 dB below
+  ADC full scale, and SCALE = 17 passes a full-scale tone.
+
+The eight outputs of one decimation go to the router, channel 0 first. Every
+16 input samples give one output per channel, that is 16 x 13.3125 = 213
+``clk`` cycles per sample period (625 kSps).
+
+Sample router
+-------------
+
+The router holds up to 16 samples (two periods) in order and hands each to
+``corr`` (one per grant, ``smp_valid`` held until granted), to its
+channel's frame buffer and to the spectrum sensor. It keeps a 16-bit sample
+index that the eight channels of one period share, 0 for the first period
+after the datapath starts, wrapping freely and only reported. Every ring
+keeps its own position counter (modulo 384 in ``corr``, modulo 1,024 in the
+frame buffers), because 384 divides no power of two.
+
+With ``CONTROL.run`` = 0 the correlator grants nothing, the router drops
+whole periods once two are waiting, and the frame buffers, the spectrum
+sensor and the index carry on. The correlator never sees part of a period.
+
+Correlator
+----------
+
+The model and the RTL agree bit for bit. A sample x = (i, q) has 8-bit
+parts and the pattern c[0..374] 4-bit parts (-8 to 7), two's complement.
+The pattern follows the LDACS OFDM numerology (five symbols of 64 + 11
+samples, the first two shaped like the synchronization symbols) with
+subcarrier values of our own choice, and the pattern generator script writes
+its tables. Its energy, the sum of cr^2 + ci^2, is E_c = 6,386.
+
+The correlation of the sample at n is::
+
+   C[n] = sum_{k=0}^{374} x[n-374+k] conj(c[k])
+   re   = sum (xi cr + xq ci)
+   im   = sum (xq cr - xi ci)
+
+Each term is at most 2 x 128 x 8 = 2,048, so abs(re) and abs(im) stay below
+375 x 2,048 = 768,000 < 2^21 and fit 22 bits signed. Positions never written
+since reset hold zero (BIST leaves zeros), so early sums run over what
+exists.
+
+History ring
+~~~~~~~~~~~~
+
+Each channel c has a ring of 384 positions. The position counter p_c names
+the newest sample. It is 383 after reset, and on every accepted sample
+p_c becomes (p_c + 1) mod 384 before the sample is written there.
+
+Position s is stored at row r = s / 16 (0 to 23), bank b = (s mod 16) / 4 and
+lane l = s mod 4. The address is c x 24 + r (0 to 191). The bank word holds
+the sample as {i, q} in bits [16l+15 : 16l]. A write drives the 16-bit sample
+on all four lanes of the data input and selects lane l with the bit mask.
+
+Reads and rotator
+~~~~~~~~~~~~~~~~~
+
+The oldest retained sample x[n-383] sits at q0 = (p + 1) mod 384. Read t
+(t = 0 to 23) fetches row (q0 / 16 + t) mod 24 from all four banks, 256 bits,
+with row sample k in bits [16k+15 : 16k]. The rotator shifts by a = q0 mod 16,
+so lane j (0 to 15) takes row sample (j + a) mod 16, and its offset from the
+oldest sample is:
+
+.. table:: Lane offsets
+
+   ============== ================================ =====================================
+   lane           offset o at read t               coefficient
+   ============== ================================ =====================================
+   j < 16 - a     16 t + j                         c[16 t + j - 9]
+   j >= 16 - a    16 ((t - 1) mod 24) + j          c[16 ((t - 1) mod 24) + j - 9]
+   ============== ================================ =====================================
+
+Offset o pairs with coefficient o - 9, and offsets 0 to 8 add nothing. Each
+lane holds its own 24-entry table and picks entry m = t or m = (t - 1) mod 24.
+
+Lanes, tree and accumulator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tap lane forms the multiples 1x to 8x of I and of Q once by shift and add
+(3 = 2 + 1, 5 = 4 + 1, 6 = 4 + 2, 7 = 8 - 1) and selects and negates them by
+the real and imaginary coefficient, so one set of multiples serves both
+products. A lane term fits 13 bits, the 16-to-1 complex adder tree adds 4 bits
+and the accumulator over 24 reads adds 5, which gives the 22 bits above.
+
+Detection
+---------
+
+Magnitude
+~~~~~~~~~
+
+With u = max(abs(re), abs(im)) and v = min(abs(re), abs(im))::
+
+   M = u + (v >> 2) + (v >> 3)
+
+M is unsigned, 22 bits, with truncating shifts. Against the true magnitude,
+with t = v / u in 0 to 1, the ratio is (1 + 0.375 t) / sqrt(1 + t^2). It is 1
+at t = 0, has its maximum sqrt(1 + 0.375^2) = 1.068 at t = 0.375 and falls to
+1.375 / sqrt(2) = 0.972 at t = 1. The error is therefore -2.8% to +6.8%
+(plus up to 2 LSB from the truncation).
+
+Window power and square root
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sample power is e = xi^2 + xq^2 (at most 32,768). The window power P_c
+is the running sum over the last 375 samples, the same window as the
+correlation::
+
+   P_c <= P_c + e(x[n]) - e(x[n-375])
+
+The fill count f_c counts accepted samples since reset and saturates at 375.
+The subtraction happens only when f_c was already 375 before the sample.
+x[n-375] is the sample at offset 8, which the window loses. P_c is at most
+375 x 32,768 = 12,288,000 < 2^24, so 24 bits. R = floor(sqrt(P_c)) is exact,
+at most 3,505, 12 bits, computed bit-serially within the slot.
+
+Threshold
+~~~~~~~~~
+
+With K = ``THRESH`` (12 bits unsigned, 4 fractional bits)::
+
+   T = (K x R) >> 4                       (at most 20 bits)
+   A = (M >= T) and (f_c = 375 after this sample) and CHAN_EN[c] and (K != 0)
+
+The product is formed by shift and add within the slot. The test M >= K R /
+16 is M / sqrt(P) >= K / 16, and both sides of the ratio scale linearly with
+the signal amplitude g (M is proportional to g, P to g^2, so R to g). One K
+therefore holds at every level, as long as the 8-bit samples are neither
+saturated nor dominated by rounding. A threshold against P itself (the first
+form of the plan) moved by a factor of 10 for every 20 dB of level.
+
+For a reference, in white noise M / R has a Rayleigh distribution with
+sigma^2 = E_c / 750, and a clean frame at the peak gives M / R = sqrt(E_c
+SNR / (1 + SNR)) (80 at high SNR).
+
+.. table:: Threshold factor, true magnitude
+
+   ========= ======= ================================= ================================
+   THRESH    K / 16  white noise, samples over T       SNR where the mean peak equals T
+   ========= ======= ================================= ================================
+   0x0C0     12.0    2.1e-4                            -16.4 dB
+   0x100     16.0    3.0e-7                            -13.8 dB
+   0x140     20.0    6.3e-11                           -11.8 dB
+   ========= ======= ================================= ================================
+
+The host chooses K for its false-alarm rate. The magnitude approximation
+reads up to 6.8% high, which lowers the effective threshold by that much.
+
+Peak tracking
+~~~~~~~~~~~~~
+
+Each channel keeps a tracking flag, the peak PK, its index PI and an age G.
+HOLDOFF is 16 samples.
+
+- Not tracking: when A, start tracking with PK = M, PI = index(n), G = 0.
+- Tracking: when M > PK, take the new peak and clear G. Otherwise G counts
+  up. When G reaches 15 and this sample does not raise the peak, report the
+  hit (PI, PK) and stop tracking. The report comes 16 samples after the peak.
+- A only starts tracking. New maxima are taken regardless of A, and clearing
+  ``CHAN_EN[c]`` does not cancel a running track.
+
+Every slot gives one decision on ``det_*``: ``det_valid`` for one cycle with
+the channel, the window power after the update, and either the hit (peak
+index and peak) or this sample's index and magnitude.
+
+Budgets
+=======
+
+Sample period
+-------------
+
+A slot is 25 cycles: the transfer, the write, 24 reads. The history port is
+busy in every cycle of the slot, because the next slot's write (cycle 26)
+follows the last read (cycle 25). Eight slots take 8 x 25 = 200 of the 213
+cycles of a sample period, which leaves 13 cycles (6%) for the phase of the
+router against the grants.
+
+Decision latency
+----------------
+
+Slot cycle 0 is the transfer cycle, in which ``smp_valid`` and ``smp_ready``
+are both high at the ``corr`` ports.
+
+.. table:: Slot pipeline
+
+   ========= ===========================================
+   cycle     stage
+   ========= ===========================================
+   0         transfer, boundary input register
+   1         history write (one bank, one lane)
+   2 to 25   24 reads, oldest row first
+   26        SRAM read register at the macro pins
+   27 to 28  rotator
+   29 to 30  tap lanes
+   31 to 32  adder tree
+   33        accumulator
+   34 to 35  magnitude and threshold compare
+   36        decision register (the ``det_`` output register)
+   ========= ===========================================
+
+``det_valid`` rises in cycle 36 against the limit of 38. Any stage added in
+closure is taken from these two cycles.
+
+SRAM read path
+--------------
+
+Clock to data out of the macro is 5.22 ns at the slow corner. Every data
+output is captured by a register at its pin, with no logic before it and no
+other load. The path then has 7.5117 - 0.22 - 5.22 = 2.07 ns for the flop's
+setup, a short wire and clock skew, against a required setup slack of
+0.3 ns. Write paths start at registers too. BIST uses the separate
+``A_BIST_*`` pins, so no BIST mux sits on a functional path.
+
+Lane count
+----------
+
+LANES is fixed at 16. With 12 lanes a slot needs 384 / 12 = 32 reads and one
+write, 33 cycles. Eight channels would take 264 cycles against 213 (six
+channels fit), and the decision would come at cycle 43 or later against 38.
+A 12-sample lane row also does not match the 16-sample bank row or a
+power-of-two rotator.
+
+Memories
+========
+
+All twelve macros are ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x
+118.78 um, pins on the bottom edge, Metal1 to Metal4 blocked), each behind a
+``sram_256x64`` wrapper with ``A_DLY`` tied to 1. ``A_CLK`` and
+``A_BIST_CLK`` take the same gated ``clk``. The four history banks are in
+``corr`` (layout above, addresses 192 to 255 unused). The eight frame
+buffers are in the chip, one per channel, with position = index mod 1,024 at
+word position / 4 and lane position mod 4. A frame buffer read takes the
+macro first and a write waits at most one cycle, since reads come at most
+every other cycle.
+
+Both layouts write the sample on all four lanes and select one with the
+mask, so 16 data nets and 4 mask nets reach the 128 input pins. The data and
+mask inputs need about 1 ns of hold at the slow corner, and the repair acts
+on these 20 nets and not on every pin. The datasheet allows no access in the
+cycle before and after ``A_BIST_EN`` changes, so the collars hold ``A_MEN``
+and ``A_BIST_MEN`` low in those cycles.
+
+Streaming and the report queue
+==============================
+
+Every hit is pushed into one queue, and an entry holds the channel, the peak
+index and the peak. The streamer and the host read the queue in the same
+order. The streamer consumes an entry when its stream starts, and the host
+reads the head through ``REPORT_*`` and consumes it with ``REPORT_POP``. An
+entry leaves the storage once both have consumed it, and the queue is full
+when 8 entries wait on either side. A hit that finds it full is dropped with
+its stream and sets the sticky report overflow. Reports and streams are
+dropped together and never reordered, so the k-th ``out_frame`` belongs to
+the k-th report. Hits of one sample period are pushed in channel order. A
+host that stops popping stops the queue after 8 hits.
+
+A stream starts at s = PI - 374 (modulo 65,536) and carries L =
+``STREAM_LEN`` samples (taken at the start), one per ``out_clk`` period or
+two ``clk`` cycles, with ``out_valid`` on every sample and ``out_frame`` on
+the first. It reads the frame buffer at port speed and waits, with
+``out_valid`` low, for samples not yet written, so it follows the live data
+once it catches up.
+
+Stream length bound
+-------------------
+
+The stream side releases an entry when its stream starts, so a new hit can
+find up to eight entries ahead of it (the running stream and seven waiting).
+The frame buffer holds samples N - 1023 to N after sample N is written, and a
+stream must read its first sample, x[n_p - 374], before sample n_p + 650
+overwrites it. Streams read stored samples at 2L / 213 periods each and
+follow the live data once they catch up.
+
+- Eight hits in one period, all with peak n_p, reported at n_p + 16. For L
+  up to 390 the eighth stream starts within 7 x 2L / 213 periods of the
+  report, by n_p + 42. For longer L the first stream catches up and ends
+  with the live sample n_p - 375 + L, streams two to seven take 2L / 213
+  each, and the eighth starts at n_p - 375 + L (1 + 12/213). It must start
+  by n_p + 649, so L (1 + 12/213) <= 1,024.
+- A ninth entry in line. Nine entries from eight channels include two of
+  one channel, whose peaks are at least 17 samples apart (a channel starts
+  a new track only after its report). The oldest entry ahead therefore
+  peaked at least 17 periods before the new one, and the condition becomes
+  L (1 + 16/213) <= 1,024 + 17.
+
+We allow one period for queue hand-over and the read pipeline, which gives
+L <= 968 from the first case and L <= 967 from the second. We fix the
+maximum at 960. At 960 the eighth stream of a batch starts at n_p + 639 (10
+periods to spare), and a ninth entry in line has 8 periods to spare.
+``STREAM_LEN`` clamps writes to 1 to 960.
+
+Spectrum sensor
+===============
+
+The window is W = 2^SPEC_WINDOW samples per channel (4 to 15, reset 10).
+Every sample adds e = i^2 + q^2 to the channel's sum (at most 2^15 x 2^15,
+31 bits) and counts it when e > ``PULSE_THRESH``. At the window end
+``SPEC_POWER[c]`` = sum >> SPEC_WINDOW (16 bits) and ``SPEC_PULSES[c]`` takes
+the count, saturated at 65,535. Windows end where the low SPEC_WINDOW bits
+of the period count are all ones, so they are aligned to multiples of W
+since the datapath started, and a new ``SPEC_WINDOW`` ends the window in
+progress at the next boundary of the new size.
+
+SPI and registers
+=================
+
+SPI is mode 0, MSB first. A frame starts with an 8-bit command {rw,
+addr[6:0]}. A write carries 16 data bits (24 clocks), a read 8 dummy clocks
+and then 16 data bits on ``spi_miso`` (32 clocks). The registers are 16 bits
+wide at 7-bit addresses, and the interface specification has the full map
+and frame timing. Configuration and status sit at 0x00 to 0x0B, the
+head report and its pop at 0x10 to 0x14, the spectrum results at 0x20 to
+0x2F.
+
+Resets
+======
+
+Every register has an asynchronous reset. Each reset asserts asynchronously
+and is released synchronously in its own domain (``reset_sync``, bypassed in
+test mode). No port accepts a transfer while the logic behind it is in
+reset.
+
+.. table:: Resets, each alone
+
+   ================== ========================================== ================
+   reset              effect                                     minimum length
+   ================== ========================================== ================
+   ``rst_n`` low      every domain to reset values, queue and    400 ns
+                      stream cleared, SPI frame and held request
+                      cleared, ADC domain held until the
+                      datapath starts again after BIST
+   ``adc_reset`` = 1  capture register, FIFO pointers, storage,  4 adc_clk
+                      synchronizers and overflow flag cleared,   periods (400 ns)
+                      FIFO empty, core state kept
+   ``spi_cs_n`` high  bit counter and shift register only, a     100 ns
+                      held request is still executed
+   ================== ========================================== ================
+
+Entering reset needs no clock edge, only the flops' pulse width and the
+spread of the reset tree. We still require every reset to span two complete
+periods of the slowest clock that it clears, so that each release
+synchronizer and handshake register would clear even under a synchronous
+reset. A pulse of three ``adc_clk`` periods always contains two complete
+ones, and we round up to four (400 ns, 53 ``clk`` cycles) for a slow or
+starting ADC clock. ``CONTROL.adc_reset`` reaches both FIFO sides through
+one ``clk`` register and their own ``reset_sync``. Setting and clearing it
+takes two SPI writes, at least 1,060 ns apart, so a host meets the length
+without counting. The core side leaves reset two ``clk`` cycles after the
+bit clears and the ADC side two ``adc_clk`` edges after, and the FIFO reads
+empty in between.
+
+``spi_cs_n`` stays high at least 100 ns between frames. A request is
+complete at the last rising ``spi_sclk`` edge of its frame. The core sees
+its toggle after two synchronizer stages and up to one cycle of phase,
+executes it in the next cycle and acknowledges in the one after, 5 cycles or
+38 ns. The SPI side takes a new request only after it has synchronized that
+acknowledge, on the first rising edges of the next frame. With 100 ns high,
+plus the half period before and the setup after, the acknowledge waits at
+the synchronizer before the next frame starts, with more than twice the
+turnaround to spare. The core also needs ``spi_cs_n`` high for 2 cycles
+(15 ns) to see it after a reset.
+
+After ``rst_n`` the SPI frame logic and the held request stay in reset until
+the core, after its own release, has seen ``spi_cs_n`` high. A frame running
+at the release is ignored, and no write is repeated or invented.
+
+BIST
+====
+
+BIST starts after every release of ``rst_n`` and runs all twelve macros in
+parallel, one operation per cycle, March C- with N = 256::
+
+   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+That is 10N = 2,560 operations for each of the backgrounds 0x5555, 0x3333,
+0x0F0F and 0x0000 (over 64 bits, "w1" writes the inverse). The last is all
+zero, so every macro holds zeros when the datapath starts, which the history
+and the window power rely on.
+
+``bist_ctrl`` registers a 16-bit command (address, read, write, polarity,
+background, compare valid) and broadcasts it. The frame buffers and the
+``corr`` boundary add one register stage, and each collar one more. A collar
+expands the background to 64 bits with all mask bits set and compares the
+owner's read register at the macro pins with the expected word two cycles
+after the read, with a sticky fail bit. It delays ``A_BIST_EN`` by two
+stages and blocks both ports in the cycle before and after the change.
+
+- Cycles: 2 for the reset synchronizer, 4 to enter, 4 x 2,560 = 10,240
+  operations, 16 to drain the last compares, 4 to exit and 1 for the result,
+  10,267 ``clk`` cycles from the ``rst_n`` pad against 12,000 (15% margin).
+- Results: ``bist_done`` rises after the last compare, ``bist_fail`` is the
+  OR of all fail bits, and ``BIST_MAP`` has one bit per macro (0 to 7 frame
+  buffers, 8 to 11 history banks). A failure sets ``IRQ_STATUS`` bit 2.
+- Then the datapath starts: the ADC domain is released, the channelizer and
+  router start, and ``corr`` sees ``cfg_run`` = ``CONTROL.run``.
+
+Scan
+====
+
+The flow inserts eight chains. Chain k runs from ``adc_i[k]`` through a chip
+segment, into ``corr`` at ``scan_in[k]``, through a ``corr`` segment, out of
+``scan_out[k]`` to ``out_data[k]``. Both levels split their flops evenly over
+the eight segments and stitch them by location, so the chains are within 5%
+of each other. No chain ends on the first stage of a synchronizer. The flop
+count, and with it the chain length, is to be measured at first synthesis.
+
+Shift runs at 20 MHz. The shift mode leaves ``scan_en`` free, so the capture
+paths between flops of the former ``adc_clk``, ``spi_sclk``, ``out_div`` and
+``clk`` domains, which reach their clock pins through different muxes, are
+timed for hold at the fast corner.
+
+Floorplan
+=========
+
+The die is core-limited and its outline is fixed at RTL freeze, which has not
+happened yet. Utilization is the placed standard-cell area of both levels
+(no fill, decap or tap cells) plus the twelve macros, over the L-shaped core
+area. ``corr`` is sized to 46% of its own contents in the same way.
+
+.. table:: Size estimate, about 24 um2 a cell
+
+   ================== ================== ==============
+   item               chip               ``corr``
+   ================== ================== ==============
+   cells              32,000             16,000
+   cell area          0.768 mm2          0.384 mm2
+   macros             12 x 0.0932 mm2    4 x 0.0932 mm2
+   contents           1.886 mm2          0.757 mm2
+   area at 46%        4.10 mm2           1.65 mm2
+   outline            L in 2.2 x 2.2 mm  1.64 x 1.0 mm
+   ================== ================== ==============
+
+The L is a 2.2 mm square less the 0.8 x 0.8 mm notch at the lower left,
+4.20 mm2, or 45% at the estimate. The pad ring adds 180 um a side and the
+core ring about 45 um, so the die is about 2.65 mm. The cell count is to be
+measured at first synthesis, and a count away from 32,000 changes these
+sizes before the freeze.
+
+- ``corr`` sits at the top left. Two history banks stand side by side at its
+  top edge (R0, pins down) and two at its bottom edge (MX, pins up), with
+  the rotator, lanes, tree and detection in the band between. Read registers
+  sit at the bank pins, and no rotator stage crosses more than half the band.
+- Frame buffers stand in facing pairs (R0 and MX) around their pin channels,
+  whose width the floorplan sets from the 2 x 64 read registers and two
+  collars they hold. Three pairs form a column below ``corr`` near the east
+  edge, with the streamer and output registers toward the east pads. The
+  fourth pair sits in the 0.4 mm strip between the notch and ``corr``,
+  because the 0.56 mm beside ``corr`` is narrower than a macro.
+- FIFO, channelizer, router and spectrum sensor sit at the inner corner of
+  the L next to the ADC pads. Register file, SPI, BIST controller and
+  interrupt logic sit to the right of ``corr``.
+- The notch is a hard placement and routing blockage with no power grid.
+  Every macro has a halo.
+
+Pads are at most 20 a side: the 19 output pads and one IOVSS on the east
+edge, ``adc_clk`` and ``adc_i`` on the west and ``adc_q`` on the south edge
+beside the notch, and SPI, clock, reset, test and BIST pins on the north
+edge. Core supply pairs go two each on north, west and south, away from the
+notch. The integration notes list the pads per side. One clock tree from the
+``clk`` pad on the north edge reaches the ``corr`` clock pin, the frame
+buffers and the chip flops, balanced to the insertion delay that the
+``corr`` timing view publishes.
+
+Power grid
+==========
+
+- A core ring on TopMetal1 and TopMetal2, fed from the six core supply pairs.
+- Metal1 rails, with vertical TopMetal1 straps and via stacks down to the
+  rails. Metal1 and Metal5 are both horizontal, so Metal5 straps could feed
+  only the rail below them.
+- Horizontal TopMetal2 straps across the TopMetal1 straps.
+- Over every macro, Metal5 straps cross its Metal4 supply pins and tie up to
+  TopMetal1. Metal5 is otherwise left to signals, which use Metal1 to Metal5.
+- ``corr`` has the same structure up to TopMetal1, whose straps are its
+  supply pins. The chip's TopMetal2 straps cross them.
+- Static IR drop is 3% per rail, split as 2% for the chip grid and 1% inside
+  ``corr``, at the activity of the sustained run.
+- TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side
+  for over 50 um (TM2.bR), straps and rings included. We measure this on the
+  layout ourselves.
+
+Verification
+============
+
+The testbenches are self-checking against the Python reference model and are
+written from this specification and the interface specification.
+
+- ``corr`` bench: bit-exact decisions against the model, peaks at every n
+  mod 16, index wrap, one transfer per grant, window power from the first
+  sample, the same hits at several signal levels, latency and sustained
+  rate.
+- Chip bench: ADC to detection to stream, reports and streams in order,
+  eight simultaneous hits at L = 960, SPI frames, every reset alone and
+  together at its minimum length and in each cycle of a crossing, BIST, and
+  a sustained run that gives the activity for power.
+- Scan shift simulation through every chain on the netlist, and a four-state
+  simulation (Icarus) in which no control output is unknown after reset.
+
+.. table:: Figures
+
+   ============================ ======= ======= ======= ==========================
+   figure                       level   limit   plan    RTL
+   ============================ ======= ======= ======= ==========================
+   ``corr_cycles_per_period``   corr    213     200     200 (``corr`` bench, all runs)
+   ``corr_latency_cycles``      corr    38      36      36 (``corr`` bench, all runs)
+   ``bist_cycles``              chip    12,000  10,267  chip bench, pending
+   ============================ ======= ======= ======= ==========================

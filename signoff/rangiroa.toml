@@ -1,0 +1,130 @@
+include = "signoff/rangiroa.limits.toml"
+design = "designs/rangiroa.json"
+
+[vars]
+corr_views = "build/corr/views"   # an early run may point -D corr_views at other views
+
+[files]
+synth = "build/rangiroa/synth.v"
+odb = "build/rangiroa/final.odb"
+gds = "build/rangiroa/final.gds"
+
+# PAD LIBRARIES
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rangiroa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rangiroa_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rangiroa_bist.sdc"]
+
+# CORRELATOR PARTITION
+[[macro]]
+name = "corr"
+lef = "$corr_views/corr.lef"
+gds = "$corr_views/corr.gds"
+lib = { slow = "$corr_views/corr_slow.lib", typical = "$corr_views/corr_typ.lib", fast = "$corr_views/corr_fast.lib" }
+
+# CLOCKS
+[[timing.clock]]
+name = "out_div"
+modes = ["func", "bist"]
+period_ns = 15.0235                 # clocks the output registers, core clock divided by 2
+
+# PORTS
+# Scan shift and capture run from the tester at 20 MHz. The tester changes
+# inputs 5 to 20 ns after the clk edge at the pin and strobes outputs 20 ns
+# before the next one.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [5.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.macro_pin]]
+name = ["u_pad_out_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_bist_*/pad"]
+reason = "no output pad's Liberty allows the 10 pF board load (sg13g2_IOPadOut30mA allows 2.63 pF at the slow corner and its edge into 10 pF is 2.44 ns against 1.2 ns), although its delay tables reach 30 pF"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the chip reset is asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["*adc_enable_q"]
+modes = ["func", "bist"]
+reason = "the ADC domain and FIFO reset is released on adc_clk through its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["*spi_release"]
+modes = ["func", "bist"]
+reason = "the SPI logic leaves reset while spi_sclk is stopped: the core releases it only after it has seen spi_cs_n high, and no frame starts within the minimum spi_cs_n high time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_fifo.*"]
+to = ["u_adc_fifo.u_wr_pointer_sync.*", "u_adc_fifo.u_rd_pointer_sync.*", "u_adc_fifo.u_overflow_sync.*"]
+reason = "the FIFO's Gray write and read pointers and its sticky overflow flag"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*req_toggle"]
+reason = "the SPI request toggle into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*ack_toggle"]
+reason = "the core's acknowledge toggle into the SPI clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_regfile.u_cs_sync.*"]
+modes = ["func", "bist"]
+reason = "the core sees spi_cs_n high before it releases the SPI reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_adc_fifo.g_entry*"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*req_read", "*req_addr*", "*req_wdata*"]
+reason = "the held SPI request, taken by the core once the request toggle is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*ack_rdata*"]
+reason = "read data held in the core, loaded into the SPI shift register only when the synchronized acknowledge matches the request"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chip's eight chain segments after synthesis"
+
+# POWER
+[power]
+workload = "test=workload"
