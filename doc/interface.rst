@@ -98,6 +98,10 @@ high and for four cycles after it falls.
 
 The decision of a slot has ``det_valid`` high exactly once, at most 38 cycles
 after the transfer (36 by design). Decisions leave in transfer order.
+Between decisions the ``det_`` outputs hold the last decision. While
+``rst_n`` is low every output of ``corr`` is 0, and a ``bist_en`` level seen
+during reset starts no BIST, so the first grant follows the release by two
+cycles.
 
 BIST command
 ------------

@@ -19,7 +19,8 @@ CASES = ROOT / "tests" / "cases"
 #   1 config   [27:16] cfg_thresh, [7:0] cfg_chan_en, applied once every decision is out
 #   2 mode     [33:32] smp_valid pattern (0 always, 1 random gaps, 2 one period in 213 cycles), [31:0] seed
 #   3 pause    [15:0] cycles with cfg_run low, taken while the next sample waits
-#   4 reset    [15:0] cycles from the last transfer to rst_n low, [16] smp_valid and cfg_run stay high
+#   4 reset    [15:0] cycles from the last transfer to rst_n low, [16] smp_valid and cfg_run stay high,
+#              [17] bist_en high until the release
 #   5 fill     BIST write of every address, [1:0] background, [2] inverted
 #   6 march    March C- over the four backgrounds, [3:0] bist_fail expected after it
 #   7 compare  BIST reads of addresses [7:0] to [15:8], [16] compare valid, [17] inverted, [19:18] background,
@@ -81,12 +82,12 @@ class Case:
     def pause(self, cycles):
         self.stim.append((3 << 60) | cycles)
 
-    def reset(self, delay, hold=False):
+    def reset(self, delay, hold=False, bist=False):
         assert delay >= 3  # the last sample is written in slot cycle 1
         self.tracking_at_reset.append([chan for chan, ch in enumerate(self.model.channels) if ch.tracking])
         self.model.reset(clear_memory=False)
         self.fail = 0
-        self.stim.append((4 << 60) | (int(hold) << 16) | delay)
+        self.stim.append((4 << 60) | (int(bist) << 17) | (int(hold) << 16) | delay)
 
     def fill(self, background=3, inverted=False):
         word = BACKGROUNDS[background] ^ (0xFFFF if inverted else 0)
@@ -237,7 +238,10 @@ def wrap_case(coefficients):
 
 
 def power_case(coefficients):
-    """Window power from the first sample: a 0x5555 history, full-scale power, and two resets in mid-traffic."""
+    """Window power from the first sample: a 0x5555 history, full-scale power, and two resets in mid-traffic.
+
+    bist_en is high through the second reset, which corr must not see.
+    """
     case = Case("power")
     rng = Lcg(0x5151)
     case.fill(background=0)
@@ -267,7 +271,7 @@ def power_case(coefficients):
     case.reset(delay=10)
     case.fill()
     interleave(case, segment(400, rng.next(), (2, 3)), 0x0200)
-    case.reset(delay=30, hold=True)
+    case.reset(delay=30, hold=True, bist=True)
     interleave(case, segment(400, rng.next(), (4, 0)), 0x0300)
     case.end()
     powers = [decision.power for _, _, decision in case.decisions]
