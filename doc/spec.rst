@@ -485,7 +485,10 @@ turnaround to spare. The core also needs ``spi_cs_n`` high for 2 cycles
 
 After ``rst_n`` the SPI frame logic and the held request stay in reset until
 the core, after its own release, has seen ``spi_cs_n`` high. A frame running
-at the release is ignored, and no write is repeated or invented.
+at the release is ignored, and no write is repeated or invented. The first
+frame may start 8 ``clk`` cycles (60 ns) after the release of ``rst_n``:
+the core reset synchronizer takes 2 cycles, the ``spi_cs_n`` synchronizer 2
+more and the release register 1, which leaves 3 cycles of margin.
 
 BIST
 ====
