@@ -1,0 +1,71 @@
+Verification status
+===================
+
+Both benches are self-checking against the Python reference model and run
+under Verilator, as the sign-off command runs them. The figures below come
+from ``signoff run --only lock,design,bench,coverage,mutants`` on the commit
+that the README names.
+
+Benches
+-------
+
+.. table:: Bench runs
+
+   ========== ============ ==========================================================
+   level      run          what it shows
+   ========== ============ ==========================================================
+   ``corr``   align        peaks at every n mod 16, bit-exact decisions (R1)
+   ``corr``   wrap         peaks before, on and after the index wrap (R4)
+   ``corr``   power        window power from the first sample, reset without BIST (R3)
+   ``corr``   levels       the same hits at eight signal levels (second review, case 1)
+   ``corr``   thresh       every threshold and enable bit, hits at exactly M = T
+   ``corr``   bist         March C- with planted compare failures per bank
+   ``corr``   workload     sustained traffic on eight channels, figures, power activity
+   chip       bist         BIST time from the ``rst_n`` release, status and map
+   chip       spi          every register at sixteen clock phases (R2, case 4)
+   chip       detect       detection, reports, interrupt and stream of L = 32
+   chip       streams      eight simultaneous detections at L = 960 (R5, case 3)
+   chip       resets       each reset alone and together, mid-traffic (R6)
+   chip       workload     sustained traffic, spectrum windows, power activity
+   ========== ============ ==========================================================
+
+Mutant survivors
+----------------
+
+Every survivor was examined. Those below change no port of ``corr`` in any
+cycle, so no bench can catch them. The reasoning was checked by running the
+original and the mutated design side by side over 300,000 random cycles with
+mid-slot resets and BIST sessions. That is evidence, not a proof, because a
+formal check did not finish.
+
+.. table:: Surviving mutants of ``corr``
+
+   ================================================ ===========================================================
+   mutant                                           why no port changes
+   ================================================ ===========================================================
+   history clock gate SCE stuck at 1                the gate opens in extra cycles, where no memory enable is set
+   history gate enable ``men | bist_men`` at 1      same as above
+   ``read_rotate`` not reset                        loaded at every slot start before any valid read
+   ``read_number`` not reset                        loaded at every slot start before any valid read
+   ``power_update`` stuck at 1                      extra writes of the same channel's power are overwritten
+                                                    before it is read at the channel's next slot
+   ``mid_valid`` stuck at 1                         row number 24 between slots keeps every consumer idle
+   square counter bit 0 stuck at 1                  the shifted multiplier is zero after eight steps
+   square energy enable stuck at 1                  adds zero while the count is zero
+   collar ``command[9]`` at 1 in ``access``         raises the BIST memory enable in idle cycles only
+   BIST read enable pin stuck at 1 (bank 1)         seen only when BIST starts during a running slot, which
+                                                    the interface does not allow
+   ================================================ ===========================================================
+
+Not covered
+-----------
+
+- The chip bench cannot inject a memory fault from the pins, so the
+  ``bist_fail`` pad, the fail map and IRQ_STATUS bit 2 are exercised only by
+  the ``corr`` bench's planted compare failures.
+- Test mode stays at 0 in every bench run. Scan is checked by the shift
+  simulation on the final netlist, which is not written yet.
+- REPORT_POP in the same cycle as a push, and a clearing write to IRQ_STATUS
+  in the cycle of an event, are not driven.
+- A SPEC_WINDOW change in the middle of a run is not checked against the
+  model.
