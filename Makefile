@@ -48,7 +48,7 @@ export DPL_MAX_DISPLACEMENT ?= 1000
 ifeq ($(LEVEL),)
 
 # LEVEL TARGETS
-.PHONY: ci ci-flow check-floorplan clean-flow $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
+.PHONY: ci ci-signoff-corr ci-signoff-rangiroa ci-early ci-flow check-floorplan clean-flow $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 
 # The chip reads the partition's views, which its own settings build: that
 # run starts from a clean environment, so no chip setting or command-line
@@ -63,7 +63,28 @@ $(addprefix rangiroa-,$(STAGES)):
 	@$(if $(filter rangiroa-synth rangiroa-run,$@),,$(PARTITION_MAKE) views)
 	@$(MAKE) --no-print-directory LEVEL=rangiroa $(lastword $(subst -, ,$@))
 
-ci: ci-flow
+# CONTINUOUS INTEGRATION
+# Benches, coverage and mutants of both levels run beside the partition's
+# flow; the early constraint checks follow on what the flow placed.
+ci:
+	@mkdir -p build/ci
+	@$(MAKE) --no-print-directory -j3 ci-signoff-corr ci-signoff-rangiroa ci-flow
+	@$(MAKE) --no-print-directory ci-early
+
+ci-signoff-corr:
+	signoff run signoff/corr.toml --only lock,design,bench,coverage,mutants -j 2 --out build/ci/corr > build/ci/corr.log 2>&1 || { cat build/ci/corr.log; exit 1; }
+	cat build/ci/corr.log
+
+ci-signoff-rangiroa:
+	signoff run signoff/rangiroa.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/rangiroa > build/ci/rangiroa.log 2>&1 || { cat build/ci/rangiroa.log; exit 1; }
+	cat build/ci/rangiroa.log
+
+# The chip's early run reads its synthesized netlist. The partition has no
+# Liberty view in CI, so paths into corr are judged only by the full run.
+ci-early:
+	@$(MAKE) --no-print-directory LEVEL=rangiroa synth
+	signoff run signoff/corr.toml --early build/corr/gpl.odb --out build/ci/corr_early
+	signoff run signoff/rangiroa.toml --early build/rangiroa/synth.v --out build/ci/rangiroa_early
 
 # The partition through global placement with its scan chains, then the
 # floorplan check on that database.

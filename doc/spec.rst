@@ -558,9 +558,29 @@ area. ``corr`` is sized to 46% of its own contents in the same way.
 
 The L is a 2.2 mm square less the 0.8 x 0.8 mm notch at the lower left,
 4.20 mm2, or 45% at the estimate. The pad ring adds 180 um a side and the
-core ring about 45 um, so the die is about 2.65 mm. The cell count is to be
-measured at first synthesis, and a count away from 32,000 changes these
-sizes before the freeze.
+core ring about 45 um, so the die is about 2.65 mm.
+
+The first synthesis came in well above the estimate, so the sizes follow the
+measured contents. Nothing was padded or cut.
+
+.. table:: Measured at first synthesis and placement (runs r01 and r02)
+
+   ====================== ===================== ======================
+   item                   chip                  ``corr``
+   ====================== ===================== ======================
+   synthesized cells      18,106 (``corr`` out)  22,852
+   placed cells           25,887                34,393
+   placed cell area       about 0.60 mm2        about 0.51 mm2
+   outline                die 3.08 x 3.08 mm    1.649 x 1.213 mm
+   core                   L in 2.36 x 2.36 mm   1.629 x 1.191 mm
+   utilization            45.0%                 45.8%
+   ====================== ===================== ======================
+
+The 16 lanes take about 11,800 of the ``corr`` cells and the channelizer
+about 7,900 of the chip's, against the plan's 16,000 for each level. The
+chip core is set by the stack of ``corr``, one frame-buffer pair and the
+notch rather than by area, and the bond pads and seal ring take another
+140 um a side. The outline is fixed at RTL freeze.
 
 - ``corr`` sits at the top left. Two history banks stand side by side at its
   top edge (R0, pins down) and two at its bottom edge (MX, pins up), with

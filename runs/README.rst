@@ -1,0 +1,22 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.22 ns setup uncertainty; before the
+clock tree the clocks are ideal. Area is placed standard-cell area without
+fill. A record of each row is in the file that the first column names.
+
+.. table:: Run table
+
+   ============================== ======== ========== ======== ========= ========= ========== =========== ======================
+   run                            level    stage      WNS ns   TNS ns    hold ns   overflow   DRC         cell area um2
+   ============================== ======== ========== ======== ========= ========= ========== =========== ======================
+   r01-corr-place (first)         corr     placement  -0.38    n/a       not run   none       not run     about 510,000
+   r01-corr-place (final)         corr     placement  0.00     0.00      not run   none       not run     about 513,700
+   r02-chip-place (first)         rangiroa placement  -2.07    -23.18    not run   none       not run     not recorded
+   r02-chip-place (final)         rangiroa placement  -0.90    -13.08    not run   none       not run     about 598,000
+   ============================== ======== ========== ======== ========= ========= ========== =========== ======================
+
+Overflow is the global router's, and "none" means that global routing has
+not been run yet. The placer's own congestion estimate is given in each
+record.
