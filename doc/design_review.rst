@@ -31,8 +31,8 @@ specification.
      - high
      - ``spi_cs_n`` resets only the bit counter and shift register. The
        complete request is held until acknowledged. Minimum high time 100 ns.
-     - chip bench, pending (first frame after reset, ``spi_cs_n`` high
-       20 ns after the last edge, several phases)
+     - chip bench +test=spi (first frame after reset, ``spi_cs_n`` high
+       20 ns after the last edge, sixteen phases)
    * - R3
      - A 0x5555 background left by BIST makes the first 375 slots of every
        channel subtract power that was never added, so the threshold is wrong
@@ -40,7 +40,7 @@ specification.
      - high
      - The last March background is all zero. A fill count holds decisions and
        the subtraction until 375 samples.
-     - ``corr`` bench +test=power and +test=bist. Chip bench, pending
+     - ``corr`` bench +test=power and +test=bist. Chip bench +test=detect
        (frame right after BIST)
    * - R4
      - A ring position taken from the 16-bit index jumps from 255 to 0 at the
@@ -54,15 +54,16 @@ specification.
        preamble be overwritten.
      - medium
      - L bounded, see S3.
-     - chip bench, pending (eight hits, L = 960)
+     - chip bench +test=streams (eight hits, L = 960)
    * - R6
      - An ADC-domain reset alone moved the Gray write pointer by three bits,
        and BIST time overflowed the FIFO at every power-up.
      - high
      - One FIFO reset for both sides, empty while either is in reset. ADC
        domain held in reset until the datapath starts.
-     - chip bench, pending (ADC reset mid-traffic at several fill levels,
-       no overflow after BIST)
+     - chip bench +test=resets (ADC reset mid-traffic at three phases, no
+       overflow after BIST). The FIFO holds at most one entry at an ADC
+       reset, because the channelizer never stalls.
    * - R7
      - A registered ready high across a transfer let channel 1 in one cycle
        after channel 0, so one sample was lost every period.
@@ -95,7 +96,8 @@ specification.
      - medium
      - Die about 2.65 mm from the estimate. Three pairs below ``corr``, one
        above the notch.
-     - run record, pending (utilization, floorplan picture)
+     - run record r02 (utilization 45.0%, picture). The die came out at
+       3.08 mm after the first synthesis.
    * - R12
      - Metal5 and Metal1 are both horizontal, so 12 of 13 rails got no via
        from Metal5 straps.
@@ -120,34 +122,37 @@ specification.
        ``A_BIST_EN`` change.
      - medium
      - The collars hold both memory enables low in those cycles.
-     - ``corr`` bench +test=bist. Chip bench, pending (check on every
-       macro's pins)
+     - RTL assertions on every history bank's pins, active in every ``corr``
+       bench run. ``corr`` bench +test=bist.
    * - S1
      - The threshold compared a linear magnitude with power, so a setting
        right at one level is off by 10 for every 20 dB.
      - high
      - Fixed. M is compared with K x sqrt(P) / 16, level independent.
-     - ``corr`` bench +test=thresh (factors and noise levels)
+     - ``corr`` bench +test=levels (the same hits at eight signal levels)
+       and +test=thresh
    * - S2
      - Near-simultaneous hits lost reports, and streams could not be matched
        to channels.
      - high
      - Fixed. One report queue of depth 8 read by host and streamer in the
        same order. Overflow drops report and stream together.
-     - chip bench, pending (hits on all channels, pops during streams)
+     - chip bench +test=detect and +test=streams (queue order, ninth hit
+       dropped with overflow)
    * - S3
      - The L bound left out the time of the streams in between (L + 12 L /
        213 + overhead <= 1,024).
      - medium
      - Fixed. L <= 960, ``STREAM_LEN`` clamps.
-     - chip bench, pending (eight hits, L = 960)
+     - chip bench +test=streams (eight hits, L = 960)
    * - S4
      - No reset covered the held SPI request, so a reset could repeat an old
        write.
      - high
      - Fixed. The held request and toggle reset with ``rst_n`` and stay in
        reset until the core has seen ``spi_cs_n`` high.
-     - chip bench, pending (reset in each cycle of a write crossing)
+     - chip bench +test=spi and +test=resets (``rst_n`` 0 to 5 cycles after
+       a write's last edge, no repeated write)
    * - S5
      - Scan capture paths between clock domains were never checked for hold.
      - medium
