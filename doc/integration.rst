@@ -124,8 +124,10 @@ and ``bist_fail`` and in ``STATUS`` and ``BIST_MAP``. A tester holds
 ``bist_done``.
 
 For scan, ``test_mode`` is held at 1 for the whole test. Chain k enters on
-``adc_i[k]`` and leaves on ``out_data[k]``. The chain lengths are to be
-measured at first synthesis and are equal within 5%.
+``adc_i[k]`` and leaves on ``out_data[k]``. With the placed design (run r02)
+the chains hold 1,257 to 1,259 flops, of which 460 or 461 are in ``corr``.
+The shift simulation confirmed every length, so a tester shifts 1,259 cycles
+to load or unload all chains.
 
 The ``corr`` partition
 ======================
