@@ -649,5 +649,5 @@ written from this specification and the interface specification.
    ============================ ======= ======= ======= ==========================
    ``corr_cycles_per_period``   corr    213     200     200 (``corr`` bench, all runs)
    ``corr_latency_cycles``      corr    38      36      36 (``corr`` bench, all runs)
-   ``bist_cycles``              chip    12,000  10,267  chip bench, pending
+   ``bist_cycles``              chip    12,000  10,267  10,267 (chip bench, every run)
    ============================ ======= ======= ======= ==========================

@@ -21,9 +21,9 @@ Benches
    ``corr``   thresh       every threshold and enable bit, hits at exactly M = T
    ``corr``   bist         March C- with planted compare failures per bank
    ``corr``   workload     sustained traffic on eight channels, figures, power activity
-   chip       bist         BIST time from the ``rst_n`` release, status and map
-   chip       spi          every register at sixteen clock phases (R2, case 4)
-   chip       detect       detection, reports, interrupt and stream of L = 32
+   chip       bist         BIST exactly 10,267 cycles, a reset mid-BIST, status and map
+   chip       spi          every register at sixteen clock phases, second reads (R2)
+   chip       detect       detection, reports, interrupt, stream of L = 32, FIFO burst
    chip       streams      eight simultaneous detections at L = 960 (R5, case 3)
    chip       resets       each reset alone and together, mid-traffic (R6)
    chip       workload     sustained traffic, spectrum windows, power activity
@@ -56,6 +56,27 @@ formal check did not finish.
    BIST read enable pin stuck at 1 (bank 1)         seen only when BIST starts during a running slot, which
                                                     the interface does not allow
    ================================================ ===========================================================
+
+.. table:: Surviving mutants of the chip, default draw
+
+   ================================================ ===========================================================
+   mutant                                           why no pin changes
+   ================================================ ===========================================================
+   frame buffer 1 ``bist_en_q`` stuck at 0          that buffer skips BIST, the fault-free model passes anyway,
+                                                    and what BIST leaves is never streamed
+   history bank 2 ``men`` forced by ``write``       extra enables only in cycles with no read or write
+   ``corr_run`` not reset                           its input is 0 through reset, and the correlator leaves
+                                                    reset after it has sampled that 0
+   ================================================ ===========================================================
+
+A second draw (``--seed 2``) of the chip's mutants catches 23 of 30 over all
+modules, under the bar of 26, and 18 of 20 in control logic. Most of its
+survivors change only memory contents after BIST that are never read, or
+start values that are overwritten before use. One of them, the index that
+the detector keeps for a channel-7 peak just before two back-to-back slots
+across a period boundary, is observable and has no test yet. This is an
+open weakness of the chip bench. The default draw, which CI runs, catches
+28 of 30 and 19 of 20.
 
 Not covered
 -----------
