@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 LEVELS := corr rangiroa
-STAGES := synth netlist floorplan pdn gpl place views run
+STAGES := synth netlist floorplan pdn gpl place cts grt drt fill final gds views run
 
 # TOOLS AND KIT
 export NUM_THREADS ?= 8
@@ -28,6 +28,19 @@ KIT_LEFS := $(TECH_LEF) \
 KIT_LIBS_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+KIT_LIBS_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+KIT_LIBS_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+export KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(KIT)/sg13g2_sram/gds/$(SRAM).gds \
+  $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+  $(PLATFORM)/gds/bondpad_70x70.gds
+export LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+KLAYOUT ?= klayout
 
 # SETTINGS OF BOTH LEVELS
 export CLOCK_PERIOD ?= 7.5117
@@ -44,6 +57,33 @@ export SHIFT_CYCLES ?= 6
 export CHECK_SETUP_FLAGS ?= -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 export GPL_ARGS ?= -timing_driven
 export DPL_MAX_DISPLACEMENT ?= 1000
+
+# CLOCK TREE AND REPAIR
+# A session loads the slow corner alone unless its recipe names more.
+# The kit's Liberty limits every net to a fanout of 8, the tree's too.
+export CORNERS := slow
+export REPAIR_CORNERS ?= slow fast
+export CTS_CLUSTER_SIZE ?= 8
+export CTS_CLUSTER_DIAMETER ?= 60
+export CTS_BUF_DISTANCE ?= 100
+export SETUP_MARGIN ?= 0.05
+export SLEW_MARGIN ?= 25
+export CAP_MARGIN ?= 20
+# Extracted wires took 0.17 ns of hold from the SRAM address paths, whose
+# hold time is 0.76 ns at the slow corner, against the global-route estimate.
+export HOLD_MARGIN ?= 0.2
+
+# ROUTING
+# Metal2 carries most pin access, so global routing leaves it the most room.
+export GRT_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ANTENNA_CELL ?= sg13g2_antennanp
+export ANTENNA_ITERATIONS ?= 5
+export DRT_END_ITERATION ?= 64
+
+# FILL AND VIEWS
+# Plain fill only: the kit's decap cells break Metal1 spacing (M1.b).
+export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export VIEW_CORNERS ?= slow typ fast
 
 ifeq ($(LEVEL),)
 
@@ -99,6 +139,21 @@ check-floorplan:
 clean-flow:
 	rm -rf $(addprefix build/,$(LEVELS))
 
+# NETLIST SIMULATIONS
+# A level's netlists are written from its databases at STAGE, or NETLIST names
+# the files. The chip's chains run through the partition's netlist.
+SIM_LEVEL ?= rangiroa
+STAGE ?= place
+NETLIST ?=
+.PHONY: scan-sim reset-sim
+
+scan-sim:
+	$(PYTHON) scripts/scan_shift.py --level $(SIM_LEVEL) --stage $(STAGE) $(if $(NETLIST),--netlist $(NETLIST))
+
+reset-sim:
+	$(PYTHON) scripts/reset_x.py --source rtl
+	$(PYTHON) scripts/reset_x.py $(if $(NETLIST),--netlist $(NETLIST),--source synth)
+
 else
 
 # LEVEL SETTINGS
@@ -108,6 +163,8 @@ export DESIGN := $(LEVEL)
 export BUILD_DIR := build/$(LEVEL)
 export SYNTH_LIBS := $(KIT_LIBS_SLOW)
 export LIB_SLOW := $(KIT_LIBS_SLOW) $(LEVEL_LIBS_SLOW)
+export LIB_TYP := $(KIT_LIBS_TYP) $(LEVEL_LIBS_TYP)
+export LIB_FAST := $(KIT_LIBS_FAST) $(LEVEL_LIBS_FAST)
 export LEF_FILES := $(KIT_LEFS) $(LEVEL_LEFS)
 export SDC_FILE ?= constraints/$(LEVEL)_func.sdc
 
@@ -129,6 +186,12 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 gpl: $(BUILD_DIR)/gpl.odb
 place: $(BUILD_DIR)/place.odb
+cts: $(BUILD_DIR)/cts.odb
+grt: $(BUILD_DIR)/grt.odb
+drt: $(BUILD_DIR)/drt.odb
+fill: $(BUILD_DIR)/fill.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 views: $(BUILD_DIR)/views.stamp
 
 # A Tcl or Python script of one's own in the level's settings
@@ -161,8 +224,27 @@ $(BUILD_DIR)/gpl.inputs: $(BUILD_DIR)/pdn.inputs FORCE
 $(BUILD_DIR)/place.inputs: $(BUILD_DIR)/gpl.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/place.tcl --vars $(PLACE_VARS)
 
-$(BUILD_DIR)/views.inputs: $(BUILD_DIR)/place.inputs FORCE
-	@$(STAMP) $@ --files $< flow/common/views.tcl
+$(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place.inputs FORCE
+	@$(STAMP) $@ --files $< flow/common/cts.tcl $(LIB_TYP) $(LIB_FAST) --vars $(CTS_VARS)
+
+$(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/cts.inputs FORCE
+	@$(STAMP) $@ --files $< flow/common/grt.tcl --vars $(GRT_VARS)
+
+$(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/grt.inputs FORCE
+	@$(STAMP) $@ --files $< flow/common/drt.tcl --vars $(DRT_VARS)
+
+$(BUILD_DIR)/fill.inputs: $(BUILD_DIR)/drt.inputs FORCE
+	@$(STAMP) $@ --files $< flow/common/fill.tcl --vars FILL_CELLS
+
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/fill.inputs FORCE
+	@$(STAMP) $@ --files $< flow/common/final.tcl $(RCX_RULES)
+
+$(BUILD_DIR)/gds.inputs: $(BUILD_DIR)/final.inputs FORCE
+	@$(STAMP) $@ --files $< flow/scripts/stream.py $(GDS_SCRIPTS) $(KIT_GDS) $(LEVEL_GDS) $(LAYER_MAP) \
+	  --vars $(GDS_VARS)
+
+$(BUILD_DIR)/views.inputs: $(BUILD_DIR)/gds.inputs FORCE
+	@$(STAMP) $@ --files $< flow/common/views.tcl --vars VIEW_CORNERS
 
 # STAGES
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
@@ -187,8 +269,35 @@ $(BUILD_DIR)/gpl.odb: $(BUILD_DIR)/gpl.inputs $(BUILD_DIR)/pdn.odb
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.inputs $(BUILD_DIR)/gpl.odb
 	$(OR_TCL) flow/common/place.tcl $(LOG)
 
-$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/views.inputs $(BUILD_DIR)/place.odb
-	$(OR_TCL) flow/common/views.tcl $(LOG)
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs $(BUILD_DIR)/place.odb
+	CORNERS="$(REPAIR_CORNERS)" $(OR_TCL) flow/common/cts.tcl $(LOG)
+
+$(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.inputs $(BUILD_DIR)/cts.odb
+	CORNERS="$(REPAIR_CORNERS)" $(OR_TCL) flow/common/grt.tcl $(LOG)
+
+$(BUILD_DIR)/drt.odb: $(BUILD_DIR)/drt.inputs $(BUILD_DIR)/grt.odb
+	$(OR_TCL) flow/common/drt.tcl $(LOG)
+
+$(BUILD_DIR)/fill.odb: $(BUILD_DIR)/fill.inputs $(BUILD_DIR)/drt.odb
+	$(OR_TCL) flow/common/fill.tcl $(LOG)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs $(BUILD_DIR)/fill.odb
+	$(OR_TCL) flow/common/final.tcl $(LOG)
+
+# KLayout streams the final DEF with the kit's cells and layer map.
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.inputs $(BUILD_DIR)/final.odb
+	$(KLAYOUT) -b -zz -r flow/scripts/stream.py 2>&1 | tee $(BUILD_DIR)/gds.log
+	$(GDS_FINISH)
+
+# Each timing view is written in a session of its own, with only its corner
+# loaded: with several, every view would get the slow clock-to-output.
+$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/views.inputs $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
+	mkdir -p $(BUILD_DIR)/views
+	for corner in $(VIEW_CORNERS); do \
+	  CORNERS=$$corner $(OR_TCL) flow/common/views.tcl 2>&1 | tee $(BUILD_DIR)/views_$$corner.log; \
+	done
+	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/$(DESIGN).gds
+	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/views/$(DESIGN).v
 	cp $(BUILD_DIR)/views.inputs $@
 
 endif

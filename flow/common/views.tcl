@@ -1,12 +1,22 @@
 source $::env(FLOW_DIR)/common/load.tcl
 
 # PARTITION VIEWS
-# Placement views, so that the chip can start before the partition has its
-# clock tree. The SDC leaves out the clock pin's driving cell while views are
-# written: into the unbuffered clock net it would publish a tree of several
-# ns. The abstract keeps the TopMetal1 supply straps as pins.
+# One corner a session. The SDC leaves out the clock pin's driving cell while
+# views are written, since write_timing_model would add it to every arc.
+set corner $::env(CORNERS)
 set ::writing_views 1
-load_stage place
-write_abstract_lef $::env(BUILD_DIR)/$::env(DESIGN).lef
-write_timing_model -library_name $::env(DESIGN)_slow -cell_name $::env(DESIGN) \
-  $::env(BUILD_DIR)/$::env(DESIGN)_slow.lib
+set ::clock_tree_built 1
+load_stage final
+read_extracted $::env(BUILD_DIR)/final.spef $corner
+
+# The insertion delay stays in the model, for the chip's tree to balance.
+set_clock_latency -source 0 [all_clocks]
+set views $::env(BUILD_DIR)/views
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
+  $views/$::env(DESIGN)_$corner.lib
+
+# The abstract keeps the TopMetal1 supply straps as pins.
+if {$corner eq "slow"} {
+  write_abstract_lef $views/$::env(DESIGN).lef
+}
+report_clock_latency -digits 3

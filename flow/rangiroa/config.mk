@@ -1,6 +1,10 @@
 # PARTITION VIEWS
-LEVEL_LEFS := build/corr/corr.lef
-LEVEL_LIBS_SLOW := build/corr/corr_slow.lib
+# The routed partition's views, each corner's Liberty from a session of its own
+LEVEL_LEFS := build/corr/views/corr.lef
+LEVEL_LIBS_SLOW := build/corr/views/corr_slow.lib
+LEVEL_LIBS_TYP := build/corr/views/corr_typ.lib
+LEVEL_LIBS_FAST := build/corr/views/corr_fast.lib
+LEVEL_GDS := build/corr/views/corr.gds
 LEVEL_VIEWS := build/corr/views.stamp
 
 # SYNTHESIS
@@ -34,6 +38,10 @@ PDN_VARS :=
 # several clocks, although path reports show only adc_clk past the test clock
 # mux; that check is left out until the chip constraints explain it.
 export CHECK_SETUP_FLAGS ?= -unconstrained_endpoints -no_clock -loops -generated_clocks
+# out_clk is the forwarded clock's own port. The generated clock out_clk is
+# created on it and the output data is timed against it there, so the port
+# itself has no required time of its own.
+export UNCONSTRAINED_PORTS ?= out_clk
 export PLACE_DENSITY ?= 0.60
 export SCAN_ENABLE ?= u_pad_scan_en/p2c
 # Each chip segment takes the net of the partition's scan input as its head
@@ -41,6 +49,34 @@ export SCAN_ENABLE ?= u_pad_scan_en/p2c
 export SCAN_HEADS ?= u_corr/scan_in[{}]
 export SCAN_TAILS ?= u_corr/scan_in[{}]
 export PAD_RING ?= 1
-GPL_VARS := CHECK_SETUP_FLAGS FREE_CASE_PORTS SHIFT_CYCLES PLACE_DENSITY GRT_ADJUSTMENT GPL_ARGS \
+GPL_VARS := CHECK_SETUP_FLAGS UNCONSTRAINED_PORTS FREE_CASE_PORTS SHIFT_CYCLES PLACE_DENSITY GRT_ADJUSTMENT GPL_ARGS \
   SCAN_ENABLE SCAN_HEADS SCAN_TAILS SCAN_CHAINS SCAN_NOT_LAST MIN_ROUTING_LAYER MAX_ROUTING_LAYER NUM_THREADS PAD_RING
 PLACE_VARS := NUM_THREADS DPL_MAX_DISPLACEMENT
+
+# CLOCK TREE AND REPAIR
+# The tree reaches the partition's clock pin too, balanced to the insertion
+# delay that its timing views publish.
+CTS_VARS := REPAIR_CORNERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN \
+  SLEW_MARGIN CAP_MARGIN NUM_THREADS
+
+# ROUTING
+export PARTITION_INSTANCES ?= u_corr
+GRT_VARS := GRT_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN \
+  CAP_MARGIN NUM_THREADS \
+  PARTITION_INSTANCES
+DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS
+
+# LAYOUT
+# The kit's seal ring script takes the die's height as its width.
+export FILL_EDGE_MARGIN ?= 45               # seal ring and its clearance
+SEALRING := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
+DIE_SIZE = $(shell $(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["die_um"])' \
+  $(BUILD_DIR)/floorplan.json)
+GDS_SCRIPTS := flow/scripts/density_fill.py $(SEALRING)
+GDS_VARS := FILL_EDGE_MARGIN
+define GDS_FINISH
+PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz -r $(SEALRING) \
+	  -rd width=$(word 2,$(DIE_SIZE)) -rd height=$(word 1,$(DIE_SIZE)) \
+	  -rd input=$(BUILD_DIR)/final.gds -rd output=$(BUILD_DIR)/final.gds 2>&1 | tee -a $(BUILD_DIR)/gds.log
+	$(KLAYOUT) -b -r flow/scripts/density_fill.py 2>&1 | tee -a $(BUILD_DIR)/gds.log
+endef
