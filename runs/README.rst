@@ -15,7 +15,8 @@ fill. A record of each row is in the file that the first column names.
    r01-corr-place (final)         corr     placement  0.00     0.00      not run   none       not run     about 513,700
    r02-chip-place (first)         rangiroa placement  -2.07    -23.18    not run   none       not run     not recorded
    r02-chip-place (final)         rangiroa placement  -0.90    -13.08    not run   none       not run     about 598,000
-   r03-corr-route                 corr     sign-off   +0.333   0.00      +0.039    0          0           591,308
+   r03-corr-route (first)         corr     sign-off   +0.333   0.00      +0.039    0          0           591,308
+   r03-corr-route (second)        corr     sign-off   +0.288   0.00      +0.014    0          0           591,583
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has

@@ -67,3 +67,33 @@ written by a run with ``--record`` once the port is buffered.
 The drop is small because the partition is fed at every TopMetal1 pin; the
 chip's grid carries the real feed. Density rules were not checked at this
 level.
+
+Second run: SIGNOFF PASS
+------------------------
+
+The partition's output ports now get a buffer even where the port's net
+also feeds logic inside, and the routed database was rebuilt with it. The
+second full run, with ``--record``, passed every check::
+
+   PASS  electrical   28 of 28 items passed, 101 s
+   PASS  drc          3 of 3 items passed, 1000 s
+   SIGNOFF PASS corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. table:: First and second run
+
+   ====================== ============= =============
+   figure                 first         second
+   ====================== ============= =============
+   verdict                FAIL          PASS
+   setup slack            +0.333 ns     +0.288 ns
+   hold slack             +0.039 ns     +0.014 ns
+   clock skew             0.187 ns      0.187 ns
+   placed cells           37,639        37,748
+   power                  87.7 mW       87.7 mW
+   static IR drop         0.04%         0.07%
+   ====================== ============= =============
+
+The hold slack of 14 ps at the fast corner is thin. The chip's flat timing
+will show whether the partition keeps it when its boundary is driven by the
+chip's own registers. The figures are recorded in the run file of the
+sign-off command (``runs/signoff.csv``).

@@ -21,31 +21,37 @@ the frame buffers below it and beside the ADC notch at the lower left.
 
 ## Status
 
-Figures are from commit 399a7f3 (runs r01 and r02 and the sign-off runs of
-the benches on that commit). Both levels are placed at the real clock. The
-clock tree, routing, GDS and the full sign-off run are not done yet, so
-nothing is signed off. RTL freeze has not been declared.
+The partition `corr` is signed off: a full `signoff run` on commit 5200daf
+gave SIGNOFF PASS, with every check passed (run r03). The chip `rangiroa`
+is placed at the real clock around the routed `corr`, and its clock tree,
+routing, GDS and full sign-off run are not done, so the chip is not signed
+off. RTL freeze has not been declared. Chip figures are from commit 399a7f3
+(run r02); the bench figures hold on both commits.
 
 | target | limit | measured | where | state |
 |---|---|---|---|---|
-| core clock, slow corner | 7.5117 ns | corr WNS 0.00 ns, chip core clock +0.27 ns | placement, ideal clocks (r01, r02) | open: not routed |
-| output port `out_*` | 6.8 ns max, -1.5 ns min | -0.90 ns with ideal clocks | placement (r02) | open: judged after the clock tree |
-| SRAM read path slack | at least 0.3 ns | 1.535 ns | placement (r01, r02) | open: not routed |
+| core clock, slow corner, `corr` | 7.5117 ns | setup +0.288 ns, hold +0.014 ns, every mode and corner | sign-off (r03) | met |
+| core clock, slow corner, chip | 7.5117 ns | core clock +0.27 ns | placement, ideal clocks (r02) | open: not routed |
+| output port `out_*` | 6.8 ns max, -1.5 ns min | -0.90 ns with ideal clocks | placement (r02) | open |
+| SRAM read path slack | at least 0.3 ns | 1.535 ns | placement (r01, r02) | open: own check on the routed layout not written |
 | correlator cycles per sample period | at most 213 | 200 | `corr` bench | met |
 | correlator decision latency | at most 38 cycles | 36 | `corr` bench | met |
 | BIST time from reset release | at most 12,000 cycles | 10,267 | chip bench | met |
-| core utilization | 46% | corr 45.8%, chip L 45.0% | placement (r01, r02) | open: outline not frozen |
-| scan chains | 8, lengths within 5% | 8 of 1,257 to 1,259 flops | placement (r02) | open: not simulated |
-| cells | 32,000 planned | 22,852 corr and 18,106 chip at synthesis | first synthesis | above plan, sizes corrected |
-| static IR drop | 3% per rail (2% chip, 1% corr) | not measured | | open |
-| sign-off | SIGNOFF PASS at both levels | lock, design, bench, coverage and mutants pass at both levels | `signoff run --only` | open |
+| core utilization | 46% | `corr` 45.8% at placement, chip L 45.0% | placement (r01, r02) | open: outline not frozen |
+| scan chains | 8, lengths within 5% | 1,257 to 1,259 flops, shift simulation passes | placement (r02) | open: final netlist |
+| cells | 32,000 planned | 22,852 `corr` and 18,106 chip at synthesis | first synthesis | above plan, sizes corrected |
+| static IR drop | 3% per rail (2% chip, 1% `corr`) | `corr` 0.07% fed at its pins | sign-off (r03) | open at the chip |
+| DRC and LVS | no marker | `corr` 0 markers, LVS pass | sign-off (r03) | open at the chip |
+| sign-off | SIGNOFF PASS at both levels | `corr` PASS; chip lock, design, bench, coverage and mutants pass | `signoff run` | open at the chip |
 
-Open work, in order: clock trees, routing and GDS with seal ring and fill at
-both levels, the full `signoff run` of each level, the project's own
-scripts on the final layout (scan shift and four-state reset simulation,
-flat timing, SRAM path slack, clock slew, TopMetal2 spacing, supply pad
-current), then RTL freeze with the outline stated. Mutant survivors and
-what the benches do not cover are listed in the verification notes.
+Open work, in order: the chip's clock tree (the first attempt timed the
+flow's scan-enable exception against the output clock and must be redone),
+routing and GDS with seal ring and fill, the chip's full `signoff run`, the
+project's own scripts on the final layout (flat timing, SRAM path slack,
+clock slew, TopMetal2 spacing, supply pad current, and the scan and reset
+simulations on the final netlist), then RTL freeze with the outline stated.
+Mutant survivors, a weaker second mutant draw at the chip and what the
+benches do not cover are listed in the verification notes.
 
 ## Tools
 
