@@ -17,6 +17,7 @@ fill. A record of each row is in the file that the first column names.
    r02-chip-place (final)         rangiroa placement  -0.90    -13.08    not run   none       not run     about 598,000
    r03-corr-route (first)         corr     sign-off   +0.333   0.00      +0.039    0          0           591,308
    r03-corr-route (second)        corr     sign-off   +0.288   0.00      +0.014    0          0           591,583
+   r04-chip-cts (attempt 1)       rangiroa clock tree -2.919   -307.5    -37.321   not run    not run     not recorded
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has

@@ -10,6 +10,42 @@ if {!$::env(PAD_RING)} {
   buffer_ports
 }
 
+# PAD CLOCK ROOTS
+# The board side of a pad is dont_touch, so the tree builder must start each
+# tree at the pad's core-side pin. The clocks are moved there for the build
+# only, and a clock created on an output port is left out; the SDC is read
+# again once the tree stands.
+if {$::env(PAD_RING)} {
+  foreach clock [all_clocks] {
+    set name [get_property $clock name]
+    set ports {}
+    foreach pin [get_property $clock sources] {
+      if {[$pin is_top_level_port]} {
+        lappend ports $pin
+      }
+    }
+    if {![llength $ports]} {
+      continue
+    }
+    if {[get_property $clock is_generated]} {
+      delete_generated_clock $clock
+      continue
+    }
+    set net [[[ord::get_db_block] findBTerm [sta::get_full_name [lindex $ports 0]]] getNet]
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isPad]} {
+        continue
+      }
+      foreach pin [[$iterm getInst] getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [$pin getNet] ne $net} {
+          create_clock -name $name -period [get_property $clock period] \
+            [get_pins [[$iterm getInst] getName]/[[$pin getMTerm] getName]]
+        }
+      }
+    }
+  }
+}
+
 # CLOCK TREE
 # Leaf clusters stay within the kit's fanout limit of 8, and the root's long
 # wires get a buffer every CTS_BUF_DISTANCE microns.

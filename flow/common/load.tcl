@@ -36,11 +36,23 @@ proc read_constraints {} {
   # A functional SDC that only ties it gives it no clock, so it gets one here.
   # Its delay is added beside any that the SDC gives, because an input delay
   # against a register's clock pin cannot be replaced once the tree is built.
+  # In shift mode every register runs on clk through the test clock muxes,
+  # so the enable's paths to registers of the other clocks are false; their
+  # multicycle would otherwise count in those clocks' periods.
+  set other_clocks {}
+  foreach clock [all_clocks] {
+    if {[get_property $clock name] ne "clk"} {
+      lappend other_clocks $clock
+    }
+  }
   foreach port $::env(FREE_CASE_PORTS) {
     unset_case_analysis [get_ports $port]
     set_input_delay 0.0 -clock clk -add_delay [get_ports $port]
-    set_multicycle_path -setup $::env(SHIFT_CYCLES) -from [get_ports $port]
-    set_multicycle_path -hold [expr {$::env(SHIFT_CYCLES) - 1}] -from [get_ports $port]
+    set_multicycle_path -setup $::env(SHIFT_CYCLES) -from [get_ports $port] -to [get_clocks clk]
+    set_multicycle_path -hold [expr {$::env(SHIFT_CYCLES) - 1}] -from [get_ports $port] -to [get_clocks clk]
+    if {[llength $other_clocks]} {
+      set_false_path -from [get_ports $port] -to $other_clocks
+    }
   }
 
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -36,8 +36,9 @@ PDN_VARS :=
 # PLACEMENT
 # check_setup reports the 308 clock pins of the adc_clk registers as having
 # several clocks, although path reports show only adc_clk past the test clock
-# mux; that check is left out until the chip constraints explain it.
-export CHECK_SETUP_FLAGS ?= -unconstrained_endpoints -no_clock -loops -generated_clocks
+# mux; that check is left out until the chip constraints explain it. The
+# Makefile sets the flags of both levels first, so this one replaces them.
+export CHECK_SETUP_FLAGS = -unconstrained_endpoints -no_clock -loops -generated_clocks
 # out_clk is the forwarded clock's own port. The generated clock out_clk is
 # created on it and the output data is timed against it there, so the port
 # itself has no required time of its own.

@@ -74,14 +74,14 @@ def fill(keep_off, target, width, height, x_pitch, y_pitch, y_origin):
 # Name, drawn layer, the space kept to drawn shapes, then each pass's
 # rectangle, pitch and origin; the fill goes on datatype 22. Later passes take
 # the gaps that earlier ones leave, such as those between Metal1 rails.
-squares = [(3.0, 3.0, 4.2, 4.2, margin), (1.6, 1.6, 2.2, 2.2, margin)]
+squares = [(3.0, 3.0, 4.2, 4.2, margin), (1.6, 1.6, 2.2, 2.2, margin), (1.0, 1.0, 1.5, 1.5, margin)]
 rails = [(1.2, 2.0, 1.7, 3.78, row_origin + 0.89)]
 metals = [
-    ("Metal1", 8, 0.6, squares + rails),
-    ("Metal2", 10, 0.6, squares),
-    ("Metal3", 30, 0.6, squares),
-    ("Metal4", 50, 0.6, squares),
-    ("Metal5", 67, 0.6, squares),
+    ("Metal1", 8, 0.45, squares[:2] + rails + squares[2:]),
+    ("Metal2", 10, 0.45, squares),
+    ("Metal3", 30, 0.45, squares),
+    ("Metal4", 50, 0.45, squares),
+    ("Metal5", 67, 0.45, squares),
     ("TopMetal1", 126, 3.2, [(6.0, 6.0, 10.0, 10.0, margin)]),
     ("TopMetal2", 134, 3.2, [(6.0, 6.0, 10.0, 10.0, margin)]),
 ]
