@@ -49,6 +49,6 @@ Next
 ----
 
 The clock gates' clock pins must leave the macro tree before the build and
-join the register tree after it, as the SRAM clock pins do in the kit's
-known practice, so that gated and plain flops see the same insertion. Only
+join the register tree after it, the treatment that SRAM clock pins get,
+so that gated and plain flops see the same insertion. Only
 then is hold repair judged again.
