@@ -23,16 +23,18 @@ the frame buffers below it and beside the ADC notch at the lower left.
 
 The partition `corr` is signed off: a full `signoff run` on commit 5200daf
 gave SIGNOFF PASS, with every check passed (run r03). The chip `rangiroa`
-is placed at the real clock around the routed `corr`, and its clock tree,
-routing, GDS and full sign-off run are not done, so the chip is not signed
-off. RTL freeze has not been declared. Chip figures are from commit 399a7f3
-(run r02); the bench figures hold on both commits.
+is placed at the real clock around the routed `corr`, but its clock tree
+does not converge yet (run r04), and its routing, GDS and full sign-off run
+are not done, so the chip is not signed off. RTL freeze has not been
+declared. Chip placement figures are from commit 399a7f3 (run r02) and the
+clock tree attempts from commit 34a5b36 (run r04); the bench figures hold
+on all three commits.
 
 | target | limit | measured | where | state |
 |---|---|---|---|---|
 | core clock, slow corner, `corr` | 7.5117 ns | setup +0.288 ns, hold +0.014 ns, every mode and corner | sign-off (r03) | met |
 | core clock, slow corner, chip | 7.5117 ns | core clock +0.27 ns | placement, ideal clocks (r02) | open: not routed |
-| output port `out_*` | 6.8 ns max, -1.5 ns min | -0.90 ns with ideal clocks | placement (r02) | open |
+| output port `out_*` | 6.8 ns max, -1.5 ns min | +3.79 ns setup, +0.167 ns hold with propagated clocks (-0.90 ns ideal) | clock tree database (r04) | open: not routed |
 | SRAM read path slack | at least 0.3 ns | 1.535 ns | placement (r01, r02) | open: own check on the routed layout not written |
 | correlator cycles per sample period | at most 213 | 200 | `corr` bench | met |
 | correlator decision latency | at most 38 cycles | 36 | `corr` bench | met |
@@ -44,9 +46,8 @@ off. RTL freeze has not been declared. Chip figures are from commit 399a7f3
 | DRC and LVS | no marker | `corr` 0 markers, LVS pass | sign-off (r03) | open at the chip |
 | sign-off | SIGNOFF PASS at both levels | `corr` PASS; chip lock, design, bench, coverage and mutants pass | `signoff run` | open at the chip |
 
-Open work, in order: the chip's clock tree (the first attempt timed the
-flow's scan-enable exception against the output clock and must be redone),
-routing and GDS with seal ring and fill, the chip's full `signoff run`, the
+Open work, in order: the chip's clock tree (gated flops arrive 2.8 ns
+before plain flops, so hold repair runs out of buffers), routing and GDS with seal ring and fill, the chip's full `signoff run`, the
 project's own scripts on the final layout (flat timing, SRAM path slack,
 clock slew, TopMetal2 spacing, supply pad current, and the scan and reset
 simulations on the final netlist), then RTL freeze with the outline stated.
