@@ -225,7 +225,7 @@ $(BUILD_DIR)/place.inputs: $(BUILD_DIR)/gpl.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/place.tcl --vars $(PLACE_VARS)
 
 $(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place.inputs FORCE
-	@$(STAMP) $@ --files $< flow/common/cts.tcl $(LIB_TYP) $(LIB_FAST) --vars $(CTS_VARS)
+	@$(STAMP) $@ --files $< flow/common/cts.tcl $(CTS_HOOK) $(LIB_TYP) $(LIB_FAST) --vars $(CTS_VARS)
 
 $(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/cts.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/grt.tcl --vars $(GRT_VARS)
@@ -270,7 +270,7 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.inputs $(BUILD_DIR)/gpl.odb
 	$(OR_TCL) flow/common/place.tcl $(LOG)
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs $(BUILD_DIR)/place.odb
-	CORNERS="$(REPAIR_CORNERS)" $(OR_TCL) flow/common/cts.tcl $(LOG)
+	CORNERS="$(REPAIR_CORNERS)" $(OR_TCL) $(or $(CTS_HOOK),flow/common/cts.tcl) $(LOG)
 
 $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.inputs $(BUILD_DIR)/cts.odb
 	CORNERS="$(REPAIR_CORNERS)" $(OR_TCL) flow/common/grt.tcl $(LOG)

@@ -18,6 +18,7 @@ fill. A record of each row is in the file that the first column names.
    r03-corr-route (first)         corr     sign-off   +0.333   0.00      +0.039    0          0           591,308
    r03-corr-route (second)        corr     sign-off   +0.288   0.00      +0.014    0          0           591,583
    r04-chip-cts (attempt 1)       rangiroa clock tree -2.919   -307.5    -37.321   not run    not run     not recorded
+   r04-chip-cts (attempt 3)       rangiroa clock tree -1.666   -44.12    -5.339    not run    not run     not recorded
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has

@@ -37,7 +37,7 @@ Figures
    worst slack (ns)       -0.38      +0.18
    SRAM read slack (ns)   0.376      1.535
    utilization            44.0%      45.8%
-   placed cells           about 34,000 34,393
+   placed cells           ~34,000    34,393
    ====================== ========== ==========
 
 The worst path of the final run, from the report::

@@ -57,8 +57,12 @@ PLACE_VARS := NUM_THREADS DPL_MAX_DISPLACEMENT
 # CLOCK TREE AND REPAIR
 # The tree reaches the partition's clock pin too, balanced to the insertion
 # delay that its timing views publish.
+# The chip's own script moves the clock gates from the macro tree to the
+# register tree once the tree is built, and then runs the common one.
+CTS_HOOK := flow/rangiroa/cts_gates.tcl
+export CTS_GATE_CELLS ?= sg13g2_slgcp_1 sg13g2_lgcp_1
 CTS_VARS := REPAIR_CORNERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN \
-  SLEW_MARGIN CAP_MARGIN NUM_THREADS
+  SLEW_MARGIN CAP_MARGIN NUM_THREADS CTS_GATE_CELLS
 
 # ROUTING
 export PARTITION_INSTANCES ?= u_corr

@@ -1,0 +1,192 @@
+# TREE WALKS
+proc is_clock_buffer {inst} {
+  string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+proc pin_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  get_property $pin arrival_max_rise
+}
+
+proc clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+      return $net
+    }
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net $input
+  }
+}
+
+# Clock pins of a gate's branch, through its buffers
+proc branch_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[branch_sinks $output]
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
+}
+
+proc distance {a b} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {(abs($ax - $bx) + abs($ay - $by)) / double($dbu)}
+}
+
+proc remove_idle_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![is_clock_buffer $inst] || ![string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]])} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+# GATES TO THE REGISTER TREE
+proc move_clock_gates {} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # Gates and their branches
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(CTS_GATE_CELLS)} {
+      set clock [$inst findITerm CLK]
+      set gated [[$inst findITerm GCLK] getNet]
+      if {[$clock getNet] eq "NULL" || $gated eq "NULL"} {
+        continue
+      }
+      set sinks [branch_sinks $gated]
+      if {![llength $sinks]} {
+        continue
+      }
+      set arrivals {}
+      foreach sink $sinks {
+        lappend arrivals [pin_arrival $sink]
+      }
+      set clock_arrival [pin_arrival $clock]
+      lappend gates [list $inst [clock_root [$clock getNet]] $clock_arrival \
+        [expr {[mean $arrivals] - $clock_arrival}]]
+    }
+  }
+
+  # Register tree nets of each root, with their plain flops' mean arrival
+  set taps [dict create]
+  set targets [dict create]
+  foreach root [lsort -unique [lmap gate $gates {[lindex $gate 1] getName}]] {
+    set candidates {}
+    set flops {}
+    foreach net [$block getNets] {
+      if {![string match *${root}_regs [$net getName]]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+        continue
+      }
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        incr loads
+        if {![is_clock_buffer [$iterm getInst]]} {
+          lappend flops [pin_arrival $iterm]
+        }
+      }
+      lappend candidates [list $net [$driver getInst] [pin_arrival $driver] $loads]
+    }
+    dict set taps $root $candidates
+    dict set targets $root [mean $flops]
+    puts [format "cts_gates: %s register tree %d nets, plain flops at %.3f ns" \
+      $root [llength $candidates] [mean $flops]]
+  }
+
+  # Each gate to the tap that best meets the target; near taps are preferred
+  # because the new wire is not yet buffered.
+  foreach gate $gates {
+    lassign $gate inst root clock_arrival branch
+    set name [$root getName]
+    if {![dict exists $taps $name] || ![llength [dict get $taps $name]]} {
+      continue
+    }
+    set wanted [expr {[dict get $targets $name] - $branch}]
+    set best {}
+    set best_cost 1e9
+    set index 0
+    foreach tap [dict get $taps $name] {
+      lassign $tap net driver arrival loads
+      if {$loads < 8} {
+        set cost [expr {abs($arrival - $wanted) + 0.001 * [distance $inst $driver]}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best $index
+        }
+      }
+      incr index
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign [lindex [dict get $taps $name] $best] net driver arrival loads
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect $net
+    dict set taps $name [lreplace [dict get $taps $name] $best $best [list $net $driver $arrival [incr loads]]]
+    puts [format "cts_gates: %s %.3f -> %.3f ns on %s (branch %.3f ns, %.0f um)" [$inst getName] \
+      $clock_arrival $arrival [$net getName] $branch [distance $inst $driver]]
+  }
+  puts "cts_gates: [remove_idle_buffers] idle macro tree buffers removed"
+  unset_propagated_clock [all_clocks]
+}
+
+# CLOCK TREE
+# The tree builder puts clock gates on its macro tree beside the partition's
+# clock pin, where they miss the register tree's delay buffers. Each gate's
+# clock pin is therefore moved to the register tree net whose arrival, plus
+# the gate's own branch, best meets the plain flops' mean arrival, as soon as
+# the tree stands and ahead of the common script's repair.
+rename clock_tree_synthesis build_clock_tree
+proc clock_tree_synthesis {args} {
+  build_clock_tree {*}$args
+  move_clock_gates
+}
+
+source $::env(FLOW_DIR)/common/cts.tcl
