@@ -23,11 +23,11 @@ the frame buffers below it and beside the ADC notch at the lower left.
 
 The partition `corr` is signed off: a full `signoff run` on commit 5200daf
 gave SIGNOFF PASS, with every check passed (run r03). The chip `rangiroa`
-is placed at the real clock around the routed `corr`, but its clock tree
-does not converge yet (run r04), and its routing, GDS and full sign-off run
+is placed at the real clock around the routed `corr`. Its clock tree stage
+finishes but leaves setup and hold misses (run r04), and its routing, GDS and full sign-off run
 are not done, so the chip is not signed off. RTL freeze has not been
 declared. Chip placement figures are from commit 399a7f3 (run r02) and the
-clock tree attempts from commit 34a5b36 (run r04); the bench figures hold
+clock tree attempts from commit 2c3c7b7 (run r04); the bench figures hold
 on all three commits.
 
 | target | limit | measured | where | state |
@@ -46,8 +46,9 @@ on all three commits.
 | DRC and LVS | no marker | `corr` 0 markers, LVS pass | sign-off (r03) | open at the chip |
 | sign-off | SIGNOFF PASS at both levels | `corr` PASS; chip lock, design, bench, coverage and mutants pass | `signoff run` | open at the chip |
 
-Open work, in order: the chip's clock tree (gated flops arrive 2.8 ns
-before plain flops, so hold repair runs out of buffers), routing and GDS with seal ring and fill, the chip's full `signoff run`, the
+Open work, in order: the chip's clock tree (the generated output clocks
+must be repaired one corner at a time, and the core reset's release path
+misses setup by 0.51 ns), routing and GDS with seal ring and fill, the chip's full `signoff run`, the
 project's own scripts on the final layout (flat timing, SRAM path slack,
 clock slew, TopMetal2 spacing, supply pad current, and the scan and reset
 simulations on the final netlist), then RTL freeze with the outline stated.
