@@ -97,3 +97,14 @@ The hold slack of 14 ps at the fast corner is thin. The chip's flat timing
 will show whether the partition keeps it when its boundary is driven by the
 chip's own registers. The figures are recorded in the run file of the
 sign-off command (``runs/signoff.csv``).
+
+Third run
+---------
+
+After the flow changes for the chip's clock tree, ``corr`` was rebuilt from
+the same RTL. Its final timing report equalled the second run's, and a full
+run passed again, now with the record check comparing its main figures to
+the recorded ones::
+
+   PASS  drc          3 of 3 items passed, 969 s
+   SIGNOFF PASS corr: 30 passed; not applicable: frozen, rebuilt, levels, faults

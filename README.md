@@ -22,7 +22,9 @@ the frame buffers below it and beside the ADC notch at the lower left.
 ## Status
 
 The partition `corr` is signed off: a full `signoff run` on commit 5200daf
-gave SIGNOFF PASS, with every check passed (run r03). The chip `rangiroa`
+gave SIGNOFF PASS, with every check passed, and a third run on the
+partition rebuilt from commit 2c3c7b7 passed again, its figures within 2%
+of the recorded ones (run r03). The chip `rangiroa`
 is placed at the real clock around the routed `corr`. Its clock tree stage
 finishes but leaves setup and hold misses (run r04), and its routing, GDS and full sign-off run
 are not done, so the chip is not signed off. RTL freeze has not been
