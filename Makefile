@@ -217,7 +217,7 @@ $(BUILD_DIR)/pdn.inputs: $(BUILD_DIR)/floorplan.inputs FORCE
 	@$(STAMP) $@ --files $< flow/$(LEVEL)/pdn.tcl flow/common/load.tcl --vars $(PDN_VARS)
 
 $(BUILD_DIR)/gpl.inputs: $(BUILD_DIR)/pdn.inputs FORCE
-	@$(STAMP) $@ --files $< $(SDC_FILE) flow/common/gpl.tcl flow/common/rc.tcl flow/common/load.tcl \
+	@$(STAMP) $@ --files $< $(SDC_FILE) $(SDC_SOURCES) flow/common/gpl.tcl flow/common/rc.tcl flow/common/load.tcl \
 	  flow/scripts/scan_stitch.py flow/common/constraints.tcl flow/$(LEVEL)/config.mk \
 	  --vars $(GPL_VARS)
 
@@ -225,7 +225,7 @@ $(BUILD_DIR)/place.inputs: $(BUILD_DIR)/gpl.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/place.tcl --vars $(PLACE_VARS)
 
 $(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place.inputs FORCE
-	@$(STAMP) $@ --files $< flow/common/cts.tcl $(CTS_HOOK) $(LIB_TYP) $(LIB_FAST) --vars $(CTS_VARS)
+	@$(STAMP) $@ --files $< flow/common/cts.tcl $(CTS_HOOK) $(CTS_SCRIPTS) $(LIB_TYP) $(LIB_FAST) --vars $(CTS_VARS)
 
 $(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/cts.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/grt.tcl --vars $(GRT_VARS)
@@ -271,6 +271,7 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.inputs $(BUILD_DIR)/gpl.odb
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs $(BUILD_DIR)/place.odb
 	CORNERS="$(REPAIR_CORNERS)" $(OR_TCL) $(or $(CTS_HOOK),flow/common/cts.tcl) $(LOG)
+	$(CTS_FINISH)
 
 $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.inputs $(BUILD_DIR)/cts.odb
 	CORNERS="$(REPAIR_CORNERS)" $(OR_TCL) flow/common/grt.tcl $(LOG)

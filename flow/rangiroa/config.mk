@@ -50,6 +50,11 @@ export SCAN_ENABLE ?= u_pad_scan_en/p2c
 export SCAN_HEADS ?= u_corr/scan_in[{}]
 export SCAN_TAILS ?= u_corr/scan_in[{}]
 export PAD_RING ?= 1
+
+# The flow reads the functional constraints through its own file, which adds
+# the repair exceptions and margins of the chip.
+export SDC_FILE := flow/rangiroa/flow.sdc
+SDC_SOURCES := constraints/rangiroa_func.sdc
 GPL_VARS := CHECK_SETUP_FLAGS UNCONSTRAINED_PORTS FREE_CASE_PORTS SHIFT_CYCLES PLACE_DENSITY GRT_ADJUSTMENT GPL_ARGS \
   SCAN_ENABLE SCAN_HEADS SCAN_TAILS SCAN_CHAINS SCAN_NOT_LAST MIN_ROUTING_LAYER MAX_ROUTING_LAYER NUM_THREADS PAD_RING
 PLACE_VARS := NUM_THREADS DPL_MAX_DISPLACEMENT
@@ -60,6 +65,21 @@ PLACE_VARS := NUM_THREADS DPL_MAX_DISPLACEMENT
 # The chip's own script moves the clock gates from the macro tree to the
 # register tree once the tree is built, and then runs the common one.
 CTS_HOOK := flow/rangiroa/cts_gates.tcl
+
+# Repair keeps 0.08 ns of hold margin on every path. The SRAM inputs get
+# 0.17 ns more through their clock pins' hold uncertainty in the flow's
+# constraints. Most of the chip's hold paths are direct scan shift paths,
+# which the common margin of 0.2 ns filled with delay cells.
+export HOLD_MARGIN := 0.08
+
+# The tree's repair leaves out the generated clocks' hold, which is then
+# repaired at the slow corner and at the fast one, each alone.
+CTS_SCRIPTS := flow/rangiroa/hold_corner.tcl
+define CTS_FINISH
+for corner in slow fast; do \
+	  CORNERS=$$corner REPAIR_STAGE=cts $(OR_TCL) flow/rangiroa/hold_corner.tcl 2>&1 | tee $(BUILD_DIR)/cts_$$corner.log; \
+	done
+endef
 export CTS_GATE_CELLS ?= sg13g2_slgcp_1 sg13g2_lgcp_1
 CTS_VARS := REPAIR_CORNERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN \
   SLEW_MARGIN CAP_MARGIN NUM_THREADS CTS_GATE_CELLS
