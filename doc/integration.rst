@@ -27,9 +27,9 @@ and an IOVDD and IOVSS pair at each end of it, on the north and south edges.
 Pad ring
 ========
 
-The die is about 2.65 mm square, with ``sg13g2_Corner`` cells and pad cells
-80 um wide and 180 um deep. Each side has 2.29 mm between the corners for at
-most 20 pads (1.6 mm), and fillers close the ring. The lower-left corner of
+The die is 3.08 mm square, with ``sg13g2_Corner`` cells and pad cells
+80 um wide and 180 um deep, and a 70 um bond pad outside each pad. Each side
+takes at most 20 pads, and fillers close the ring. The lower-left corner of
 the core is kept free for the ADC of the next revision. The ADC pads flank it
 on the west and south edges, the output port takes the east edge and the
 host side takes the north edge. Signal pads are instances ``u_pad_<pin>`` in
@@ -45,45 +45,22 @@ right), east 41 to 60 (bottom to top) and north 61 to 80 (right to left).
 Every pad is bonded to the lead on its own side, in the same order, with no
 crossing wires.
 
-.. table:: Bonding diagram
-
-   ====== ============== ====== ============== ====== ============== ====== ==============
-   lead   pad            lead   pad            lead   pad            lead   pad
-   ====== ============== ====== ============== ====== ============== ====== ==============
-   **W**                 **S**                 **E**                 **N**
-   1      VDD            21     NC             41     out_data[0]    61     IOVSS
-   2      VSS            22     adc_q[0]       42     out_data[1]    62     IOVDD
-   3      VDD            23     adc_q[1]       43     out_data[2]    63     bist_fail
-   4      VSS            24     adc_q[2]       44     out_data[3]    64     bist_done
-   5      IOVDD          25     adc_q[3]       45     out_data[4]    65     irq
-   6      NC             26     adc_q[4]       46     out_data[5]    66     VSS
-   7      adc_clk        27     adc_q[5]       47     out_data[6]    67     VDD
-   8      adc_i[11]      28     adc_q[6]       48     out_data[7]    68     scan_en
-   9      adc_i[10]      29     adc_q[7]       49     out_valid      69     test_mode
-   10     adc_i[9]       30     adc_q[8]       50     out_clk        70     rst_n
-   11     adc_i[8]       31     adc_q[9]       51     IOVSS          71     clk
-   12     adc_i[7]       32     adc_q[10]      52     out_frame      72     IOVSS
-   13     adc_i[6]       33     adc_q[11]      53     out_data[8]    73     IOVDD
-   14     adc_i[5]       34     NC             54     out_data[9]    74     spi_miso
-   15     adc_i[4]       35     VDD            55     out_data[10]   75     spi_mosi
-   16     adc_i[3]       36     VSS            56     out_data[11]   76     spi_cs_n
-   17     adc_i[2]       37     VDD            57     out_data[12]   77     spi_sclk
-   18     adc_i[1]       38     VSS            58     out_data[13]   78     VSS
-   19     adc_i[0]       39     IOVDD          59     out_data[14]   79     VDD
-   20     NC             40     IOVSS          60     out_data[15]   80     NC
-   ====== ============== ====== ============== ====== ============== ====== ==============
+.. include:: generated/bonding.rst
 
 .. table:: Pads per side
 
    ====== ===== ============================================================
    side   pads  contents
    ====== ===== ============================================================
-   west   18    2 core pairs, IOVDD, ``adc_clk``, ``adc_i[11:0]`` (lower part)
-   south  18    ``adc_q[11:0]`` (left part), 2 core pairs, IOVDD, IOVSS
+   west   17    ``adc_clk``, ``adc_i[11:0]`` (lower part), 2 core pairs
+   south  19    ``adc_q[11:0]`` (left part), 2 core pairs, 2 IOVDD, IOVSS
    east   20    19 output port pads, IOVSS
-   north  19    IOVSS, IOVDD, BIST and interrupt, 1 core pair, test, reset,
-                ``clk``, IOVSS, IOVDD, SPI, 1 core pair
+   north  19    core pair, IOVDD and IOVSS, core pair, test, SPI, interrupt,
+                BIST, ``clk``, ``rst_n``, IOVDD and IOVSS
    ====== ===== ============================================================
+
+``clk`` and ``rst_n`` sit on the north edge east of ``corr``, so that their
+nets reach the logic below ``corr`` without crossing it.
 
 Clocks
 ======

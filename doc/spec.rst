@@ -538,10 +538,9 @@ timed for hold at the fast corner.
 Floorplan
 =========
 
-The die is core-limited and its outline is fixed at RTL freeze, which has not
-happened yet. Utilization is the placed standard-cell area of both levels
-(no fill, decap or tap cells) plus the twelve macros, over the L-shaped core
-area. ``corr`` is sized to 46% of its own contents in the same way.
+Utilization is the placed standard-cell area of both levels (no fill, decap
+or tap cells) plus the twelve macros, over the L-shaped core area. ``corr``
+is sized to 46% of its own contents in the same way.
 
 .. table:: Size estimate, about 24 um2 a cell
 
@@ -577,10 +576,40 @@ measured contents. Nothing was padded or cut.
    ====================== ===================== ======================
 
 The 16 lanes take about 11,800 of the ``corr`` cells and the channelizer
-about 7,900 of the chip's, against the plan's 16,000 for each level. The
-chip core is set by the stack of ``corr``, one frame-buffer pair and the
-notch rather than by area, and the bond pads and seal ring take another
-140 um a side. The outline is fixed at RTL freeze.
+about 7,900 of the chip's, against the plan's 16,000 for each level.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 65062e6. Later RTL changes need a reason from a
+report, a review or a failing test. The outline below is fixed from here on.
+
+The floorplan script sizes the core square from both constraints and takes
+the larger side:
+
+- Area: the chip's synthesized cell area times 1.08 for placement growth
+  (0.589 mm2), the placed ``corr`` cells (0.516 mm2) and twelve macros of
+  0.0932 mm2 make 2.223 mm2 of contents. At 46% that is 4.833 mm2 of L, so
+  a square of 2.339 mm less the 0.8 mm notch.
+- Stack: ``corr`` (1.213 mm high) with its 20 um halo, one frame-buffer pair
+  (0.295 mm) with its halos, and the 0.8 mm notch need 2.358 mm of height.
+
+The stack wins, so the core is the L in a square of 2.358 x 2.359 mm,
+4.921 mm2, and the planned utilization is 45.2%. The pad ring, bond pads
+and seal ring add 360 um a side.
+
+.. table:: Outline at RTL freeze
+
+   ==================== ================================
+   item                 value
+   ==================== ================================
+   die                  3078.24 x 3076.92 um (9.471 mm2)
+   core square          2358.24 x 2358.72 um
+   notch (lower left)   800.16 x 801.36 um
+   L-shaped core        4.921 mm2
+   ``corr`` outline     1649.28 x 1213.38 um
+   planned utilization  45.2%
+   ==================== ================================
 
 - ``corr`` sits at the top left. Two history banks stand side by side at its
   top edge (R0, pins down) and two at its bottom edge (MX, pins up), with
@@ -590,6 +619,9 @@ notch rather than by area, and the bond pads and seal ring take another
   whose width the floorplan sets from the 2 x 64 read registers and two
   collars they hold. Three pairs form a column below ``corr`` near the east
   edge, with the streamer and output registers toward the east pads. The
+  pairs stand back to back with only their halos between them, because a
+  macro blocks Metal1 to Metal4 and a cell between two pairs could reach its
+  pin channel only around the end of the column. The
   fourth pair sits in the 0.4 mm strip between the notch and ``corr``,
   because the 0.56 mm beside ``corr`` is narrower than a macro.
 - FIFO, channelizer, router and spectrum sensor sit at the inner corner of

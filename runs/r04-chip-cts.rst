@@ -86,10 +86,75 @@ the corners' latencies. They must be read again with one corner loaded, as
 sign-off does. The clk setup miss starts at the core reset's release
 register.
 
+Attempts 4 and 5: one corner at a time
+--------------------------------------
+
+Read with one corner loaded, the attempt 3 database had only three real
+problems::
+
+   clk          max -0.510  u_clk_rst.u_core_reset.release_q_reg/Q -> u_corr/rst_n
+   asynchronous max -0.628  u_clk_rst.u_core_reset.release_q_reg/Q -> ...pulse_result[11]_reg/RESET_B
+   out_div      min -0.765  gen_frame[3]...read_data_q[63]_reg/Q -> u_frame_streamer.out_data[4]_reg/SCD
+
+The two setup misses both start at the core reset's release register, right
+behind which hold repair had put a 0.71 ns delay cell
+(``hold11863``, ``sg13g2_dlygate4sd3_1``). One corner at a time, the paths
+it served had 0.11 ns of hold without it, so it was there only for the
+0.2 ns margin. The ``out_div`` miss is a scan path from a ``clk`` register
+into an ``out_div`` register, live only in shift mode, where both run on
+``clk``. The out_clk and out_div hold misses of attempt 3 were not seen with
+one corner loaded.
+
+The chip flow now reads its own constraints file on top of the functional
+one. It makes the scan data paths between ``clk`` and ``out_div`` false, and
+in a session with both corners it leaves the hold of ``out_div`` and
+``out_clk`` and the output ports' setup alone. After the tree, the chip
+repairs hold at the slow corner and then at the fast corner, each in a
+session of its own. The common hold margin is 0.08 ns, and the SRAM clock
+pins get 0.17 ns more hold uncertainty in the flow only, for the extracted
+wires' effect on the SRAM inputs.
+
+.. table:: Clock tree stage, one corner at a time, placement parasitics
+
+   ===================== ============ ============ ============
+   figure                attempt 3    attempt 4    attempt 5
+   ===================== ============ ============ ============
+   setup, slow           -0.510       +0.058       +0.063
+   hold, slow            +0.031       -0.787       +0.136
+   hold, fast            +0.039       -0.392       +0.064
+   hold buffers (log)    5,389        925          5 + 58 + 0
+   ===================== ============ ============ ============
+
+Attempt 4 had the new constraints but no one-corner repair, so the
+``stage_data`` to ``out_data`` paths into ``out_div`` were left at -0.79 ns.
+In attempt 5 the two-corner repair reported 5 buffers for 5,276 hold
+endpoints, nearly all on the scan enable, the slow session 58 and the fast
+session none (16 endpoints stay between 0 and the 0.08 ns margin). The
+tool's count is of repair moves, so the database was counted too: it holds
+1,126 hold cells after the tree.
+
+.. table:: Hold cells after the tree (attempt 5), by the pin that they feed
+
+   ================================== ===============
+   first pin reached                  hold cells
+   ================================== ===============
+   flop scan input (SCD)              413
+   SRAM A_DIN                         234
+   SRAM A_ADDR                        72
+   SRAM A_BM                          71
+   SRAM A_WEN                         12
+   flop D                             145
+   other buffers and gates            rest
+   ================================== ===============
+
+This is the chip's R14 figure: about 49 hold cells a frame buffer reach its
+macro's inputs, under the flow's 0.30 ns hold target at those pins. In
+``corr`` (run r03), 2,184 hold cells sit in the routed database, 2,007 of
+them on scan inputs and 11 on SRAM data inputs.
+
 Next
 ----
 
-- Read the generated clocks one corner at a time before repairing them.
-- Give the channelizer's six gates matched taps, and lower the hold margin
-  on shift paths only if sign-off's fast corner still passes.
 - Judge the chip at global route before any detailed routing.
+- The reset tree behind the core release register is a chain of twelve
+  ``sg13g2_buf_1`` stages and leaves +0.063 ns of recovery slack.

@@ -107,13 +107,18 @@ def plan(fp):
     strip = (notch[3], corr_box[1])
     strip_y = fp.snap(strip[0] + (strip[1] - strip[0] - pair_h) / 2, row_h)
     place_pair(frame_buffers[7], frame_buffers[6], core[0], strip_y)
+    # A macro blocks Metal1 to Metal4, so nothing crosses the column. The
+    # pairs stand back to back with only their halos between them, because
+    # cells placed there could reach their own pin channel only around the
+    # column's end; the spare height goes below and above the column.
     column_x = fp.snap(core[2] - east_margin - sram_w, 0.48)
     column_top = corr_box[1] - corr_halo
-    gap = (column_top - core[1] - 3 * pair_h) / 4
-    if gap < 2 * halo:
-        raise SystemExit(f"floorplan: frame buffer column does not fit ({gap:.1f} um gaps)")
+    back_gap = 2 * halo
+    spare = (column_top - core[1] - 3 * pair_h - 2 * back_gap) / 2
+    if spare < 2 * halo:
+        raise SystemExit(f"floorplan: frame buffer column does not fit ({spare:.1f} um spare)")
     for pair in range(3):
-        y = fp.snap(core[1] + gap + pair * (pair_h + gap), row_h)
+        y = fp.snap(core[1] + spare + pair * (pair_h + back_gap), row_h)
         place_pair(frame_buffers[2 * pair + 1], frame_buffers[2 * pair], column_x, y)
 
     rows = fp.cut_rows()
@@ -151,6 +156,9 @@ def plan(fp):
             bond = ring.bond(inst, side_name)
             outer = inst.findITerm("pad")
             if outer is not None and outer.getNet() is not None:
+                # The board side joins the bond pad by abutment, so the
+                # signal router leaves it alone.
+                outer.getNet().setSpecial()
                 for bterm in outer.getNet().getBTerms():
                     for pin in list(bterm.getBPins()):
                         odb.dbBPin_destroy(pin)

@@ -3,10 +3,14 @@
 # or a supply pad that the floorplan adds; "-" leaves the slot to I/O fillers.
 SLOTS = 20
 
+# North slots above corr hold the supplies, the widely spread test pins and
+# SPI. Clock and reset sit east of corr, since their nets would otherwise
+# cross it to reach the logic below it, and an IOVDD and IOVSS pair closes
+# the edge next to the output port.
 NORTH = [
-    "vdd_n0", "vss_n0", "spi_sclk", "spi_cs_n", "spi_mosi", "spi_miso", "clk", "rst_n",
-    "test_mode", "scan_en", "vdd_n1", "vss_n1", "irq", "bist_done", "bist_fail", "-",
-    "iovdd_n0", "iovss_n0", "iovdd_n1", "iovss_n1",
+    "vdd_n0", "vss_n0", "iovdd_n0", "iovss_n0", "-", "vdd_n1", "vss_n1", "test_mode",
+    "scan_en", "spi_sclk", "spi_cs_n", "spi_mosi", "spi_miso", "irq", "bist_done", "bist_fail",
+    "clk", "rst_n", "iovdd_n1", "iovss_n1",
 ]
 
 EAST = [
