@@ -108,6 +108,7 @@ $(addprefix rangiroa-,$(STAGES)):
 # flow; the early constraint checks follow on what the flow placed.
 ci:
 	@mkdir -p build/ci
+	$(PYTHON) scripts/gen_bonding.py | diff - doc/generated/bonding.rst
 	@$(MAKE) --no-print-directory -j3 ci-signoff-corr ci-signoff-rangiroa ci-flow
 	@$(MAKE) --no-print-directory ci-early
 
@@ -153,6 +154,54 @@ scan-sim:
 reset-sim:
 	$(PYTHON) scripts/reset_x.py --source rtl
 	$(PYTHON) scripts/reset_x.py $(if $(NETLIST),--netlist $(NETLIST),--source synth)
+
+# OWN CHECKS ON THE FINAL LAYOUT
+# Flat timing reads both levels' final netlists and extracted wires.
+FLAT_LIBERTY := --liberty slow $(KIT_LIBS_SLOW) --liberty typ $(KIT_LIBS_TYP) --liberty fast $(KIT_LIBS_FAST)
+.PHONY: flat-timing sram-slack tm2-spacing pad-current ir-split final-scan-sim final-reset-sim
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py $(FLAT_LIBERTY)
+
+sram-slack:
+	$(PYTHON) scripts/sram_slack.py $(FLAT_LIBERTY)
+
+tm2-spacing:
+	$(KLAYOUT) -b -r scripts/tm2_spacing.py -rd gds=build/rangiroa/final.gds -rd top=rangiroa
+
+pad-current:
+	$(PYTHON) scripts/pad_current.py --run build/signoff/rangiroa
+
+ir-split:
+	$(PYTHON) scripts/ir_split.py --chip build/signoff/rangiroa --corr build/signoff/corr
+
+final-scan-sim:
+	$(PYTHON) scripts/scan_shift.py --level rangiroa --stage final
+
+final-reset-sim:
+	$(PYTHON) scripts/reset_x.py --source final
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command on each, then the project's own
+# checks. Every step runs, and the target fails at the end if any failed.
+OWN_CHECKS := check-floorplan final-scan-sim final-reset-sim flat-timing sram-slack tm2-spacing pad-current ir-split
+.PHONY: signoff
+
+signoff:
+	$(PARTITION_MAKE) views
+	$(MAKE) --no-print-directory rangiroa-gds
+	@mkdir -p build/checks
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml > build/checks/signoff_$$level.log 2>&1 || failed="$$failed signoff:$$level"; \
+	  tail -n 40 build/checks/signoff_$$level.log; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > build/checks/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  tail -n 5 build/checks/$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 else
 
