@@ -643,6 +643,10 @@ Power grid
 ==========
 
 - A core ring on TopMetal1 and TopMetal2, fed from the six core supply pairs.
+  The grid generator joins the ring to the pads of the east and west edges.
+  Each core supply pad on the north and south edges gets a strap of its own
+  to its ring, on TopMetal2 for VDD (the outer ring) and on TopMetal1 for
+  VSS, which passes under the VDD ring.
 - Metal1 rails, with vertical TopMetal1 straps and via stacks down to the
   rails. Metal1 and Metal5 are both horizontal, so Metal5 straps could feed
   only the rail below them.

@@ -126,5 +126,18 @@ stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chip's eight chain segments after synthesis"
 
 # POWER
+# Each core supply pad feeds its own ring at the pad's centre line. The pad
+# ring's buses, which join the pads by abutment, are left out, so every pad
+# carries the current of its own share of the ring.
 [power]
 workload = "test=workload"
+sources.VDD = [
+  ["TopMetal1", 337.0, 1710.695], ["TopMetal1", 337.0, 2091.62],
+  ["TopMetal2", 1605.92, 336.1], ["TopMetal2", 1960.48, 336.1],
+  ["TopMetal2", 380.955, 2740.82], ["TopMetal2", 990.515, 2740.82],
+]
+sources.VSS = [
+  ["TopMetal1", 350.0, 1901.155], ["TopMetal1", 350.0, 2282.085],
+  ["TopMetal2", 1783.2, 349.1], ["TopMetal2", 2137.76, 349.1],
+  ["TopMetal2", 502.87, 2727.82], ["TopMetal2", 1112.43, 2727.82],
+]

@@ -87,8 +87,9 @@ CTS_VARS := REPAIR_CORNERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANC
 # ROUTING
 # The chip's logic is sparse, but the frame buffers' channels and the paths
 # around the notch and the SRAM column are not: the common adjustments gave
-# twice the global router's overflow there.
-export GRT_LAYER_ADJUSTMENTS := Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1
+# twice the global router's overflow there, and 0.3 on Metal3 left six
+# gcells of the frame buffers' pin channels over capacity.
+export GRT_LAYER_ADJUSTMENTS := Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.05
 export PARTITION_INSTANCES ?= u_corr
 GRT_VARS := GRT_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN \
   CAP_MARGIN NUM_THREADS \

@@ -177,16 +177,118 @@ proc move_clock_gates {} {
   unset_propagated_clock [all_clocks]
 }
 
+# RESET TREES
+# Placement buffers each reset as a chain of small buffers along its net,
+# which left over 1 ns of slew and 6 ns from the release register to the
+# far flops. Every buffer between a reset synchronizer and the reset pins
+# becomes an sg13g2_buf_4, so that the tree keeps its shape and fanout but
+# not its delay. A pad input that reaches a reset mux gets a buffer beside
+# the mux, since the pad's long wire sets the mux's output slew.
+proc reset_buffer {inst} {
+  string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+proc strengthen_reset_trees {} {
+  set block [ord::get_db_block]
+  set buffers [dict create]
+  set roots [dict create]
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$pin getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set source [$driver getInst]
+      if {![reset_buffer $source]} {
+        dict set roots [$source getName] $source
+        break
+      }
+      if {[dict exists $buffers [$source getName]]} {
+        break
+      }
+      dict set buffers [$source getName] $source
+      set net [[$source findITerm A] getNet]
+    }
+  }
+  set resized 0
+  dict for {name inst} $buffers {
+    if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      replace_cell [get_cells $name] sg13g2_buf_4
+      incr resized
+    }
+  }
+  set inserted 0
+  dict for {name root} $roots {
+    foreach iterm [$root getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [[[$driver getInst] getMaster] isPad]} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] reset_pad_buffer_$inserted]
+        set buffered [odb::dbNet_create $block reset_pad_net_$inserted]
+        $iterm disconnect
+        $iterm connect $buffered
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+        $buffer setLocation {*}[$root getLocation]
+        $buffer setPlacementStatus PLACED
+        incr inserted
+      }
+    }
+  }
+  # Hold repair would otherwise delay a whole tree at its root for the few
+  # flops that take the reset as data, and give back its recovery slack.
+  # The nets from each release register through the mux stay as they are.
+  set kept 0
+  dict for {name root} $roots {
+    set nets [list [[$root getFirstOutput] getNet]]
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL" || [$net isDoNotTouch]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isPad]} {
+        continue
+      }
+      $net setDoNotTouch 1
+      incr kept
+      set cell [[[$driver getInst] getMaster] getName]
+      if {[string match sg13g2_inv_* $cell] || [string match sg13g2_buf_* $cell]} {
+        lappend nets [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+  }
+
+  global_connect
+  puts "reset trees: $kept nets kept from hold repair, [dict size $roots] roots, [dict size $buffers] buffers, $resized resized, $inserted pad buffers"
+}
+
 # CLOCK TREE
 # The tree builder puts clock gates on its macro tree beside the partition's
 # clock pin, where they miss the register tree's delay buffers. Each gate's
 # clock pin is therefore moved to the register tree net whose arrival, plus
 # the gate's own branch, best meets the plain flops' mean arrival, as soon as
-# the tree stands and ahead of the common script's repair.
+# the tree stands and ahead of the common script's repair. The reset trees
+# are strengthened at the same point.
 rename clock_tree_synthesis build_clock_tree
 proc clock_tree_synthesis {args} {
   build_clock_tree {*}$args
   move_clock_gates
+  strengthen_reset_trees
 }
 
 source $::env(FLOW_DIR)/common/cts.tcl

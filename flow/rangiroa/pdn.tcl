@@ -48,6 +48,133 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# PAD CONNECTIONS
+# pdngen joins the ring to the pads of the east and west edges only. Each
+# core supply pad of the north and south edges gets a strap to its own ring
+# side: VDD on TopMetal2 from the pad's TopMetal2 pin to the outer ring, VSS
+# on TopMetal1 from the pad's inner bus to the inner ring, in a gap between
+# the core's TopMetal1 straps, with vias onto the ring.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+# The grid's smallest TopMetal1 to TopMetal2 via
+set ring_via ""
+foreach via [$block getVias] {
+  if {[[$via getBottomLayer] getName] ne "TopMetal1" || [[$via getTopLayer] getName] ne "TopMetal2"} {
+    continue
+  }
+  set area [expr {[[$via getBBox] getDX] * [[$via getBBox] getDY]}]
+  if {$ring_via eq "" || $area < $ring_area} {
+    set ring_via $via
+    set ring_area $area
+  }
+}
+if {$ring_via eq ""} {
+  error "pdn: no TopMetal1 to TopMetal2 via in the grid"
+}
+
+proc ring_side {net layer side} {
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "RING" || [[$box getTechLayer] getName] ne $layer} {
+        continue
+      }
+      if {$found eq "" || ($side eq "north" && [$box yMin] > [$found yMin]) || ($side eq "south" && [$box yMin] < [$found yMin])} {
+        set found $box
+      }
+    }
+  }
+  return $found
+}
+
+# TopMetal1 shapes of every supply net that a strap must keep clear of
+proc tm1_spans {y0 y1} {
+  set spans {}
+  foreach name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} {
+          continue
+        }
+        if {[$box yMax] < $y0 || [$box yMin] > $y1} {
+          continue
+        }
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  return $spans
+}
+
+set width [expr {10 * $dbu}]
+set clearance [expr {4 * $dbu}]
+set straps 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_pad_(vdd|vss)_([ns])\d$} [$inst getName] -> kind side]} {
+    continue
+  }
+  set side [expr {$side eq "n" ? "north" : "south"}]
+  set net [$block findNet [string toupper $kind]]
+  set box [$inst getBBox]
+  set inner [expr {$side eq "north" ? [$box yMin] : [$box yMax]}]
+  set outward [expr {$side eq "north" ? 1 : -1}]
+  set ring [ring_side $net TopMetal2 $side]
+  set ring_edge [expr {$side eq "north" ? [$ring yMin] : [$ring yMax]}]
+  # Pad buses, in microns from the pad's inner edge (the kit's LEF)
+  if {$kind eq "vdd"} {
+    set layer TopMetal2
+    set pad_end [expr {int(round($inner + $outward * 38.5 * $dbu))}]
+  } else {
+    set layer TopMetal1
+    set pad_end [expr {int(round($inner + $outward * 11.0 * $dbu))}]
+  }
+  set y0 [expr {min($ring_edge, $pad_end)}]
+  set y1 [expr {max($ring_edge, $pad_end)}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - $width / 2}]
+  if {$layer eq "TopMetal1"} {
+    set placed 0
+    for {set step 0} {$step < 30 && !$placed} {incr step} {
+      foreach sign {1 -1} {
+        set try [expr {([$box xMin] + [$box xMax]) / 2 - $width / 2 + $sign * $step * $dbu}]
+        if {$try < [$box xMin] + 8 * $dbu || $try + $width > [$box xMax] - 8 * $dbu} {
+          continue
+        }
+        set clear 1
+        foreach span [tm1_spans $y0 $y1] {
+          lassign $span a b
+          if {$try - $clearance < $b && $try + $width + $clearance > $a} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set x $try
+          set placed 1
+          break
+        }
+      }
+    }
+    if {!$placed} {
+      error "pdn: no TopMetal1 gap for [$inst getName]"
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire [$tech findLayer $layer] $x $y0 [expr {$x + $width}] $y1 STRIPE
+  if {$layer eq "TopMetal1"} {
+    # A via's origin need not be its centre
+    set via_box [$ring_via getBBox]
+    set via_dx [expr {([$via_box xMin] + [$via_box xMax]) / 2}]
+    set via_dy [expr {([$via_box yMin] + [$via_box yMax]) / 2}]
+    set via_y [expr {([$ring yMin] + [$ring yMax]) / 2 - $via_dy}]
+    foreach offset {-2.5 2.5} {
+      odb::dbSBox_create $swire $ring_via [expr {$x + $width / 2 + round($offset * $dbu) - $via_dx}] $via_y STRIPE
+    }
+  }
+  incr straps
+}
+puts "pdn: $straps pad straps on the north and south edges"
+
 save_stage pdn
 
 # CHECKS
