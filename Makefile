@@ -160,10 +160,20 @@ reset-sim:
 FLAT_LIBERTY := --liberty slow $(KIT_LIBS_SLOW) --liberty typ $(KIT_LIBS_TYP) --liberty fast $(KIT_LIBS_FAST)
 .PHONY: flat-timing sram-slack tm2-spacing pad-current ir-split final-scan-sim final-reset-sim
 
+# Each corner's copy of a level's extraction scales its capacitance, as the
+# flow's timing does.
+SCALED_SPEFS = for level in $(LEVELS); do \
+	  for corner in slow:1.12 typ:1.0 fast:0.88; do \
+	    sed "s/^\*C_UNIT 1 PF/*C_UNIT $${corner\#*:} PF/" build/$$level/final.spef > build/$$level/final_$${corner%:*}.spef; \
+	  done; \
+	done
+
 flat-timing:
+	$(SCALED_SPEFS)
 	$(PYTHON) scripts/flat_timing.py $(FLAT_LIBERTY)
 
 sram-slack:
+	$(SCALED_SPEFS)
 	$(PYTHON) scripts/sram_slack.py $(FLAT_LIBERTY)
 
 tm2-spacing:
@@ -215,6 +225,17 @@ export LIB_SLOW := $(KIT_LIBS_SLOW) $(LEVEL_LIBS_SLOW)
 export LIB_TYP := $(KIT_LIBS_TYP) $(LEVEL_LIBS_TYP)
 export LIB_FAST := $(KIT_LIBS_FAST) $(LEVEL_LIBS_FAST)
 export LEF_FILES := $(KIT_LEFS) $(LEVEL_LEFS)
+export LEVEL_GDS
+
+# A level's own ECO script, where it has one, repairs the routed database
+# with its extracted wires and routes the changes.
+ECO_SCRIPT := $(wildcard flow/$(LEVEL)/eco.tcl)
+
+# A level's own scan script, where it has one, finishes its chains after
+# stitching. The chip's gates the partition's scan inputs with test_mode.
+SCAN_FINISH := $(wildcard flow/$(LEVEL)/scan_finish.py)
+export SCAN_PARTITION ?= u_corr
+export SCAN_TEST_PAD ?= u_pad_test_mode
 export SDC_FILE ?= constraints/$(LEVEL)_func.sdc
 
 # The RTL of a level is the file list of its design description.
@@ -267,7 +288,7 @@ $(BUILD_DIR)/pdn.inputs: $(BUILD_DIR)/floorplan.inputs FORCE
 
 $(BUILD_DIR)/gpl.inputs: $(BUILD_DIR)/pdn.inputs FORCE
 	@$(STAMP) $@ --files $< $(SDC_FILE) $(SDC_SOURCES) flow/common/gpl.tcl flow/common/rc.tcl flow/common/load.tcl \
-	  flow/scripts/scan_stitch.py flow/common/constraints.tcl flow/$(LEVEL)/config.mk \
+	  flow/scripts/scan_stitch.py $(SCAN_FINISH) flow/common/constraints.tcl flow/$(LEVEL)/config.mk \
 	  --vars $(GPL_VARS)
 
 $(BUILD_DIR)/place.inputs: $(BUILD_DIR)/gpl.inputs FORCE
@@ -280,7 +301,7 @@ $(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/cts.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/grt.tcl --vars $(GRT_VARS)
 
 $(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/grt.inputs FORCE
-	@$(STAMP) $@ --files $< flow/common/drt.tcl --vars $(DRT_VARS)
+	@$(STAMP) $@ --files $< flow/common/drt.tcl $(ECO_SCRIPT) --vars $(DRT_VARS)
 
 $(BUILD_DIR)/fill.inputs: $(BUILD_DIR)/drt.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/fill.tcl --vars FILL_CELLS
@@ -312,6 +333,7 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.inputs $(BUILD_DIR)/floorplan.odb
 $(BUILD_DIR)/gpl.odb: $(BUILD_DIR)/gpl.inputs $(BUILD_DIR)/pdn.odb
 	$(OR_TCL) flow/common/gpl.tcl 2>&1 | tee $(BUILD_DIR)/gpl.log
 	$(OR_PY) flow/scripts/scan_stitch.py 2>&1 | tee $(BUILD_DIR)/scan.log
+	$(if $(SCAN_FINISH),$(OR_PY) $(SCAN_FINISH) 2>&1 | tee -a $(BUILD_DIR)/scan.log)
 	$(OR_TCL) flow/common/constraints.tcl 2>&1 | tee $(BUILD_DIR)/constraints.log
 	@! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(BUILD_DIR)/constraints.log
 
@@ -327,6 +349,8 @@ $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.inputs $(BUILD_DIR)/cts.odb
 
 $(BUILD_DIR)/drt.odb: $(BUILD_DIR)/drt.inputs $(BUILD_DIR)/grt.odb
 	$(OR_TCL) flow/common/drt.tcl $(LOG)
+	$(if $(ECO_SCRIPT),cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb)
+	$(if $(ECO_SCRIPT),CORNERS="$(REPAIR_CORNERS)" $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco.log)
 
 $(BUILD_DIR)/fill.odb: $(BUILD_DIR)/fill.inputs $(BUILD_DIR)/drt.odb
 	$(OR_TCL) flow/common/fill.tcl $(LOG)

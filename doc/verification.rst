@@ -78,6 +78,47 @@ across a period boundary, is observable and has no test yet. This is an
 open weakness of the chip bench. The default draw, which CI runs, catches
 28 of 30 and 19 of 20.
 
+Own checks on the layout
+------------------------
+
+The sign-off command does not measure the targets below, so the project
+checks them with short scripts of its own. ``make signoff`` runs them after
+the command, and each fails on a missing input or an unparsed line as well
+as on a miss. Each was run once on a planted fault and failed.
+
+.. table:: Own checks
+
+   ================= =================================================== ====================================================
+   target            script and what it reads                            planted fault that failed it
+   ================= =================================================== ====================================================
+   floorplan, chains ``check_floorplan.py``: utilization of the L, keep-  doctored flow settings
+                     outs, pin sides, orientation, chain lengths
+   scan shift        ``scan_shift.py``: a pattern through all eight       a planted netlist fault
+                     chains on the chip's netlist, ``corr`` included
+   four-state reset  ``reset_x.py``: Icarus, no control output unknown    a planted netlist fault
+                     after reset, on RTL and netlists
+   flat timing       ``flat_timing.py``: both final netlists and their    a required slack of 5 ns, a SPEF scaled for the
+                     extracted wires in one session, every mode and       wrong corner, an empty ``corr`` netlist
+                     corner, paths across the partition edge apart
+   SRAM path slack   ``sram_slack.py``: setup slack of every path into    a required slack of 5 ns, a wrong macro count
+                     and out of the twelve macros, func, slow, 0.3 ns
+   TopMetal2 spacing ``tm2_spacing.py``: wide lines closer than 5 um      a synthetic layout with three such pairs
+                     over more than 50 um, on the flattened GDS
+   supply pad        ``pad_current.py``: each pad's current from the      invented figures of 3 W, a cut-short current file
+   current           static IR run against its metal's DC limit
+   IR split          ``ir_split.py``: each level's drop against its       an invented chip drop of 2.5%
+                     share and their sum against 3%
+   ================= =================================================== ====================================================
+
+The SDC limits no clock-path slew, so there is no clock slew script of our
+own. The sign-off command's own clock slew figure stands.
+
+The kit gives no current rating for its supply pads. ``pad_current.py``
+takes the narrowest metal of each pad's supply path, measured on the kit's
+pad layout, times the technology LEF's DC current density for that metal.
+The core ground pad (``sg13g2_IOPadVss``) joins its bond pad on Metal2 only,
+which limits it to 110.8 mA, against about 880 mA for the VDD pad.
+
 Not covered
 -----------
 

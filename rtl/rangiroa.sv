@@ -297,7 +297,10 @@ module rangiroa (
   logic [127:0] fb_read_sample;
   logic [7:0]   frame_fail;
 
+  // Each buffer keeps its own BIST and pointer registers. Flattened, the
+  // eight identical sets merge into one that reaches across the die.
   for (genvar c = 0; c < 8; c++) begin : gen_frame
+    (* keep_hierarchy *)
     frame_buffer u_frame_buffer (
       .clk           (clk_pad),
       .rst_n         (core_rst_n),

@@ -1,13 +1,15 @@
 include = "signoff/rangiroa.limits.toml"
 design = "designs/rangiroa.json"
+patience = 3                        # a 3 mm die: the decks and extraction take several times a block's time
 
 [vars]
 corr_views = "build/corr/views"   # an early run may point -D corr_views at other views
+chip = "build/rangiroa"           # a run may point -D chip at a copy of the chip's results
 
 [files]
-synth = "build/rangiroa/synth.v"
-odb = "build/rangiroa/final.odb"
-gds = "build/rangiroa/final.gds"
+synth = "$chip/synth.v"
+odb = "$chip/final.odb"
+gds = "$chip/final.gds"
 
 # PAD LIBRARIES
 [[corner]]
@@ -126,18 +128,26 @@ stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chip's eight chain segments after synthesis"
 
 # POWER
-# Each core supply pad feeds its own ring at the pad's centre line. The pad
-# ring's buses, which join the pads by abutment, are left out, so every pad
-# carries the current of its own share of the ring.
+# Each supply pad feeds its own bus in the pad ring at the pad's centre. The
+# flow draws the buses again over the pads' bus pins, so the drop includes
+# the buses, the ring straps and the core ring.
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["TopMetal1", 337.0, 1710.695], ["TopMetal1", 337.0, 2091.62],
-  ["TopMetal2", 1605.92, 336.1], ["TopMetal2", 1960.48, 336.1],
-  ["TopMetal2", 380.955, 2740.82], ["TopMetal2", 990.515, 2740.82],
+  ["TopMetal1", 289.0, 1710.695], ["TopMetal1", 289.0, 2091.62],
+  ["TopMetal1", 1605.92, 289.0], ["TopMetal1", 1960.48, 289.0],
+  ["TopMetal1", 380.955, 2787.92], ["TopMetal1", 990.515, 2787.92],
 ]
 sources.VSS = [
-  ["TopMetal1", 350.0, 1901.155], ["TopMetal1", 350.0, 2282.085],
-  ["TopMetal2", 1783.2, 349.1], ["TopMetal2", 2137.76, 349.1],
-  ["TopMetal2", 502.87, 2727.82], ["TopMetal2", 1112.43, 2727.82],
+  ["TopMetal1", 309.0, 1901.155], ["TopMetal1", 309.0, 2282.085],
+  ["TopMetal1", 1783.2, 309.0], ["TopMetal1", 2137.76, 309.0],
+  ["TopMetal1", 502.87, 2767.92], ["TopMetal1", 1112.43, 2767.92],
+]
+sources.IOVDD = [
+  ["TopMetal1", 624.78, 2858.17], ["TopMetal1", 2575.37, 2858.17],
+  ["TopMetal1", 2315.04, 218.75], ["TopMetal1", 2669.6, 218.75],
+]
+sources.IOVSS = [
+  ["TopMetal1", 746.69, 2917.17], ["TopMetal1", 2697.285, 2917.17],
+  ["TopMetal1", 2492.32, 159.75], ["TopMetal1", 2918.49, 1478.165],
 ]

@@ -67,7 +67,7 @@ PLACE_VARS := NUM_THREADS DPL_MAX_DISPLACEMENT
 CTS_HOOK := flow/rangiroa/cts_gates.tcl
 
 # Repair keeps 0.08 ns of hold margin on every path. The SRAM inputs get
-# 0.17 ns more through their clock pins' hold uncertainty in the flow's
+# 0.07 ns more through their clock pins' hold uncertainty in the flow's
 # constraints. Most of the chip's hold paths are direct scan shift paths,
 # which the common margin of 0.2 ns filled with delay cells.
 export HOLD_MARGIN := 0.08

@@ -78,7 +78,7 @@ proc remove_idle_buffers {} {
   return $removed
 }
 
-# GATES TO THE REGISTER TREE
+# GATES AND TEST CLOCK MUXES TO THE REGISTER TREE
 proc move_clock_gates {} {
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
@@ -103,8 +103,36 @@ proc move_clock_gates {} {
       }
       set clock_arrival [pin_arrival $clock]
       lappend gates [list $inst [clock_root [$clock getNet]] $clock_arrival \
-        [expr {[mean $arrivals] - $clock_arrival}]]
+        [expr {[mean $arrivals] - $clock_arrival}] $clock]
     }
+  }
+
+  # Test clock muxes: in test mode their clk input (A1) feeds their whole
+  # branch, which must then arrive with the register tree like a gate's.
+  # The branch is measured from the mux output on its functional clock.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_mux2_1" || ![string match *_mux.u_cell [$inst getName]]} {
+      continue
+    }
+    set clock [$inst findITerm A1]
+    set output [[$inst findITerm X] getNet]
+    if {[$clock getNet] eq "NULL" || $output eq "NULL"} {
+      continue
+    }
+    set sinks [branch_sinks $output]
+    if {![llength $sinks]} {
+      continue
+    }
+    set arrivals {}
+    foreach sink $sinks {
+      lappend arrivals [pin_arrival $sink]
+    }
+    set output_arrival [pin_arrival [$inst findITerm X]]
+    if {[catch {expr {$output_arrival - [pin_arrival [$inst findITerm A0]]}} mux_delay] || $mux_delay < 0 || $mux_delay > 1} {
+      set mux_delay 0.15
+    }
+    lappend gates [list $inst [clock_root [$clock getNet]] [pin_arrival $clock] \
+      [expr {[mean $arrivals] - $output_arrival + $mux_delay}] $clock]
   }
 
   # Register tree nets of each root, with their plain flops' mean arrival
@@ -142,7 +170,7 @@ proc move_clock_gates {} {
   # Each gate to the tap that best meets the target; near taps are preferred
   # because the new wire is not yet buffered.
   foreach gate $gates {
-    lassign $gate inst root clock_arrival branch
+    lassign $gate inst root clock_arrival branch clock
     set name [$root getName]
     if {![dict exists $taps $name] || ![llength [dict get $taps $name]]} {
       continue
@@ -166,7 +194,6 @@ proc move_clock_gates {} {
       continue
     }
     lassign [lindex [dict get $taps $name] $best] net driver arrival loads
-    set clock [$inst findITerm CLK]
     $clock disconnect
     $clock connect $net
     dict set taps $name [lreplace [dict get $taps $name] $best $best [list $net $driver $arrival [incr loads]]]
@@ -186,6 +213,17 @@ proc move_clock_gates {} {
 # the mux, since the pad's long wire sets the mux's output slew.
 proc reset_buffer {inst} {
   string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+# The partition's inputs get antenna diodes at global route, which a
+# dont_touch net would refuse.
+proc reaches_block {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc strengthen_reset_trees {} {
@@ -245,36 +283,75 @@ proc strengthen_reset_trees {} {
   }
   # Hold repair would otherwise delay a whole tree at its root for the few
   # flops that take the reset as data, and give back its recovery slack.
-  # The nets from each release register through the mux stay as they are.
+  # The nets from each release register through the mux stay as they are;
+  # those from pads (test_mode, rst_n) are left to repair.
   set kept 0
   dict for {name root} $roots {
-    set nets [list [[$root getFirstOutput] getNet]]
+    set starts [list [[$root getFirstOutput] getNet]]
     foreach iterm [$root getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend nets [$iterm getNet]
+        lappend starts [$iterm getNet]
       }
     }
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      if {$net eq "NULL" || [$net isDoNotTouch]} {
+    foreach net $starts {
+      set chain {}
+      set from_pad 0
+      while {$net ne "NULL" && ![$net isDoNotTouch] && ![reaches_block $net]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        if {[[[$driver getInst] getMaster] isPad]} {
+          set from_pad 1
+          break
+        }
+        lappend chain $net
+        set cell [[[$driver getInst] getMaster] getName]
+        if {![string match sg13g2_inv_* $cell] && ![string match sg13g2_buf_* $cell]} {
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      if {$from_pad} {
         continue
       }
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isPad]} {
-        continue
-      }
-      $net setDoNotTouch 1
-      incr kept
-      set cell [[[$driver getInst] getMaster] getName]
-      if {[string match sg13g2_inv_* $cell] || [string match sg13g2_buf_* $cell]} {
-        lappend nets [[[$driver getInst] findITerm A] getNet]
+      foreach net $chain {
+        $net setDoNotTouch 1
+        incr kept
       }
     }
   }
 
   global_connect
   puts "reset trees: $kept nets kept from hold repair, [dict size $roots] roots, [dict size $buffers] buffers, $resized resized, $inserted pad buffers"
+}
+
+# OUTPUT PAD DRIVERS
+# Placement buffered the long net from the out_clk divider to its pad with an
+# sg13g2_buf_1, whose slow edge added 0.76 ns in the pad and 0.6 ns in the
+# buffer, and so moved out_clk away from the data pads. Every buffer that
+# feeds an output pad becomes an sg13g2_buf_8, like the data pads' own.
+proc strengthen_pad_drivers {} {
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_IOPadOut* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm c2p] getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set buffer [$driver getInst]
+      if {[[$buffer getMaster] getName] ne "sg13g2_buf_8"} {
+        replace_cell [get_cells [$buffer getName]] sg13g2_buf_8
+        incr resized
+      }
+      set net [[$buffer findITerm A] getNet]
+    }
+  }
+  puts "pad drivers: $resized buffers resized"
 }
 
 # CLOCK TREE
@@ -289,6 +366,7 @@ proc clock_tree_synthesis {args} {
   build_clock_tree {*}$args
   move_clock_gates
   strengthen_reset_trees
+  strengthen_pad_drivers
 }
 
 source $::env(FLOW_DIR)/common/cts.tcl

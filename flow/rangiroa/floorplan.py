@@ -135,7 +135,8 @@ def plan(fp):
         return packed * pads.PACKED_PITCH + (index - packed) * spread + (spread - pad_w) / 2
 
     pad_sides = {}
-    layer = fp.tech.findLayer("TopMetal2")
+    # Port pins sit on the bond pads on Metal5, the top signal layer.
+    layer = fp.tech.findLayer("Metal5")
     for side_name, names in pads.SIDES.items():
         if len(names) != pads.SLOTS:
             raise SystemExit(f"floorplan: {side_name} lists {len(names)} slots")

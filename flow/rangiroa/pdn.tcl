@@ -175,6 +175,39 @@ foreach inst [$block getInsts] {
 }
 puts "pdn: $straps pad straps on the north and south edges"
 
+# PAD RING BUSES
+# The pads, fillers and corners join their supply buses by abutment, which
+# the grid checker and the drop analysis cannot follow. Each bus is drawn
+# again on TopMetal1 over the pads' own bus pins, side by side round the
+# ring, so that every pad's supply pin lies on one piece of its net. The
+# buses sit at fixed depths from each pad's bond edge (the kit's LEF).
+set io_offset [expr {round($::env(IO_OFFSET) * $dbu)}]
+set die [$block getDieArea]
+set buses {
+  VDD {140.0 158.0}
+  VSS {160.0 178.0}
+  IOVDD {66.0 91.5 93.5 119.0}
+  IOVSS {7.0 32.5 34.5 60.0 126.0 134.0}
+}
+set tm1 [$tech findLayer TopMetal1]
+set bars 0
+foreach {name depths} $buses {
+  set net [$block findNet $name]
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach {near far} $depths {
+    set a [expr {$io_offset + round($near * $dbu)}]
+    set b [expr {$io_offset + round($far * $dbu)}]
+    set x1 [expr {[$die xMax] - $a}]
+    set y1 [expr {[$die yMax] - $a}]
+    odb::dbSBox_create $swire $tm1 $a $a $x1 $b RING
+    odb::dbSBox_create $swire $tm1 $a [expr {[$die yMax] - $b}] $x1 $y1 RING
+    odb::dbSBox_create $swire $tm1 $a $a $b $y1 RING
+    odb::dbSBox_create $swire $tm1 [expr {[$die xMax] - $b}] $a $x1 $y1 RING
+    incr bars 4
+  }
+}
+puts "pdn: $bars pad ring bus bars"
+
 save_stage pdn
 
 # CHECKS
