@@ -76,14 +76,16 @@ specification.
      - medium
      - Output registers on ``out_div``, reset with the ``out_clk`` divider.
        Pad rise and fall skew budgeted.
-     - run record, pending (func timing of ``out_*``, slow and fast)
+     - run r07: ``out_*`` meet setup (+3.031 ns) and hold (+0.584 ns) in
+       func and bist at every corner, with no exception
    * - R9
      - No output pad's Liberty allows 10 pF, so the electrical check fails on
        every output.
      - high
      - ``sg13g2_IOPadOut30mA`` everywhere, its pad pin listed as a macro pin
        with the reason.
-     - run record, pending (electrical check, every corner and mode)
+     - run r07: the pads' board pins pass the electrical check under the
+       macro-pin reason at every corner and mode
    * - R10
      - The boundary registers put the decision at cycle 38, the limit.
      - medium
@@ -96,14 +98,14 @@ specification.
      - medium
      - Die about 2.65 mm from the estimate. Three pairs below ``corr``, one
        above the notch.
-     - run record r02 (utilization 45.0%, picture). The die came out at
-       3.08 mm after the first synthesis.
+     - run records r02 and r07 (L utilization 45.55%, pictures). The die
+       came out at 3.08 mm after the first synthesis.
    * - R12
      - Metal5 and Metal1 are both horizontal, so 12 of 13 rails got no via
        from Metal5 straps.
      - medium
      - Vertical TopMetal1 straps with via stacks. Metal5 only over macros.
-     - run record, pending (grid and IR checks, both levels)
+     - run r07 (grid and IR checks pass at the chip) and run r03 at ``corr``
    * - R13
      - 12 lanes need 32 reads a slot and decide at cycle 43 or later, and do
        not match the bank row.
@@ -116,7 +118,7 @@ specification.
      - medium
      - Sample replicated on four lanes, four mask groups, narrow BIST
        command, about 20 nets per macro.
-     - run record, pending (hold buffer count after CTS)
+     - run r04, attempt 5: hold cells after the tree by the pin they feed
    * - R15
      - The plan did not keep accesses out of the cycles around an
        ``A_BIST_EN`` change.

@@ -584,6 +584,16 @@ RTL freeze and outline
 The RTL is frozen at commit 65062e6. Later RTL changes need a reason from a
 report, a review or a failing test. The outline below is fixed from here on.
 
+.. table:: RTL changes after freeze
+
+   ============================================= ==========================================
+   change                                        reason
+   ============================================= ==========================================
+   each frame buffer instance keeps its          run r06: flat synthesis merged the eight
+   hierarchy through synthesis                   buffers' identical BIST registers into one
+                                                 set that crossed the die (-3.78 ns)
+   ============================================= ==========================================
+
 The floorplan script sizes the core square from both constraints and takes
 the larger side:
 

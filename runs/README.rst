@@ -19,8 +19,15 @@ fill. A record of each row is in the file that the first column names.
    r03-corr-route (second)        corr     sign-off   +0.288   0.00      +0.014    0          0           591,583
    r04-chip-cts (attempt 1)       rangiroa clock tree -2.919   -307.5    -37.321   not run    not run     not recorded
    r04-chip-cts (attempt 3)       rangiroa clock tree -1.666   -44.12    -5.339    not run    not run     not recorded
+   r04-chip-cts (attempt 5)       rangiroa clock tree +0.063   0.00      +0.064    not run    not run     not recorded
+   r05-chip-route (attempt 1)     rangiroa global rt. stopped  n/a       n/a       > 0        not run     not recorded
+   r05-chip-route (attempt 2)     rangiroa global rt. stopped  n/a       n/a       6          not run     not recorded
+   r05-chip-route (attempt 4)     rangiroa global rt. -0.414   -0.996    +0.047    0          not run     not recorded
+   r06-chip-first-signoff         rangiroa sign-off   -3.778   -60.9     -2.916    0          163         694,099
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has
-not been run yet. The placer's own congestion estimate is given in each
+not been run yet. Timing in the clock tree rows is read one corner at a time
+from attempt 5 on. The DRC count of r06 is all density: that layout had no
+metal fill. The placer's own congestion estimate is given in each
 record.

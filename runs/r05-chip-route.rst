@@ -46,16 +46,17 @@ Fix
 
 .. table:: Global routing of the chip
 
-   ================================ =============== ==================
-   attempt                          overflow        result
-   ================================ =============== ==================
-   1, adjustments 0.65/0.5/0.15     not reached     stopped in the
-                                                    second 50 rounds
-   probe, old floorplan, 10 rounds  5,966 (3 rounds) capacity-0 detours
+   ================================ ================== ===========================
+   attempt                          overflow           result
+   ================================ ================== ===========================
+   1, adjustments 0.65/0.5/0.15     not cleared        stopped in the second
+                                                       50 rounds
+   probe, old floorplan, 3 rounds   5,966              capacity-0 detours
    probe, new floorplan, 10 rounds  27
-   2, adjustments 0.4/0.3/0.1/0.1   6               GRT-0116, six gcells
-                                                    of a pin channel
-   ================================ =============== ==================
+   2, adjustments 0.4/0.3/0.1/0.1   6                  GRT-0116, six gcells of a
+                                                       pin channel
+   3, adjustments 0.3/0.15/0.1/0.05 0                  -0.596 ns on the reset tree
+   ================================ ================== ===========================
 
 Reset trees and pad straps
 --------------------------

@@ -417,9 +417,27 @@ def check_rangiroa(stage, corr_lengths):
         pad = block.findInst(f"u_pad_adc_i_{chain}")
         heads.append(first_scan_net(pad.findITerm("p2c").getNet()) if pad else None)
 
-    def tail(term, chain):
+    def at_corr(term, chain):
         return hasattr(term, "getInst") and corr_inst is not None and \
             term.getInst().getName() == corr_inst.getName() and term.getMTerm().getName() == f"scan_in[{chain}]"
+
+    # A chain reaches corr through the flow's copy of the test_mode gate
+    def tail(term, chain):
+        if at_corr(term, chain):
+            return True
+        if not hasattr(term, "getInst") or not term.getInst().getName().startswith(f"scan_tail_gate_{chain}_"):
+            return False
+        inst = term.getInst()
+        for _ in range(4):
+            net = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()][0].getNet()
+            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()] if net else []
+            if any(at_corr(load, chain) for load in loads):
+                return True
+            gates = [load.getInst() for load in loads if load.getInst().getName().startswith(f"scan_tail_gate_{chain}_")]
+            if len(gates) != 1:
+                return False
+            inst = gates[0]
+        return False
     lengths = check_chains(block, heads, tail, SYNC_FIRST_STAGE)
     totals = [own + inner for own, inner in zip(lengths, corr_lengths)]
     check("scan lengths", spread_ok(totals), f"{min(totals)}..{max(totals)} flops through both levels")

@@ -107,7 +107,26 @@ if {[catch {
     set pin [get_pins -quiet $name]
     if {$pin ne ""} {
       set net [get_nets -quiet -of_objects $pin]
+      # An output pad drives the board side, joined to its bond pad by
+      # abutment with no wire.
+      if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]
+          && [get_ports -quiet [get_full_name $net]] ne ""} {
+        puts $report "board $name"
+        continue
+      }
     } elseif {[get_ports -quiet $name] ne ""} {
+      # A port on a pad cell is the board side of the pad, joined to its
+      # bond pad by abutment with no wire, so it has nothing to annotate.
+      set pads 0
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+        if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $load] ref_name]]} {
+          incr pads
+        }
+      }
+      if {$pads} {
+        puts $report "board $name"
+        continue
+      }
       set net [get_nets -quiet $name]
     } else {
       error "unannotated driver $name not found in the netlist"

@@ -19,19 +19,24 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # REPAIR
-# Every net on a cell that changes, moves or has its pins swapped loses its
-# wires and is routed again.
-proc footprint {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }
-  list [[$inst getMaster] getName] [$inst getLocation] $pins
+# A net loses its wires and is routed again when its pins change or when a
+# cell on it is resized or moves. Every other net keeps its route, so that a
+# hold buffer at one SRAM pin does not reroute the macro's other nets.
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation]
 }
-set before [dict create]
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [footprint $inst]
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
 }
 global_route -start_incremental
 
@@ -72,14 +77,25 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 set touched 0
+set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set changed [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[dict exists $changed $name] || ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr touched
     }
