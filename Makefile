@@ -230,6 +230,7 @@ export LEVEL_GDS
 # A level's own ECO script, where it has one, repairs the routed database
 # with its extracted wires and routes the changes.
 ECO_SCRIPT := $(wildcard flow/$(LEVEL)/eco.tcl)
+ECO_EXTRACT := $(wildcard flow/$(LEVEL)/eco_extract.tcl)
 
 # A level's own scan script, where it has one, finishes its chains after
 # stitching. The chip's gates the partition's scan inputs with test_mode.
@@ -301,7 +302,7 @@ $(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/cts.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/grt.tcl --vars $(GRT_VARS)
 
 $(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/grt.inputs FORCE
-	@$(STAMP) $@ --files $< flow/common/drt.tcl $(ECO_SCRIPT) --vars $(DRT_VARS)
+	@$(STAMP) $@ --files $< flow/common/drt.tcl $(ECO_SCRIPT) $(ECO_EXTRACT) --vars $(DRT_VARS)
 
 $(BUILD_DIR)/fill.inputs: $(BUILD_DIR)/drt.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/fill.tcl --vars FILL_CELLS

@@ -110,6 +110,24 @@ as on a miss. Each was run once on a planted fault and failed.
                      share and their sum against 3%
    ================= =================================================== ====================================================
 
+.. table:: Own checks on the chip of run r07
+
+   ==================== ============================================================ ======
+   check                result                                                       state
+   ==================== ============================================================ ======
+   floorplan, chains    L 45.55%, 1,301 to 1,303 flops a chain through both levels   pass
+   scan shift           eight chains shifted through both final netlists             pass
+   four-state reset     no control output unknown, final netlists                    pass
+   flat timing          setup -1.130 ns (chip, func and bist slow), hold -0.026 ns   fail
+                        inside ``corr`` (fast) and -0.042 ns in shift (fast)
+   SRAM path slack      read 0.886 ns, write 1.205 ns at worst                       pass
+   TopMetal2 spacing    0 pairs                                                      pass
+   supply pad current   the IR run's feed points carry 46.0 of 125.0 mA, so per-pad  fail
+                        figures are not usable; shared evenly, 23.1 mA a pad, 20.8%
+                        of the VSS pad's limit
+   IR split             VDD 1.48% + 0.074% = 1.56%, VSS 0.93% + 0.039% = 0.97%       pass
+   ==================== ============================================================ ======
+
 The SDC limits no clock-path slew, so there is no clock slew script of our
 own. The sign-off command's own clock slew figure stands.
 

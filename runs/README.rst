@@ -24,10 +24,11 @@ fill. A record of each row is in the file that the first column names.
    r05-chip-route (attempt 2)     rangiroa global rt. stopped  n/a       n/a       6          not run     not recorded
    r05-chip-route (attempt 4)     rangiroa global rt. -0.414   -0.996    +0.047    0          not run     not recorded
    r06-chip-first-signoff         rangiroa sign-off   -3.778   -60.9     -2.916    0          163         694,099
+   r07-chip-signoff               rangiroa sign-off   -1.012   -19.79    -0.021    0          76          727,570
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has
 not been run yet. Timing in the clock tree rows is read one corner at a time
 from attempt 5 on. The DRC count of r06 is all density: that layout had no
-metal fill. The placer's own congestion estimate is given in each
+metal fill. TNS at sign-off is the sum of the missing endpoints' slack. The placer's own congestion estimate is given in each
 record.

@@ -8,9 +8,7 @@ set block [ord::get_db_block]
 # Global routing could not see the detours that nets take around the frame
 # buffer column, so repair runs again on the routed wires, each corner's
 # extraction scaled as at sign-off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_DIR)/eco_before.spef
+exec openroad -no_init -exit -threads $::env(NUM_THREADS) $::env(FLOW_DIR)/rangiroa/eco_extract.tcl >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
   read_extracted $::env(BUILD_DIR)/eco_before.spef $corner
 }
@@ -20,10 +18,10 @@ report_tns -digits 3
 
 # REPAIR
 # A net loses its wires and is routed again when its pins change or when a
-# cell on it is resized or moves. Every other net keeps its route, so that a
+# cell on it is resized, moves or flips. Every other net keeps its route, so that a
 # hold buffer at one SRAM pin does not reroute the macro's other nets.
 proc cell_state {inst} {
-  list [[$inst getMaster] getName] [$inst getLocation]
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
 }
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]

@@ -14,48 +14,55 @@ registers. The chip has a pad ring of 75 pads, twelve 256x64 SRAMs, memory
 BIST and eight scan chains. It is built in two levels: the chip `rangiroa`
 and the hardened correlator partition `corr`.
 
-<img src="runs/img/chip-small.png" alt="chip after placement" width="320">
+<img src="runs/img/chip-small.png" alt="chip layout" width="320">
 
-The picture is the chip after placement (run r02): `corr` at the top left,
-the frame buffers below it and beside the ADC notch at the lower left.
+The picture is the routed chip (run r07): `corr` at the top left, the
+eight frame buffers in a column below it and beside the ADC notch at the
+lower left, and the pad ring with its bond pads.
 
 ## Status
 
-The partition `corr` is signed off: a full `signoff run` on commit 5200daf
-gave SIGNOFF PASS, with every check passed, and a third run on the
-partition rebuilt from commit 2c3c7b7 passed again, its figures within 2%
-of the recorded ones (run r03). The chip `rangiroa`
-is placed at the real clock around the routed `corr`. Its clock tree stage
-finishes but leaves setup and hold misses (run r04), and its routing, GDS and full sign-off run
-are not done, so the chip is not signed off. RTL freeze has not been
-declared. Chip placement figures are from commit 399a7f3 (run r02) and the
-clock tree attempts from commit 2c3c7b7 (run r04); the bench figures hold
-on all three commits.
+The partition `corr` is signed off: full `signoff run`s gave SIGNOFF PASS
+(run r03 on the layout of commit 2c3c7b7, and again with the installed
+`signoff` 1.6d on that same layout). The chip `rangiroa` is not signed off. It is
+placed, clock-tree built, routed with no router violation, filled, sealed
+and streamed to GDS, and has had two full `signoff run`s (runs r06 and
+r07). Every miss of run r07 stands in `signoff/pending` with its figure and
+cause. RTL freeze is declared in the specification with the outline. The
+chip figures below are from run r07 on the layout of commit 57a4871; the `corr` figures
+from run r03; the bench figures hold on both.
 
 | target | limit | measured | where | state |
 |---|---|---|---|---|
-| core clock, slow corner, `corr` | 7.5117 ns | setup +0.288 ns, hold +0.014 ns, every mode and corner | sign-off (r03) | met |
-| core clock, slow corner, chip | 7.5117 ns | core clock +0.27 ns | placement, ideal clocks (r02) | open: not routed |
-| output port `out_*` | 6.8 ns max, -1.5 ns min | +3.79 ns setup, +0.167 ns hold with propagated clocks (-0.90 ns ideal) | clock tree database (r04) | open: not routed |
-| SRAM read path slack | at least 0.3 ns | 1.535 ns | placement (r01, r02) | open: own check on the routed layout not written |
+| core clock, `corr` | 7.5117 ns, every mode and corner | setup +0.288 ns, hold +0.014 ns | sign-off (r03) | met |
+| core clock, chip | 7.5117 ns, every mode and corner | setup -1.012 ns (57 endpoints, func/bist slow), hold -0.021 ns (9 endpoints, shift fast) | sign-off (r07) | open: the routed-database repair reached +0.083 ns / +0.081 ns in the flow but its routing did not finish |
+| output port `out_*` | 6.8 ns max, -1.5 ns min | met in every mode and corner | sign-off (r07) | met |
+| SRAM read and write path slack | at least 0.3 ns | 0.886 ns (read, frame buffer 4), 1.205 ns (write, `corr` bank 0) | own script, flat, routed (r07) | met |
+| flat timing across both levels | no negative slack | setup -1.130 ns (the chip paths above), hold -0.026 ns inside `corr` (fast) | own script (r07) | open |
 | correlator cycles per sample period | at most 213 | 200 | `corr` bench | met |
 | correlator decision latency | at most 38 cycles | 36 | `corr` bench | met |
 | BIST time from reset release | at most 12,000 cycles | 10,267 | chip bench | met |
-| core utilization | 46% | `corr` 45.8% at placement, chip L 45.0% | placement (r01, r02) | open: outline not frozen |
-| scan chains | 8, lengths within 5% | 1,257 to 1,259 flops, shift simulation passes | placement (r02) | open: final netlist |
-| cells | 32,000 planned | 22,852 `corr` and 18,106 chip at synthesis | first synthesis | above plan, sizes corrected |
-| static IR drop | 3% per rail (2% chip, 1% `corr`) | `corr` 0.07% fed at its pins | sign-off (r03) | open at the chip |
-| DRC and LVS | no marker | `corr` 0 markers, LVS pass | sign-off (r03) | open at the chip |
-| sign-off | SIGNOFF PASS at both levels | `corr` PASS; chip lock, design, bench, coverage and mutants pass | `signoff run` | open at the chip |
+| core utilization | 46% | chip L 45.6%, `corr` 45.8% at placement | own script (r07) | met, within 3 points |
+| scan chains | 8, lengths within 5% | 1,301 to 1,303 flops through both levels; shift simulation passes on the final netlists | own scripts (r07) | met |
+| four-state reset | no control output unknown | passes on RTL, synthesized and final netlists | own script (r07) | met |
+| static IR drop | 3% per rail (2% chip, 1% `corr`) | chip VDD 1.48%, VSS 0.93%, fed at the six pads of each rail; `corr` 0.074% and 0.039%; sums 1.56% and 0.97% | sign-off (r07, r03) and own script | met |
+| supply pad current | within the DC limits | 23.1 mA a core pad shared evenly, 20.8% of the VSS pad's 110.8 mA; the IR run's own feed currents cover only 46 of 125 mA | own script (r07) | open: per-pad figure not usable |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 violations | own script (r07) | met |
+| DRC and LVS | no marker | `corr` 0 markers, LVS pass; chip LVS pass, DRC 76 markers (TopMetal1 pad-ring buses at the corner cells), density rules pass | sign-off (r03, r07) | open at the chip |
+| sign-off | SIGNOFF PASS at both levels | `corr` PASS; chip FAIL, 26 checks pass, open: slack, electrical, drc, gatesim, record | `signoff run` | open at the chip |
 
-Open work, in order: the chip's clock tree (the generated output clocks
-must be repaired one corner at a time, and the core reset's release path
-misses setup by 0.51 ns), routing and GDS with seal ring and fill, the chip's full `signoff run`, the
-project's own scripts on the final layout (flat timing, SRAM path slack,
-clock slew, TopMetal2 spacing, supply pad current, and the scan and reset
-simulations on the final netlist), then RTL freeze with the outline stated.
-Mutant survivors, a weaker second mutant draw at the chip and what the
-benches do not cover are listed in the verification notes.
+Open work, in order: the routed-database repair (ECO stage), which fixed
+every timing endpoint in the flow (+0.083 ns setup, +0.081 ns hold) but
+whose routing has not completed yet (run r07 lists the attempts; extraction
+had rewritten wires in the same session and now runs in one of its own);
+the pad-ring buses at the four corners (the 76 DRC markers); buffering of
+the `test_mode` net, which repair skips because the functional constraints
+hold it constant (slew up to 7.76 ns at the frame buffers' clock gates); and
+a guard on `corr`'s `one_transfer_per_slot` assertion until the first reset,
+which fails the chip bench's unreset start in gate simulation. Each has its
+figure in `signoff/pending`. Mutant survivors, a weaker second mutant draw
+at the chip and what the benches do not cover are listed in the
+verification notes.
 
 ## Tools
 
@@ -78,6 +85,8 @@ and `signoff run --early` on both levels. Other targets:
 |---|---|
 | `make corr-place`, `make rangiroa-place` | a level through detailed placement, each stage saved as `build/LEVEL/STAGE.odb` |
 | `make check-floorplan` | utilization, keep-outs, pin sides, orientation, chains and layers of both placed levels |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (flat timing, SRAM slack, TopMetal2 spacing, pad current, IR split, scan and reset simulations on the final netlists) |
+| `make flat-timing`, `make sram-slack`, `make tm2-spacing`, `make pad-current`, `make ir-split` | one own check each |
 | `make clean-flow` | removes the flow's databases |
 
 `build/` may be a link to a cache folder. A stage reruns only when the
