@@ -158,7 +158,7 @@ reset-sim:
 # OWN CHECKS ON THE FINAL LAYOUT
 # Flat timing reads both levels' final netlists and extracted wires.
 FLAT_LIBERTY := --liberty slow $(KIT_LIBS_SLOW) --liberty typ $(KIT_LIBS_TYP) --liberty fast $(KIT_LIBS_FAST)
-.PHONY: flat-timing sram-slack tm2-spacing pad-current ir-split final-scan-sim final-reset-sim
+.PHONY: flat-timing sram-slack clock-report tm2-spacing pad-current ir-split final-scan-sim final-reset-sim
 
 # Each corner's copy of a level's extraction scales its capacitance, as the
 # flow's timing does.
@@ -175,6 +175,16 @@ flat-timing:
 sram-slack:
 	$(SCALED_SPEFS)
 	$(PYTHON) scripts/sram_slack.py $(FLAT_LIBERTY)
+
+# Insertion delay and skew of each chip clock at the slow and fast corners
+clock-report:
+	@mkdir -p build/checks
+	CLOCK_BUILD=build/rangiroa CLOCK_CORNER=slow CLOCK_SDC=constraints/rangiroa_func.sdc \
+	  CLOCK_OUT=build/checks/clock_report_slow.txt CLOCK_LIBERTY="$(KIT_LIBS_SLOW) build/corr/views/corr_slow.lib" \
+	  $(MAKE) --no-print-directory LEVEL=rangiroa run SCRIPT=scripts/clock_report.tcl
+	CLOCK_BUILD=build/rangiroa CLOCK_CORNER=fast CLOCK_SDC=constraints/rangiroa_func.sdc \
+	  CLOCK_OUT=build/checks/clock_report_fast.txt CLOCK_LIBERTY="$(KIT_LIBS_FAST) build/corr/views/corr_fast.lib" \
+	  $(MAKE) --no-print-directory LEVEL=rangiroa run SCRIPT=scripts/clock_report.tcl
 
 tm2-spacing:
 	$(KLAYOUT) -b -r scripts/tm2_spacing.py -rd gds=build/rangiroa/final.gds -rd top=rangiroa
@@ -194,7 +204,7 @@ final-reset-sim:
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks. Every step runs, and the target fails at the end if any failed.
-OWN_CHECKS := check-floorplan final-scan-sim final-reset-sim flat-timing sram-slack tm2-spacing pad-current ir-split
+OWN_CHECKS := check-floorplan final-scan-sim final-reset-sim flat-timing sram-slack clock-report tm2-spacing pad-current ir-split
 .PHONY: signoff
 
 signoff:

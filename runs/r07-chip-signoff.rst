@@ -119,3 +119,28 @@ in the repair session. The cause is ``extract_parasitics`` in the same
 session, which rewrites the router's patches (the sign-off command's notes
 say the same). Extraction now runs on its own copy of the database in a
 session of its own, and the repair reads its SPEF.
+
+Clock trees
+-----------
+
+The project's clock report (``make clock-report``) reads the final
+database with its extracted wires, one corner a session. Arrival at the
+registers' clock pins, from the ``clk`` pin's edge that each clock follows:
+
+.. table:: Clock insertion delay, ns (run r07 layout)
+
+   ========= ====== ===================== =====================
+   clock     sinks  slow: p1, median, p99 fast: p1, median, p99
+   ========= ====== ===================== =====================
+   clk       6,408  3.444, 3.622, 4.093   1.523, 1.601, 1.896
+   adc_clk   235    1.415, 1.574, 1.751   0.583, 0.651, 0.726
+   spi_sclk  73     1.142, 1.161, 1.166   0.464, 0.489, 0.495
+   out_div   18     12.809 to 12.856      9.856 to 9.880
+   ========= ====== ===================== =====================
+
+The ``clk`` extremes (3.339 and 8.973 ns at the slow corner) are the
+register tree's earliest leaf and the falling-edge ``out_clk`` divider.
+``corr``'s clock pin is reached at 1.382 ns (slow) and 0.626 ns (fast); its
+timing view adds 1.49 to 1.80 ns inside at the slow corner, so its registers
+sit about 0.4 ns ahead of the chip's median. The ``out_div`` figures count
+from the reference edge, one ``clk`` period before the edge they follow.
