@@ -28,8 +28,15 @@ The partition `corr` is signed off: full `signoff run`s gave SIGNOFF PASS
 placed, clock-tree built, routed with no router violation, filled, sealed
 and streamed to GDS, and has had two full `signoff run`s (runs r06 and
 r07). Every miss of run r07 stands in `signoff/pending` with its figure and
-cause. RTL freeze is declared in the specification with the outline. The
-chip figures below are from run r07 on the layout of commit 57a4871; the `corr` figures
+cause.
+
+RTL freeze is declared: the RTL is frozen at commit 65062e6, with one change
+since (each frame buffer keeps its hierarchy through synthesis), whose
+reason the specification gives. The outline is fixed with it: die
+3078.24 x 3076.92 um, an L-shaped core of 4.921 mm2 (a 2358 um square less
+the 800 um ADC notch), derived in the specification's floorplan section.
+
+The chip figures below are from run r07 on the layout of commit 57a4871; the `corr` figures
 from run r03; the bench figures hold on both.
 
 | target | limit | measured | where | state |
@@ -60,7 +67,8 @@ the `test_mode` net, which repair skips because the functional constraints
 hold it constant (slew up to 7.76 ns at the frame buffers' clock gates); and
 a guard on `corr`'s `one_transfer_per_slot` assertion until the first reset,
 which fails the chip bench's unreset start in gate simulation. Each has its
-figure in `signoff/pending`. Mutant survivors, a weaker second mutant draw
+figure in `signoff/pending`. `make signoff` has not yet run end to end
+from a clean checkout: its parts were run one by one for run r07. Mutant survivors, a weaker second mutant draw
 at the chip and what the benches do not cover are listed in the
 verification notes.
 
