@@ -144,7 +144,8 @@ Not covered
   ``bist_fail`` pad, the fail map and IRQ_STATUS bit 2 are exercised only by
   the ``corr`` bench's planted compare failures.
 - Test mode stays at 0 in every bench run. Scan is checked by the shift
-  simulation on the final netlist, which is not written yet.
+  simulation on the final netlists (run r07), which shifts through every
+  chain but captures no functional pattern.
 - REPORT_POP in the same cycle as a push, and a clearing write to IRQ_STATUS
   in the cycle of an event, are not driven.
 - A SPEC_WINDOW change in the middle of a run is not checked against the
