@@ -56,7 +56,8 @@ Timing
    global route         +0.004       -0.181       two-corner estimate, no overflow
    routed, extracted    -1.130       +0.245       slow only; TNS -26.9 ns, 73 endpoints
    sign-off             -1.012       -0.021       57 setup endpoints, 9 hold (shift, fast)
-   ECO repair           +0.083       +0.081       in the flow; routing not finished
+   ECO repair           +0.083       +0.081       repair's own estimate
+   ECO routed           -1.860       +0.233       slow only, extracted; TNS -22.0 ns
    ==================== ============ ============ =========================================
 
 The setup misses are the frame buffers' read lanes into the streamer's
@@ -111,6 +112,8 @@ Routed-database repair
            cell)                         stopped
    2       621 (changed nets only)       DRT-1010 on 41 nets: non-orthogonal wires
    3       621, flipped cells too        DRT-1010 on the same 41 nets
+   4       621, extraction apart         routed with 0 violations after 3 antenna rounds; extracted
+                                         slow setup -1.860 ns, TNS -22.0 ns (not signed off)
    ======= ============================= ==========================================================
 
 The 41 nets were untouched tie nets at the SRAM pins, whose wires were
@@ -144,3 +147,11 @@ register tree's earliest leaf and the falling-edge ``out_clk`` divider.
 timing view adds 1.49 to 1.80 ns inside at the slow corner, so its registers
 sit about 0.4 ns ahead of the chip's median. The ``out_div`` figures count
 from the reference edge, one ``clk`` period before the edge they follow.
+
+Attempt 4 shows that repair alone does not close the chip. The repair saw
++0.083 ns, but the buffers it put on the long nets into the pin channels
+were routed around the column again, and the worst path moved to the
+sample router's write strobe into frame buffer 4 (``wr_valid_reg`` to
+``hold_sample[10]_reg``, -1.860 ns). The signals that every frame buffer
+takes from outside need a register at each channel's entry, or the column
+a different arrangement, before the timing can close.

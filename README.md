@@ -42,7 +42,7 @@ from run r03; the bench figures hold on both.
 | target | limit | measured | where | state |
 |---|---|---|---|---|
 | core clock, `corr` | 7.5117 ns, every mode and corner | setup +0.288 ns, hold +0.014 ns | sign-off (r03) | met |
-| core clock, chip | 7.5117 ns, every mode and corner | setup -1.012 ns (57 endpoints, func/bist slow), hold -0.021 ns (9 endpoints, shift fast) | sign-off (r07) | open: the routed-database repair reached +0.083 ns / +0.081 ns in the flow but its routing did not finish |
+| core clock, chip | 7.5117 ns, every mode and corner | setup -1.012 ns (57 endpoints, func/bist slow), hold -0.021 ns (9 endpoints, shift fast) | sign-off (r07) | open: the routed-database repair, once routed, reads -1.860 ns on the write strobe into the frame buffers |
 | output port `out_*` | 6.8 ns max, -1.5 ns min | met in every mode and corner | sign-off (r07) | met |
 | SRAM read and write path slack | at least 0.3 ns | 0.886 ns (read, frame buffer 4), 1.205 ns (write, `corr` bank 0) | own script, flat, routed (r07) | met |
 | flat timing across both levels | no negative slack | setup -1.130 ns (the chip paths above), hold -0.026 ns inside `corr` (fast) | own script (r07) | open |
@@ -58,17 +58,19 @@ from run r03; the bench figures hold on both.
 | DRC and LVS | no marker | `corr` 0 markers, LVS pass; chip LVS pass, DRC 76 markers (TopMetal1 pad-ring buses at the corner cells), density rules pass | sign-off (r03, r07) | open at the chip |
 | sign-off | SIGNOFF PASS at both levels | `corr` PASS; chip FAIL, 26 checks pass, open: slack, electrical, drc, gatesim, record | `signoff run` | open at the chip |
 
-Open work, in order: the routed-database repair (ECO stage), which fixed
-every timing endpoint in the flow (+0.083 ns setup, +0.081 ns hold) but
-whose routing has not completed yet (run r07 lists the attempts; extraction
-had rewritten wires in the same session and now runs in one of its own);
-the pad-ring buses at the four corners (the 76 DRC markers); buffering of
-the `test_mode` net, which repair skips because the functional constraints
-hold it constant (slew up to 7.76 ns at the frame buffers' clock gates); and
-a guard on `corr`'s `one_transfer_per_slot` assertion until the first reset,
-which fails the chip bench's unreset start in gate simulation. Each has its
-figure in `signoff/pending`. `make signoff` has not yet run end to end
-from a clean checkout: its parts were run one by one for run r07. Mutant survivors, a weaker second mutant draw
+Open work, in order: the frame buffer column's pin channels are dead-end
+corridors, and the nets into and out of them detour round the column, so
+the routed-database repair (ECO stage, which now routes cleanly) moved the
+worst setup path to the write strobe into the buffers (-1.860 ns); the
+signals that each buffer takes from outside need a register at its
+channel's entry. Then the pad-ring buses at the four corners (the 76 DRC
+markers), buffering of the `test_mode` net, which repair skips because the
+functional constraints hold it constant (slew up to 7.76 ns at the frame
+buffers' clock gates), and a guard on `corr`'s `one_transfer_per_slot`
+assertion until the first reset, which fails the chip bench's unreset start
+in gate simulation. Each has its figure in `signoff/pending`. `make signoff`
+has not yet run end to end from a clean checkout: its parts were run one by
+one for run r07. Mutant survivors, a weaker second mutant draw
 at the chip and what the benches do not cover are listed in the
 verification notes.
 
