@@ -79,6 +79,9 @@ export GRT_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_CELL ?= sg13g2_antennanp
 export ANTENNA_ITERATIONS ?= 5
 export DRT_END_ITERATION ?= 64
+export LEVEL_HOOKS ?=
+export ROUTED_ECO ?= 0
+export ECO_HOLD_MARGIN ?= 0.08
 
 # FILL AND VIEWS
 # Plain fill only: the kit's decap cells break Metal1 spacing (M1.b).
@@ -156,41 +159,29 @@ reset-sim:
 	$(PYTHON) scripts/reset_x.py $(if $(NETLIST),--netlist $(NETLIST),--source synth)
 
 # OWN CHECKS ON THE FINAL LAYOUT
-# Flat timing reads both levels' final netlists and extracted wires.
+# The timing checks read each level's sign-off run: its netlist and the
+# extraction of each corner. CHECK_OPTIONS reaches the scripts, for a planted
+# fault among others.
 FLAT_LIBERTY := --liberty slow $(KIT_LIBS_SLOW) --liberty typ $(KIT_LIBS_TYP) --liberty fast $(KIT_LIBS_FAST)
 .PHONY: flat-timing sram-slack clock-report tm2-spacing pad-current ir-split final-scan-sim final-reset-sim
 
-# Each corner's copy of a level's extraction scales its capacitance, as the
-# flow's timing does.
-SCALED_SPEFS = for level in $(LEVELS); do \
-	  for corner in slow:1.12 typ:1.0 fast:0.88; do \
-	    sed "s/^\*C_UNIT 1 PF/*C_UNIT $${corner\#*:} PF/" build/$$level/final.spef > build/$$level/final_$${corner%:*}.spef; \
-	  done; \
-	done
+CHECK_OPTIONS ?=
 
 flat-timing:
-	$(SCALED_SPEFS)
-	$(PYTHON) scripts/flat_timing.py $(FLAT_LIBERTY)
+	$(PYTHON) scripts/flat_timing.py $(FLAT_LIBERTY) $(CHECK_OPTIONS)
 
 sram-slack:
-	$(SCALED_SPEFS)
-	$(PYTHON) scripts/sram_slack.py $(FLAT_LIBERTY)
+	$(PYTHON) scripts/sram_slack.py $(FLAT_LIBERTY) $(CHECK_OPTIONS)
 
-# Insertion delay and skew of each chip clock at the slow and fast corners
+# Skew on each clock's worst paths and the clock trees, slow and fast
 clock-report:
-	@mkdir -p build/checks
-	CLOCK_BUILD=build/rangiroa CLOCK_CORNER=slow CLOCK_SDC=constraints/rangiroa_func.sdc \
-	  CLOCK_OUT=build/checks/clock_report_slow.txt CLOCK_LIBERTY="$(KIT_LIBS_SLOW) build/corr/views/corr_slow.lib" \
-	  $(MAKE) --no-print-directory LEVEL=rangiroa run SCRIPT=scripts/clock_report.tcl
-	CLOCK_BUILD=build/rangiroa CLOCK_CORNER=fast CLOCK_SDC=constraints/rangiroa_func.sdc \
-	  CLOCK_OUT=build/checks/clock_report_fast.txt CLOCK_LIBERTY="$(KIT_LIBS_FAST) build/corr/views/corr_fast.lib" \
-	  $(MAKE) --no-print-directory LEVEL=rangiroa run SCRIPT=scripts/clock_report.tcl
+	$(PYTHON) scripts/clock_skew.py $(FLAT_LIBERTY) --corners slow fast $(CHECK_OPTIONS)
 
 tm2-spacing:
 	$(KLAYOUT) -b -r scripts/tm2_spacing.py -rd gds=build/rangiroa/final.gds -rd top=rangiroa
 
 pad-current:
-	$(PYTHON) scripts/pad_current.py --run build/signoff/rangiroa
+	$(PYTHON) scripts/pad_current.py --run build/signoff/rangiroa $(CHECK_OPTIONS)
 
 ir-split:
 	$(PYTHON) scripts/ir_split.py --chip build/signoff/rangiroa --corr build/signoff/corr
@@ -200,6 +191,18 @@ final-scan-sim:
 
 final-reset-sim:
 	$(PYTHON) scripts/reset_x.py --source final
+
+# Memory BIST and scan capture on both final netlists. FINAL_CHIP and
+# FINAL_CORR may name the folders of a kept run, e.g. build/rangiroa_pre.
+FINAL_CHIP ?= build/rangiroa
+FINAL_CORR ?= build/corr
+.PHONY: final-bist-sim final-scan-capture
+
+final-bist-sim:
+	$(PYTHON) scripts/bist_gate.py --chip $(FINAL_CHIP) --corr $(FINAL_CORR)
+
+final-scan-capture:
+	$(PYTHON) scripts/scan_capture.py --chip $(FINAL_CHIP) --corr $(FINAL_CORR) --sdf slow fast
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each, then the project's own
@@ -223,6 +226,23 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# HAND-OFF VIEWS
+# Collects both levels' views from their build folders and writes the chip's
+# abstract and timing models. It builds no stage, so both levels must have
+# run to GDS and views first. A copy of a run's results can stand in, e.g.
+#   make views CHIP_BUILD=build/rangiroa_pre CHIP_RUN=r07 CORR_BUILD=build/corr_r03 CORR_RUN=r03
+CHIP_BUILD ?= build/rangiroa
+CORR_BUILD ?= build/corr
+CHIP_RUN ?=
+CORR_RUN ?=
+HANDOFF_DIR ?= build/handoff
+.PHONY: views
+
+views:
+	$(PYTHON) scripts/handoff_views.py --chip $(CHIP_BUILD) --corr $(CORR_BUILD) \
+	  --chip-run "$(CHIP_RUN)" --corr-run "$(CORR_RUN)" --out $(HANDOFF_DIR) \
+	  --openroad $(OPENROAD) --threads $(NUM_THREADS) $(FLAT_LIBERTY)
+
 else
 
 # LEVEL SETTINGS
@@ -237,10 +257,10 @@ export LIB_FAST := $(KIT_LIBS_FAST) $(LEVEL_LIBS_FAST)
 export LEF_FILES := $(KIT_LEFS) $(LEVEL_LEFS)
 export LEVEL_GDS
 
-# A level's own ECO script, where it has one, repairs the routed database
-# with its extracted wires and routes the changes.
-ECO_SCRIPT := $(wildcard flow/$(LEVEL)/eco.tcl)
-ECO_EXTRACT := $(wildcard flow/$(LEVEL)/eco_extract.tcl)
+# A level with ROUTED_ECO set repairs its routed database with its
+# extracted wires and routes only the changes.
+ECO_SCRIPT := $(if $(filter 1,$(ROUTED_ECO)),flow/common/eco.tcl)
+ECO_EXTRACT := $(if $(ECO_SCRIPT),flow/common/eco_extract.tcl)
 
 # A level's own scan script, where it has one, finishes its chains after
 # stitching. The chip's gates the partition's scan inputs with test_mode.
@@ -298,7 +318,7 @@ $(BUILD_DIR)/pdn.inputs: $(BUILD_DIR)/floorplan.inputs FORCE
 	@$(STAMP) $@ --files $< flow/$(LEVEL)/pdn.tcl flow/common/load.tcl --vars $(PDN_VARS)
 
 $(BUILD_DIR)/gpl.inputs: $(BUILD_DIR)/pdn.inputs FORCE
-	@$(STAMP) $@ --files $< $(SDC_FILE) $(SDC_SOURCES) flow/common/gpl.tcl flow/common/rc.tcl flow/common/load.tcl \
+	@$(STAMP) $@ --files $< $(SDC_FILE) $(SDC_SOURCES) $(LEVEL_HOOKS) flow/common/gpl.tcl flow/common/rc.tcl flow/common/load.tcl \
 	  flow/scripts/scan_stitch.py $(SCAN_FINISH) flow/common/constraints.tcl flow/$(LEVEL)/config.mk \
 	  --vars $(GPL_VARS)
 
@@ -312,7 +332,7 @@ $(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/cts.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/grt.tcl --vars $(GRT_VARS)
 
 $(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/grt.inputs FORCE
-	@$(STAMP) $@ --files $< flow/common/drt.tcl $(ECO_SCRIPT) $(ECO_EXTRACT) --vars $(DRT_VARS)
+	@$(STAMP) $@ --files $< flow/common/drt.tcl $(ECO_SCRIPT) $(ECO_EXTRACT) --vars $(DRT_VARS) ROUTED_ECO ECO_HOLD_MARGIN
 
 $(BUILD_DIR)/fill.inputs: $(BUILD_DIR)/drt.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/fill.tcl --vars FILL_CELLS

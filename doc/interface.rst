@@ -234,6 +234,14 @@ sent, so the pads do not switch. A stream of L samples
 therefore has exactly L periods with ``out_valid`` high, the first of them
 with ``out_frame``.
 
+The frame buffers' port registers add three ``clk`` cycles between a
+stream's start and its first sample at the output staging register, two on
+each read and one on the written count, which applies only while the stream
+waits for live samples. The first ``out_valid`` of a stream therefore comes
+at most two ``out_clk`` periods later than without them, and a stream that
+follows the live data runs three ``clk`` cycles further behind the newest
+sample.
+
 Meeting requests
 ================
 

@@ -356,6 +356,16 @@ word position / 4 and lane position mod 4. A frame buffer read takes the
 macro first and a write waits at most one cycle, since reads come at most
 every other cycle.
 
+Every signal between a frame buffer and the rest of the chip passes a port
+register at the open end of the buffer's pin channel: the write strobe and
+sample, the read request and position, the read sample, the written count,
+and the BIST command and fail bit. The BIST command register and the write
+hold register serve as port registers, so only the read and count paths and
+the fail bit gain a cycle. A read returns its sample five cycles after the
+request (three before the port registers), and the streamer sees the
+written count two cycles after the write enters the macro's input
+registers, which only delays a read.
+
 Both layouts write the sample on all four lanes and select one with the
 mask, so 16 data nets and 4 mask nets reach the 128 input pins. The data and
 mask inputs need about 1 ns of hold at the slow corner, and the repair acts
@@ -592,6 +602,14 @@ report, a review or a failing test. The outline below is fixed from here on.
    each frame buffer instance keeps its          run r06: flat synthesis merged the eight
    hierarchy through synthesis                   buffers' identical BIST registers into one
                                                  set that crossed the die (-3.78 ns)
+   port registers at each frame buffer's         run r07: the read lanes into the streamer's
+   channel mouth (read latency 3 to 5 cycles,    FIFO and the router's write strobe ran both
+   written count one cycle later, fail bit one   along a pin channel and across the chip
+   cycle later); the streamer's return pipeline  (-1.012 ns at sign-off, -1.860 ns after the
+   follows with six stages                       routed repair)
+   ``corr``'s ``one_transfer_per_slot``          run r07 gatesim: from the all-ones and
+   assertion waits for the first reset           seeded starts the assertion fired before
+                                                 any reset had acted
    ============================================= ==========================================
 
 The floorplan script sizes the core square from both constraints and takes

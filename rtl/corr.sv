@@ -291,8 +291,20 @@ module corr (
     end
   end
 
+  // Gate-level runs may start with guard at any value, so the check waits
+  // for the first reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
   one_transfer_per_slot: assert property (
-    @(posedge clk) disable iff (!rst_n) !transfer || (guard == '0)
+    @(posedge clk) disable iff (!rst_n || !reset_seen) !transfer || (guard == '0)
   );
 
 endmodule

@@ -7,12 +7,12 @@ module frame_buffer (
   // write port, from the sample router
   input  logic        write_valid,
   input  logic [15:0] write_sample,      // {i, q}
-  output logic [15:0] write_count,       // samples written, bits [9:0] are the next position
+  output logic [15:0] write_count,       // samples written, one cycle after the count advances
 
   // read port, from the streamer
   input  logic        read_valid,        // never in two consecutive cycles
   input  logic [9:0]  read_position,
-  output logic [15:0] read_sample,       // valid three cycles after read_valid
+  output logic [15:0] read_sample,       // valid five cycles after read_valid
 
   // BIST
   input  logic        bist_en,
@@ -20,34 +20,41 @@ module frame_buffer (
   output logic        bist_fail
 );
 
-  // BIST DISTRIBUTION STAGE
-  logic        bist_en_q;
-  logic [15:0] bist_cmd_q;
+  // PORT REGISTERS
+  // Every signal to or from the rest of the chip has a register here, placed
+  // at the mouth of the pin channel, so that no path runs both along the
+  // channel and across the chip. A write waits in its port register while a
+  // read takes the macro; reads come at most every other cycle, so a write
+  // waits at most one.
+  logic        port_bist_en;
+  logic [15:0] port_bist_cmd;
+  logic        port_write_valid;
+  logic [15:0] port_write_sample;
+  logic        port_read_valid;
+  logic [9:0]  port_read_position;
+  logic [15:0] count;
+  logic        fail;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_en_q  <= 1'b0;
-      bist_cmd_q <= 16'd0;
+      port_bist_en       <= 1'b0;
+      port_bist_cmd      <= 16'd0;
+      port_write_valid   <= 1'b0;
+      port_write_sample  <= 16'd0;
+      port_read_valid    <= 1'b0;
+      port_read_position <= 10'd0;
+      write_count        <= 16'd0;
+      bist_fail          <= 1'b0;
     end else begin
-      bist_en_q  <= bist_en;
-      bist_cmd_q <= bist_cmd;
-    end
-  end
-
-  // WRITE HOLD
-  // A read takes the macro first, and a write waits here for the next free
-  // cycle. Reads come at most every other cycle, so a write waits at most one.
-  logic        hold_valid;
-  logic [15:0] hold_sample;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_valid  <= 1'b0;
-      hold_sample <= 16'd0;
-    end else begin
-      hold_valid <= write_valid | (hold_valid & read_valid);
+      port_bist_en       <= bist_en;
+      port_bist_cmd      <= bist_cmd;
+      port_write_valid   <= write_valid | (port_write_valid & port_read_valid);
+      port_read_valid    <= read_valid;
+      port_read_position <= read_position;
+      write_count        <= count;
+      bist_fail          <= fail;
       if (write_valid) begin
-        hold_sample <= write_sample;
+        port_write_sample <= write_sample;
       end
     end
   end
@@ -72,21 +79,21 @@ module frame_buffer (
       din_q       <= 16'd0;
       lane_mask_q <= 4'd0;
       read_lane_q <= 2'd0;
-      write_count <= 16'd0;
-    end else if (read_valid) begin
+      count       <= 16'd0;
+    end else if (port_read_valid) begin
       men_q       <= 1'b1;
       wen_q       <= 1'b0;
       ren_q       <= 1'b1;
-      addr_q      <= read_position[9:2];
-      read_lane_q <= read_position[1:0];
-    end else if (hold_valid) begin
+      addr_q      <= port_read_position[9:2];
+      read_lane_q <= port_read_position[1:0];
+    end else if (port_write_valid) begin
       men_q       <= 1'b1;
       wen_q       <= 1'b1;
       ren_q       <= 1'b0;
-      addr_q      <= write_count[9:2];
-      din_q       <= hold_sample;
-      lane_mask_q <= 4'b0001 << write_count[1:0];
-      write_count <= write_count + 16'd1;
+      addr_q      <= count[9:2];
+      din_q       <= port_write_sample;
+      lane_mask_q <= 4'b0001 << count[1:0];
+      count       <= count + 16'd1;
     end else begin
       men_q <= 1'b0;
       wen_q <= 1'b0;
@@ -108,8 +115,8 @@ module frame_buffer (
   bist_collar u_collar (
     .clk            (clk),
     .rst_n          (rst_n),
-    .bist_en        (bist_en_q),
-    .bist_cmd       (bist_cmd_q),
+    .bist_en        (port_bist_en),
+    .bist_cmd       (port_bist_cmd),
     .read_data      (read_data_q),
     .sram_bist_en   (sram_bist_en),
     .sram_bist_men  (sram_bist_men),
@@ -119,7 +126,7 @@ module frame_buffer (
     .sram_bist_din  (sram_bist_din),
     .sram_bist_bm   (sram_bist_bm),
     .func_block     (func_block),
-    .fail           (bist_fail)
+    .fail           (fail)
   );
 
   // MACRO
@@ -168,20 +175,20 @@ module frame_buffer (
       read_data_q <= 64'd0;
       lane_macro  <= 2'd0;
       lane_read   <= 2'd0;
+      read_sample <= 16'd0;
     end else begin
       read_data_q <= sram_dout;
       lane_macro  <= read_lane_q;
       lane_read   <= lane_macro;
+      read_sample <= read_data_q[16*lane_read +: 16];
     end
   end
 
-  assign read_sample = read_data_q[16*lane_read +: 16];
-
   // PORT CHECKS
   no_write_lost: assert property (@(posedge clk) disable iff (!rst_n)
-    !(write_valid && hold_valid && read_valid));
+    !(write_valid && port_write_valid && port_read_valid));
 
   reads_spaced: assert property (@(posedge clk) disable iff (!rst_n)
-    !(read_valid && ren_q && men_q));
+    !(port_read_valid && ren_q && men_q));
 
 endmodule

@@ -116,7 +116,7 @@ module frame_streamer (
 
   assign stream_take = ~active & (stream_pending != 4'd0);
 
-  // The written count is one cycle old, which only delays a read. After a
+  // The written count is two cycles old, which only delays a read. After a
   // channel change it is not used until it belongs to the new channel.
   logic [15:0] ahead;
   logic        sample_written;
@@ -186,23 +186,29 @@ module frame_streamer (
   end
 
   // RETURN PIPELINE
-  // fb_read_sample is valid three cycles after fb_read_valid.
-  logic [3:0] return_valid;
-  logic [2:0] return_chan  [4];
-  logic [3:0] return_first;
+  // fb_read_sample is valid five cycles after fb_read_valid, which follows
+  // read_start by one.
+  localparam int RETURN_STAGES = 6;
+
+  logic [RETURN_STAGES-1:0] return_valid;
+  logic [2:0]               return_chan  [RETURN_STAGES];
+  logic [RETURN_STAGES-1:0] return_first;
+  logic                     return_last;
+
+  assign return_last = return_valid[RETURN_STAGES-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      return_valid <= 4'd0;
-      return_first <= 4'd0;
-      for (int k = 0; k < 4; k++) begin
+      return_valid <= '0;
+      return_first <= '0;
+      for (int k = 0; k < RETURN_STAGES; k++) begin
         return_chan[k] <= 3'd0;
       end
     end else begin
-      return_valid   <= {return_valid[2:0], read_start};
-      return_first   <= {return_first[2:0], read_start & first_pending};
+      return_valid   <= {return_valid[RETURN_STAGES-2:0], read_start};
+      return_first   <= {return_first[RETURN_STAGES-2:0], read_start & first_pending};
       return_chan[0] <= stream_chan;
-      for (int k = 1; k < 4; k++) begin
+      for (int k = 1; k < RETURN_STAGES; k++) begin
         return_chan[k] <= return_chan[k-1];
       end
     end
@@ -221,9 +227,9 @@ module frame_streamer (
         fifo_data[k]  <= 16'd0;
         fifo_first[k] <= 1'b0;
       end
-    end else if (return_valid[3]) begin
-      fifo_data[fifo_write_ptr]  <= fb_read_sample[16*return_chan[3] +: 16];
-      fifo_first[fifo_write_ptr] <= return_first[3];
+    end else if (return_last) begin
+      fifo_data[fifo_write_ptr]  <= fb_read_sample[16*return_chan[RETURN_STAGES-1] +: 16];
+      fifo_first[fifo_write_ptr] <= return_first[RETURN_STAGES-1];
     end
   end
 
@@ -233,13 +239,13 @@ module frame_streamer (
       fifo_read_ptr  <= 3'd0;
       fifo_count     <= 4'd0;
     end else begin
-      if (return_valid[3]) begin
+      if (return_last) begin
         fifo_write_ptr <= fifo_write_ptr + 3'd1;
       end
       if (sample_pop) begin
         fifo_read_ptr <= fifo_read_ptr + 3'd1;
       end
-      fifo_count <= fifo_count + {3'd0, return_valid[3]} - {3'd0, sample_pop};
+      fifo_count <= fifo_count + {3'd0, return_last} - {3'd0, sample_pop};
     end
   end
 
@@ -301,6 +307,6 @@ module frame_streamer (
     (reserved <= 4'd8) && (fifo_count <= reserved));
 
   no_fifo_overrun: assert property (@(posedge clk) disable iff (!rst_n)
-    !(return_valid[3] && fifo_count == 4'd8 && !sample_pop));
+    !(return_last && fifo_count == 4'd8 && !sample_pop));
 
 endmodule

@@ -84,3 +84,10 @@ proc save_stage {stage} {
   write_db $::env(BUILD_DIR)/$stage.odb.tmp
   file rename -force $::env(BUILD_DIR)/$stage.odb.tmp $::env(BUILD_DIR)/$stage.odb
 }
+
+# LEVEL HOOKS
+# A level may add procedures of its own, such as the upkeep of its placement
+# regions ahead of every legalization.
+if {[info exists ::env(LEVEL_HOOKS)] && $::env(LEVEL_HOOKS) ne ""} {
+  source $::env(LEVEL_HOOKS)
+}

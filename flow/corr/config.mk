@@ -42,3 +42,10 @@ DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS
 GDS_SCRIPTS :=
 GDS_VARS :=
 GDS_FINISH :=
+
+# ROUTED REPAIR
+# The history banks' data inputs kept only 0.014 ns of hold at the fast
+# corner in run r03, and 0.04 ns less in flat timing. The routed database is
+# repaired once more on its extracted wires, with 0.1 ns of hold margin.
+export ROUTED_ECO := 1
+export ECO_HOLD_MARGIN := 0.1

@@ -13,6 +13,9 @@ export SYNTH_BLACKBOXES ?= corr
 
 # FLOORPLAN
 export CORE_UTILIZATION ?= 46
+# The core square fixed at RTL freeze (the specification's outline table);
+# the utilization above then only reports.
+export CORE_SIZE ?= 2358.24 2358.72
 export AREA_GROWTH ?= 1.08                  # placement's own cells over the floorplan's
 export CORR_DATABASE ?= build/corr/place.odb
 export NOTCH_SIZE ?= 800
@@ -24,11 +27,20 @@ export MACRO_HALO ?= 10
 export MACRO_PIN_HALO ?= 6
 export FB_PATTERN ?= gen_frame\W*(\d+)
 export FB_EAST_MARGIN ?= 80                 # streamer and output registers
-export FB_COLLAR_ROWS ?= 8
+# The column's channels hold both buffers' collars and port registers; the
+# strip pair's channel cannot grow within the outline, so its fences reach
+# further along the strip below corr.
+export FB_COLLAR_ROWS ?= 14
+export FB_STRIP_COLLAR_ROWS ?= 8
+export FB_APRON ?= 100                      # fence beyond the channel's open end
+export FB_STRIP_APRON ?= 500
 export FB_REGISTER_FILL ?= 0.7
+# Each frame buffer is fenced into its half of a pin channel, and the flow's
+# legalization keeps new cells on its nets inside (flow hooks).
+export LEVEL_HOOKS := flow/rangiroa/regions.tcl
 FLOORPLAN_SCRIPTS := flow/rangiroa/floorplan.py flow/rangiroa/pads.py flow/scripts/padring.py
-FLOORPLAN_VARS := CORE_UTILIZATION AREA_GROWTH CORR_DATABASE NOTCH_SIZE IO_OFFSET BONDPAD CORE_RING_SPACE \
-  CORR_HALO MACRO_HALO MACRO_PIN_HALO FB_PATTERN FB_EAST_MARGIN FB_COLLAR_ROWS FB_REGISTER_FILL
+FLOORPLAN_VARS := CORE_UTILIZATION CORE_SIZE AREA_GROWTH CORR_DATABASE NOTCH_SIZE IO_OFFSET BONDPAD CORE_RING_SPACE \
+  CORR_HALO MACRO_HALO MACRO_PIN_HALO FB_PATTERN FB_EAST_MARGIN FB_COLLAR_ROWS FB_STRIP_COLLAR_ROWS FB_APRON FB_STRIP_APRON FB_REGISTER_FILL
 
 # POWER GRID
 PDN_VARS :=
@@ -74,15 +86,21 @@ export HOLD_MARGIN := 0.08
 
 # The tree's repair leaves out the generated clocks' hold, which is then
 # repaired at the slow corner and at the fast one, each alone.
-CTS_SCRIPTS := flow/rangiroa/hold_corner.tcl
+# The test straps' nets, which every mode holds constant, then get their
+# buffer trees in a session that sees them as live.
+export STATIC_PORTS ?= test_mode
+CTS_SCRIPTS := flow/rangiroa/hold_corner.tcl flow/rangiroa/static_nets.tcl constraints/rangiroa_shift.sdc
 define CTS_FINISH
 for corner in slow fast; do \
 	  CORNERS=$$corner REPAIR_STAGE=cts $(OR_TCL) flow/rangiroa/hold_corner.tcl 2>&1 | tee $(BUILD_DIR)/cts_$$corner.log; \
 	done
+	SDC_FILE=constraints/rangiroa_shift.sdc REPAIR_MODE=shift CORNERS=fast REPAIR_STAGE=cts \
+	  $(OR_TCL) flow/rangiroa/hold_corner.tcl 2>&1 | tee $(BUILD_DIR)/cts_shift_fast.log
+	$(OR_TCL) flow/rangiroa/static_nets.tcl 2>&1 | tee $(BUILD_DIR)/cts_static.log
 endef
 export CTS_GATE_CELLS ?= sg13g2_slgcp_1 sg13g2_lgcp_1
 CTS_VARS := REPAIR_CORNERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN \
-  SLEW_MARGIN CAP_MARGIN NUM_THREADS CTS_GATE_CELLS
+  SLEW_MARGIN CAP_MARGIN NUM_THREADS CTS_GATE_CELLS STATIC_PORTS
 
 # ROUTING
 # The chip's logic is sparse, but the frame buffers' channels and the paths
@@ -90,11 +108,17 @@ CTS_VARS := REPAIR_CORNERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANC
 # twice the global router's overflow there, and 0.3 on Metal3 left six
 # gcells of the frame buffers' pin channels over capacity.
 export GRT_LAYER_ADJUSTMENTS := Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.05
+export FENCE_GRT_ADJUSTMENTS ?= Metal2 0.6 Metal3 0.45 Metal4 0.3 Metal5 0.2
 export PARTITION_INSTANCES ?= u_corr
-GRT_VARS := GRT_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN \
+GRT_VARS := GRT_LAYER_ADJUSTMENTS FENCE_GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN \
   CAP_MARGIN NUM_THREADS \
   PARTITION_INSTANCES
 DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS
+
+# ROUTED REPAIR
+# The routed database is repaired once more on its extracted wires, and only
+# the nets that the repair changed are routed again.
+export ROUTED_ECO := 1
 
 # LAYOUT
 # The kit's seal ring script takes the die's height as its width.

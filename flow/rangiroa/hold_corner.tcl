@@ -6,6 +6,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ONE-CORNER HOLD REPAIR
 # The paths into out_div and out_clk are only right with one corner loaded,
 # so their hold is repaired here, at each corner in a session of its own.
+# A last session repairs shift mode at the fast corner, where every register
+# runs on clk and paths from the other clocks' registers first meet clk.
+set mode [expr {[info exists ::env(REPAIR_MODE)] ? $::env(REPAIR_MODE) : "func"}]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
@@ -24,8 +27,8 @@ foreach path [find_timing_paths -path_delay min -to [all_outputs] -group_path_co
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
       continue
     }
-    set delay [odb::dbInst_create $block $delay_master port_hold_$::env(CORNERS)_$delayed]
-    set delayed_net [odb::dbNet_create $block port_hold_net_$::env(CORNERS)_$delayed]
+    set delay [odb::dbInst_create $block $delay_master port_hold_${mode}_$::env(CORNERS)_$delayed]
+    set delayed_net [odb::dbNet_create $block port_hold_net_${mode}_$::env(CORNERS)_$delayed]
     [$delay findITerm A] connect [$input getNet]
     $input disconnect
     $input connect $delayed_net
@@ -45,7 +48,7 @@ check_placement -verbose
 # The reset release nets were kept from the tree's hold repair. The last
 # session frees them again, since antenna repair at global route must be
 # able to put diodes on them.
-if {$::env(CORNERS) eq "fast"} {
+if {$::env(CORNERS) eq "fast" && $mode eq "func"} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isDoNotTouch] && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
       $net setDoNotTouch 0
@@ -55,7 +58,7 @@ if {$::env(CORNERS) eq "fast"} {
 
 # REPORTS
 estimate_parasitics -placement
-set reports $::env(BUILD_DIR)/$::env(REPAIR_STAGE)_timing_$::env(CORNERS).rpt
+set reports $::env(BUILD_DIR)/$::env(REPAIR_STAGE)_timing_${mode}_$::env(CORNERS).rpt
 report_worst_slack -max -digits 3 > $reports
 report_worst_slack -min -digits 3 >> $reports
 report_tns -digits 3 >> $reports

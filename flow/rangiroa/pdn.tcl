@@ -181,29 +181,68 @@ puts "pdn: $straps pad straps on the north and south edges"
 # again on TopMetal1 over the pads' own bus pins, side by side round the
 # ring, so that every pad's supply pin lies on one piece of its net. The
 # buses sit at fixed depths from each pad's bond edge (the kit's LEF).
+# Inside a corner cell the copy keeps within the cell's own bus, which bends
+# by 45 degrees: straight bars there left notches and unslotted wide metal
+# against it (run r07). The bend's outer and inner edges meet the bus edges
+# at the last two numbers of each entry (the kit's corner layout), and the
+# bend is drawn as a stack of thin bars that stay inside it.
 set io_offset [expr {round($::env(IO_OFFSET) * $dbu)}]
 set die [$block getDieArea]
+set corner_size [expr {round(180.0 * $dbu)}]
+set slice [expr {round(2.0 * $dbu)}]
+set overlap [expr {round(0.5 * $dbu)}]
+set min_width [expr {round(2.0 * $dbu)}]
 set buses {
-  VDD {140.0 158.0}
-  VSS {160.0 178.0}
-  IOVDD {66.0 91.5 93.5 119.0}
-  IOVSS {7.0 32.5 34.5 60.0 126.0 134.0}
+  VDD {{140.0 158.0 157.245 164.445}}
+  VSS {{160.0 178.0 171.385 178.585}}
+  IOVDD {{66.0 91.5 107.22 117.42} {93.5 119.0 126.665 136.865}}
+  IOVSS {{7.0 32.5 65.5 75.7} {34.5 60.0 84.945 95.145} {126.0 134.0 144.275 147.475}}
 }
 set tm1 [$tech findLayer TopMetal1]
+set x_far [expr {[$die xMax] - $io_offset}]
+set y_far [expr {[$die yMax] - $io_offset}]
+
+# A rectangle in a corner's own frame (origin at the ring's outer corner,
+# both axes pointing into the die), drawn in all four corners
+proc corner_box {swire layer x0 y0 x1 y1} {
+  foreach {mx my} {0 0 1 0 0 1 1 1} {
+    set xs [expr {$mx ? [list [expr {$::x_far - $x1}] [expr {$::x_far - $x0}]] : [list [expr {$::io_offset + $x0}] [expr {$::io_offset + $x1}]]}]
+    set ys [expr {$my ? [list [expr {$::y_far - $y1}] [expr {$::y_far - $y0}]] : [list [expr {$::io_offset + $y0}] [expr {$::io_offset + $y1}]]}]
+    odb::dbSBox_create $swire $layer [lindex $xs 0] [lindex $ys 0] [lindex $xs 1] [lindex $ys 1] RING
+  }
+}
+
 set bars 0
-foreach {name depths} $buses {
+foreach {name entries} $buses {
   set net [$block findNet $name]
   set swire [odb::dbSWire_create $net ROUTED]
-  foreach {near far} $depths {
-    set a [expr {$io_offset + round($near * $dbu)}]
-    set b [expr {$io_offset + round($far * $dbu)}]
-    set x1 [expr {[$die xMax] - $a}]
-    set y1 [expr {[$die yMax] - $a}]
-    odb::dbSBox_create $swire $tm1 $a $a $x1 $b RING
-    odb::dbSBox_create $swire $tm1 $a [expr {[$die yMax] - $b}] $x1 $y1 RING
-    odb::dbSBox_create $swire $tm1 $a $a $b $y1 RING
-    odb::dbSBox_create $swire $tm1 [expr {[$die xMax] - $b}] $a $x1 $y1 RING
+  foreach entry $entries {
+    lassign [lmap value $entry {expr {round($value * $dbu)}}] near far outer inner
+    set outer_sum [expr {$near + $outer}]
+    set inner_sum [expr {$far + $inner}]
+
+    # Sides, between the corner cells
+    set a [expr {$io_offset + $near}]
+    set b [expr {$io_offset + $far}]
+    set start [expr {$io_offset + $corner_size}]
+    odb::dbSBox_create $swire $tm1 $start $a [expr {[$die xMax] - $start}] $b RING
+    odb::dbSBox_create $swire $tm1 $start [expr {[$die yMax] - $b}] [expr {[$die xMax] - $start}] [expr {[$die yMax] - $a}] RING
+    odb::dbSBox_create $swire $tm1 $a $start $b [expr {[$die yMax] - $start}] RING
+    odb::dbSBox_create $swire $tm1 [expr {[$die xMax] - $b}] $start [expr {[$die xMax] - $a}] [expr {[$die yMax] - $start}] RING
     incr bars 4
+
+    # Corners: the bend as bars in y, each as wide as the bend allows over
+    # its height
+    for {set y0 $near} {$y0 < $corner_size} {incr y0 $slice} {
+      set y1 [expr {min($y0 + $slice + $overlap, $corner_size)}]
+      set x0 [expr {max($near, $outer_sum - $y0)}]
+      set x1 [expr {$y1 <= $far ? $corner_size : max($far, $inner_sum - $y1)}]
+      if {$x1 - $x0 < $min_width} {
+        error "pdn: corner bend of $name at [expr {$y0 / double($dbu)}] um is too narrow"
+      }
+      corner_box $swire $tm1 $x0 $y0 $x1 $y1
+      incr bars 4
+    }
   }
 }
 puts "pdn: $bars pad ring bus bars"

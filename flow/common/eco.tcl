@@ -5,10 +5,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # EXTRACTED WIRES
-# Global routing could not see the detours that nets take around the frame
-# buffer column, so repair runs again on the routed wires, each corner's
-# extraction scaled as at sign-off.
-exec openroad -no_init -exit -threads $::env(NUM_THREADS) $::env(FLOW_DIR)/rangiroa/eco_extract.tcl >@ stdout 2>@ stderr
+# Repair runs again on the routed wires, each corner's extraction scaled as
+# at sign-off, because global routing misses detours and the SRAM pins' hold
+# is sensitive to the last tenths of a nanosecond of wire.
+exec openroad -no_init -exit -threads $::env(NUM_THREADS) $::env(FLOW_DIR)/common/eco_extract.tcl >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
   read_extracted $::env(BUILD_DIR)/eco_before.spef $corner
 }
@@ -72,7 +72,7 @@ global_connect
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 set touched 0
 set changed [dict create]

@@ -1,0 +1,54 @@
+source $::env(FLOW_DIR)/common/load.tcl
+set ::clock_tree_built 1
+load_stage cts
+set_dont_use $::env(DONT_USE_CELLS)
+
+# STATIC NETS
+# Every mode holds test_mode constant, and repair leaves a net under case
+# analysis alone, so its 155 loads hung on the pad alone (7.76 ns of slew in
+# run r07). This session repairs it as a live net, with every other net kept
+# from repair for the session only.
+foreach port $::env(STATIC_PORTS) {
+  unset_case_analysis [get_ports $port]
+}
+set block [ord::get_db_block]
+set static {}
+foreach port $::env(STATIC_PORTS) {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set pad [$iterm getInst]
+    if {![[$pad getMaster] isPad]} {
+      continue
+    }
+    foreach pin [$pad getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        lappend static [$pin getNet]
+      }
+    }
+  }
+}
+if {![llength $static]} {
+  error "static nets: no pad output found for $::env(STATIC_PORTS)"
+}
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || $net in $static} {
+    continue
+  }
+  $net setDoNotTouch 1
+  lappend held $net
+}
+estimate_parasitics -placement
+foreach net $static {
+  puts "static nets: [$net getName], [llength [$net getITerms]] pins before repair"
+}
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+foreach net $held {
+  $net setDoNotTouch 0
+}
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+save_stage cts
