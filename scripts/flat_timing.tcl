@@ -7,25 +7,25 @@ proc emit {args} {
   flush $::results
 }
 
-# Without a constrained path the timer returns its infinity, in seconds
-proc slack_ns {side} {
-  set slack [sta::worst_slack_cmd $side]
-  if {abs($slack) > 1e-3} {
-    return none
-  }
-  return [format %.4f [sta::time_sta_ui $slack]]
-}
-
 proc path_fields {path} {
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
   return [list [format %.4f [get_property $path slack]] $start $end]
 }
 
-# Worst paths of one side, one per endpoint, most negative first
-proc worst_paths {side count args} {
-  return [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 \
-    -sort_by_slack {*}$args]
+# Worst paths of one side and mode, one per endpoint, most negative first
+proc worst_paths {mode side count args} {
+  return [find_timing_paths {*}[scene $mode] -path_delay $side -group_path_count $count \
+    -endpoint_path_count 1 -sort_by_slack {*}$args]
+}
+
+# A session with one mode times it in the default scene, so a run of one mode
+# checks the scenes of a run of several.
+proc scene {mode} {
+  if {[llength $::modes] == 1} {
+    return {}
+  }
+  return [list -scenes [get_scenes $mode]]
 }
 
 proc connected_loads {net} {
@@ -47,10 +47,17 @@ proc connected_loads {net} {
   return $loads
 }
 
+# The sign-off extraction of the chip divides with a bar and keeps the
+# slashes of its flat names, which the reader escapes as the netlist does.
+proc read_parasitics {spef args} {
+  read_spef {*}$args $spef
+}
+
 if {[catch {
 
   # NETLISTS
-  foreach liberty $::env(FLAT_LIBERTY) {
+  set libraries $::env(FLAT_LIBERTY)
+  foreach liberty $libraries {
     read_liberty $liberty
   }
   foreach netlist $::env(FLAT_NETLISTS) {
@@ -70,19 +77,45 @@ if {[catch {
   # Each partition's own extraction is read below its instance. Its port
   # nets join the top's nets at the instance pins.
   if {$::env(FLAT_TOP_SPEF) ne ""} {
-    read_spef $::env(FLAT_TOP_SPEF)
+    read_parasitics $::env(FLAT_TOP_SPEF)
   }
   foreach {instance spef} $::env(FLAT_PARTITION_SPEFS) {
-    read_spef -path $instance $spef
+    read_parasitics $spef -path $instance
   }
 
-  # CONSTRAINTS
-  # The port budgets of a partition's own constraints count from the
-  # registers' mean clock arrival, which needs the propagated tree.
+  # MODES
+  # Each mode gets a scene of its own before its constraints are read, and
+  # is the command scene while they are, since set_load and the other port
+  # settings go to the command scene alone.
   set ::clock_tree_built 1
-  read_sdc $::env(FLAT_SDC)
-  set_propagated_clock [all_clocks]
-  emit clocks {*}[lmap clock [all_clocks] { get_name $clock }]
+  set ::modes {}
+  foreach {mode sdc} $::env(FLAT_MODES) {
+    lappend ::modes $mode
+  }
+  if {[llength $::modes] > 1} {
+    foreach mode $::modes {
+      set_mode $mode
+    }
+    foreach mode $::modes {
+      define_scene $mode -mode $mode -liberty $libraries
+    }
+  }
+  foreach {mode sdc} $::env(FLAT_MODES) {
+    if {[llength $::modes] > 1} {
+      set_mode $mode
+      sta::set_cmd_scene [sta::find_scene $mode]
+    }
+    read_sdc $sdc
+    foreach clock [all_clocks] {
+      if {![$clock is_virtual]} {
+        set_propagated_clock $clock
+      }
+    }
+    emit clocks $mode {*}[lmap clock [all_clocks] { get_name $clock }]
+  }
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
 
   # ANNOTATION
   # Drivers without a load (clock tree dummy loads, unread ports) have no
@@ -148,46 +181,63 @@ if {[catch {
   emit annotation [llength $loaded] $unloaded $partial {*}[lrange $loaded 0 9]
 
   # SLACK
+  # Every timed endpoint with its worst path, for the summary and for the
+  # comparison with each level's own sign-off
   set reports [split $::env(FLAT_REPORTS) ,]
   if {"timing" in $reports} {
-    foreach {side check} {max setup min hold} {
-      set paths [worst_paths $side 1]
-      if {[llength $paths]} {
-        set worst [path_fields [lindex $paths 0]]
-      } else {
-        set worst {none - -}
-      }
-      set tns [format %.4f [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
-      emit $check [slack_ns $side] $tns [sta::endpoint_violation_count $side] {*}$worst
-      report_checks -path_delay $side -group_path_count $report_paths -endpoint_path_count 1 \
-        -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out/$check.rpt
-    }
-
-    # BOUNDARY PATHS
-    # Paths through a partition's pins start on one side and end on the other,
-    # since no corr port reaches another without a register.
-    foreach instance $::env(FLAT_PARTITIONS) {
-      set boundary [get_pins $instance/*]
+    set endpoints [open $out/endpoints.tsv w]
+    foreach mode $::modes {
       foreach {side check} {max setup min hold} {
-        set paths [worst_paths $side 1 -through $boundary]
-        if {[llength $paths]} {
-          set worst [path_fields [lindex $paths 0]]
-        } else {
-          set worst {none - -}
+        set count 0
+        foreach end [find_timing_paths {*}[scene $mode] -path_delay $side -group_path_count 100000000 \
+                       -endpoint_path_count 1] {
+          puts $endpoints [join [list $mode $side [$end check_role] [format %.6f [expr {[$end slack] * 1e9}]] \
+            [get_full_name [$end pin]] [get_full_name [get_property $end startpoint]]] \t]
+          incr count
         }
-        set violators [llength [worst_paths $side 1000000 -through $boundary -slack_max 0.0]]
-        emit boundary_$check $instance {*}[lrange $worst 0 0] $violators {*}[lrange $worst 1 2]
-        report_checks -path_delay $side -through $boundary -group_path_count $report_paths \
+        emit endpoints $mode $check $count
+        report_checks {*}[scene $mode] -path_delay $side -group_path_count $report_paths \
           -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
-          > $out/boundary_${check}_[string map {/ .} $instance].rpt
+          > $out/${mode}_$check.rpt
+      }
+
+      # BOUNDARY PATHS
+      # Paths through a partition's pins start on one side and end on the
+      # other, since no corr port reaches another without a register.
+      foreach instance $::env(FLAT_PARTITIONS) {
+        set boundary [get_pins $instance/*]
+        foreach {side check} {max setup min hold} {
+          set paths [worst_paths $mode $side 1 -through $boundary]
+          if {[llength $paths]} {
+            set worst [path_fields [lindex $paths 0]]
+          } else {
+            set worst {none - -}
+          }
+          emit boundary $mode $check $instance {*}$worst
+          report_checks {*}[scene $mode] -path_delay $side -through $boundary -group_path_count $report_paths \
+            -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
+            > $out/${mode}_boundary_${check}_[string map {/ .} $instance].rpt
+
+          # Worst path through each pin, to set against the top's own run,
+          # which ends or starts these paths at the partition's timing view
+          foreach pin $boundary {
+            set paths [worst_paths $mode $side 1 -through $pin]
+            if {[llength $paths]} {
+              emit pin $mode $check [get_full_name $pin] [get_property $pin direction] \
+                {*}[path_fields [lindex $paths 0]]
+            }
+          }
+        }
       }
     }
+    close $endpoints
   }
 
   # SRAM PATHS
   # Write paths end at every input pin of a macro but its clocks, read paths
   # leave its clock through the data outputs.
   if {"sram" in $reports} {
+    set mode [lindex $::modes 0]
     set macros [get_cells -hierarchical -filter "ref_name == $::env(FLAT_SRAM)" *]
     close [open $out/sram.rpt w]
     foreach macro [lsort [lmap cell $macros { get_full_name $cell }]] {
@@ -200,7 +250,7 @@ if {[catch {
       # A path object lasts only until the next search
       set fields {}
       foreach {option pins} [list -to $inputs -through [get_pins $macro/A_DOUT*]] {
-        set paths [worst_paths max 1 $option $pins]
+        set paths [worst_paths $mode max 1 $option $pins]
         if {[llength $paths]} {
           lappend fields {*}[path_fields [lindex $paths 0]]
         } else {
@@ -208,10 +258,15 @@ if {[catch {
         }
       }
       emit sram $macro {*}$fields
-      report_checks -path_delay max -to $inputs -format full_clock_expanded -digits 3 >> $out/sram.rpt
-      report_checks -path_delay max -through [get_pins $macro/A_DOUT*] -format full_clock_expanded \
-        -digits 3 >> $out/sram.rpt
+      report_checks {*}[scene $mode] -path_delay max -to $inputs -format full_clock_expanded -digits 3 \
+        >> $out/sram.rpt
+      report_checks {*}[scene $mode] -path_delay max -through [get_pins $macro/A_DOUT*] \
+        -format full_clock_expanded -digits 3 >> $out/sram.rpt
     }
+  }
+
+  if {"skew" in $reports} {
+    source [file join [file dirname [info script]] path_skew.tcl]
   }
 
   emit done

@@ -24,6 +24,10 @@ IO_PADS = {"IOVDD": "sg13g2_IOPadIOVdd", "IOVSS": "sg13g2_IOPadIOVss"}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--run", default="build/signoff/rangiroa", help="the chip's sign-off run")
+parser.add_argument("--def", dest="layout", help="the run's layout, for the pads' places; default RUN/layout/final.def")
+parser.add_argument("--pad-lef", default=os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"))
+parser.add_argument("--feed-margin", type=float, default=20.0,
+                    help="um around each feed point's box in which the IR run's nodes belong to the feed")
 parser.add_argument("--core-pads", type=int, default=6, help="core supply pairs")
 parser.add_argument("--io-pads", type=int, default=4, help="I/O supply pairs")
 parser.add_argument("--volts", type=float, default=1.08, help="core supply at the slow corner")
@@ -31,10 +35,14 @@ parser.add_argument("--io-volts", type=float, default=3.0, help="I/O supply at t
 parser.add_argument("--even-share", action="store_true", help="share the total power evenly instead of reading each feed point")
 parser.add_argument("--tech-lef", default=os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"))
 parser.add_argument("--label", default="", help="printed with the results, e.g. for a stand-in run")
+parser.add_argument("--scale-current", type=float, metavar="FACTOR",
+                    help="planted fault: every current of the run and its total power times FACTOR")
 parser.add_argument("--out", default="build/checks/pad_current")
 args = parser.parse_args()
 
-lines = [f"supply pad current, sign-off run {args.run}" + (f" ({args.label})" if args.label else "")]
+lines = [f"supply pad current, sign-off run {args.run}" + (f" ({args.label})" if args.label else "")
+         + (f", PLANTED FAULT: currents times {args.scale_current:g}" if args.scale_current else "")]
+scale = args.scale_current or 1.0
 
 
 def stop(message):
@@ -79,8 +87,8 @@ for pad, widths in PAD_WIDTHS_UM.items():
 # RUN FIGURES
 try:
     figures = json.loads(read(os.path.join(args.run, "report.json")))["figures"]
-    power_mw = float(figures["power_mw"])
-    pad_mw = float(figures["pad_power_mw"])
+    power_mw = float(figures["power_mw"]) * scale
+    pad_mw = float(figures["pad_power_mw"]) * scale
 except (ValueError, KeyError, TypeError) as error:
     stop(f"{args.run}/report.json has no power_mw or pad_power_mw ({error!r})")
 lines.append(f"power {power_mw:.2f} mW, of it pads {pad_mw:.2f} mW")
@@ -88,59 +96,99 @@ rows = []
 problems = []
 
 
+# PAD PLACES
+# Each feed point lies on its supply pad, so it takes the name of the pad
+# whose outline holds it.
+pad_lef = read(args.pad_lef)
+sizes = {name: (float(width), float(height)) for name, width, height in
+         re.findall(r"^MACRO (\w+)\s*$.*?^\s*SIZE ([\d.]+) BY ([\d.]+)", pad_lef, re.M | re.S)}
+layout = read(args.layout or os.path.join(args.run, "layout", "final.def"))
+pads = []
+for name, cell, x, y, orientation in re.findall(r"^\s*- (\S+) (sg13g2_IOPad\w+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)",
+                                              layout, re.M):
+    if cell not in sizes:
+        stop(f"{args.pad_lef} has no size of {cell}")
+    width, height = sizes[cell]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    pads.append((name, cell, int(x) / units, int(y) / units, width, height))
+if not pads:
+    stop("the layout places no pad")
+
+
+def pad_at(x, y):
+    for name, cell, x0, y0, width, height in pads:
+        if x0 <= x <= x0 + width and y0 <= y <= y0 + height:
+            return name, cell
+    return None, None
+
+
 def feed_points(net):
-    """Current out of each feed point of the static IR run, in mA at the run's supply."""
+    """Current out of each feed point of the static IR run, in mA at the run's supply, with its pad."""
     script = read(os.path.join(args.run, "ir", f"{net}.tcl"))
     volts = re.search(r'^set ::so::volts "([\d.]+)"', script, re.M)
     sources = re.search(r"^set ::so::sources (.*)$", script, re.M)
     total = re.search(r"^Total power\s*:\s*([\d.eE+-]+) W", read(os.path.join(args.run, "ir", f"{net}.log")), re.M)
     if not (volts and sources and total):
         stop(f"{args.run}/ir/{net}.tcl or .log lacks the supply, the feed points or the total power")
-    boxes = [(layer, [int(value) / units for value in corners]) for layer, *corners in
+    boxes = [[int(value) / units for value in corners] for _, *corners in
              re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', sources.group(1))]
     if not boxes:
         stop(f"{args.run}/ir/{net}.tcl: no feed point read")
 
-    # Boxes that overlap on any layer, as a pin's shapes on a pad do, are one feed point.
-    group = list(range(len(boxes)))
-    for first, (_, a) in enumerate(boxes):
-        for second, (_, b) in enumerate(boxes[:first]):
-            if a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]:
-                old = group[first]
-                group = [group[second] if number == old else number for number in group]
-    points = {number: [] for number in group}
-    for number, box in zip(group, boxes):
-        points[number].append(box)
+    # The solver joins a feed point to the nodes of every layer whose wires
+    # cross its box, and a wide bus has its nodes on its centre line outside
+    # the box. So the nodes of all layers within the margin belong to the
+    # feed, and its current is that of the segments that leave them. The
+    # current file holds magnitudes alone, and all of them flow outwards there.
+    margin = args.feed_margin
 
-    def feed(layer, x, y):
-        for number, (source_layer, (x0, y0, x1, y1)) in enumerate(boxes):
-            if layer == source_layer and x0 <= x <= x1 and y0 <= y <= y1:
-                return group[number]
+    def feed(x, y):
+        for number, (x0, y0, x1, y1) in enumerate(boxes):
+            if x0 - margin <= x <= x1 + margin and y0 - margin <= y <= y1 + margin:
+                return number
         return None
 
-    # A feed point is ideal, so all its current crosses the segments that leave its boxes.
-    amps = dict.fromkeys(points, 0.0)
+    amps = [0.0] * len(boxes)
+    layers = [{} for _ in boxes]
     path = os.path.join(args.run, "ir", f"{net}.current.csv")
     if not os.path.isfile(path):
         stop(f"no {path}")
     try:
         for row in csv.DictReader(open(path)):
-            inside = feed(row["Node0 Layer"], float(row["Node0 X location"]), float(row["Node0 Y location"]))
-            outside = feed(row["Node1 Layer"], float(row["Node1 X location"]), float(row["Node1 Y location"]))
+            inside = feed(float(row["Node0 X location"]), float(row["Node0 Y location"]))
+            outside = feed(float(row["Node1 X location"]), float(row["Node1 Y location"]))
             if (inside is None) != (outside is None):
-                amps[outside if inside is None else inside] += abs(float(row["Current"]))
+                number = outside if inside is None else inside
+                layer = row["Node1 Layer"] if inside is None else row["Node0 Layer"]
+                current = abs(float(row["Current"])) * scale
+                amps[number] += current
+                layers[number][layer] = layers[number].get(layer, 0.0) + current
     except (KeyError, ValueError, TypeError) as error:
         stop(f"{path}: unreadable row ({error!r})")
-    expected = float(total.group(1)) / float(volts.group(1))
-    if abs(sum(amps.values()) - expected) > 0.02 * expected:
-        stop(f"{net}: feed points carry {sum(amps.values()) * 1e3:.2f} mA, the run's total power needs {expected * 1e3:.2f} mA")
-    named = []
-    for number, shapes in points.items():
-        layers = "+".join(sorted({layer for layer, _ in shapes}))
-        x = (min(box[0] for _, box in shapes) + max(box[2] for _, box in shapes)) / 2
-        y = (min(box[1] for _, box in shapes) + max(box[3] for _, box in shapes)) / 2
-        named.append((f"{net} {layers} ({x:.1f}, {y:.1f})", amps[number] * 1e3))
-    return float(volts.group(1)), named
+    expected = float(total.group(1)) * scale / float(volts.group(1))
+    lines.append(f"{net}: feed points carry {sum(amps) * 1e3:.2f} mA, the run's total power "
+                 f"{float(total.group(1)) * scale:.4g} W needs {expected * 1e3:.2f} mA at {volts.group(1)} V")
+    # The log prints the total power to three digits
+    if abs(sum(amps) - expected) > 0.02 * expected:
+        stop(f"{net}: feed points carry {sum(amps) * 1e3:.2f} mA, the run's total power needs {expected * 1e3:.2f} mA")
+    # Feed points on one pad add up
+    named = {}
+    for number, (x0, y0, x1, y1) in enumerate(boxes):
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        pad, cell = pad_at(x, y)
+        if pad is None:
+            stop(f"{net} feed point ({x:.1f}, {y:.1f}) lies on no pad")
+        entry = named.setdefault(pad, {"place": f"({x:.1f}, {y:.1f})", "cell": cell, "amps": 0.0, "layers": {}})
+        entry["amps"] += amps[number]
+        for layer, value in layers[number].items():
+            entry["layers"][layer] = entry["layers"].get(layer, 0.0) + value
+    points = []
+    for pad, entry in named.items():
+        share = ", ".join(f"{layer} {value * 1e3:.1f}" for layer, value in
+                          sorted(entry["layers"].items(), key=lambda item: -item[1]) if value >= 5e-5)
+        points.append((f"{pad} {entry['place']}", entry["cell"], entry["amps"] * 1e3, share))
+    return float(volts.group(1)), points
 
 
 # CORE SUPPLY PADS
@@ -153,11 +201,19 @@ for net, pad in CORE_PADS.items():
         rows += [(f"{net} pad {number}", pad, share) for number in range(1, args.core_pads + 1)]
         continue
     volts, points = feed_points(net)
-    lines.append(f"{net}: per feed point of the IR run at {volts} V, scaled to {args.volts} V")
+    lines.append(f"{net}: per feed point of the IR run at {volts} V, scaled to {args.volts} V; by layer at the feed, mA")
+    lines += [f"  {name}: {share}" for name, _, _, share in points]
     if len(points) != args.core_pads:
-        problems.append(f"{net} has {len(points)} feed points in the IR run for {args.core_pads} pads "
+        problems.append(f"{net} is fed at {len(points)} pads in the IR run, of {args.core_pads} "
                         "(give one source per pad, or --even-share)")
-    rows += [(name, pad, milliamps * volts / args.volts) for name, milliamps in points]
+    fed = {name.split()[0] for name, _, _, _ in points}
+    unfed = sorted(name for name, cell, *_ in pads if cell == pad and name not in fed)
+    if unfed:
+        problems.append(f"{net} pads without a feed point in the IR run: {', '.join(unfed)}")
+    for name, cell, milliamps, _ in points:
+        if cell != pad:
+            problems.append(f"{net} feed point {name} lies on a {cell}, not a {pad}")
+        rows.append((name, pad, milliamps * volts / args.volts))
 
 # I/O SUPPLY PADS
 # The IR run leaves pads out, so their power is shared evenly, all of it drawn from the I/O supply.
@@ -167,11 +223,14 @@ if args.io_pads:
     share = pad_mw / args.io_volts / args.io_pads
     lines.append(f"IOVDD, IOVSS: assumed even share of the pad power at {args.io_volts} V, {args.io_pads} pads")
     for net, pad in IO_PADS.items():
-        rows += [(f"{net} pad {number}", pad, share) for number in range(1, args.io_pads + 1)]
+        placed = sorted(name for name, cell, *_ in pads if cell == pad)
+        if len(placed) != args.io_pads:
+            problems.append(f"{net}: the layout places {len(placed)} {pad}, --io-pads says {args.io_pads}")
+        rows += [(f"{name} (even share)", pad, share) for name in placed]
 
 # REPORT
 over = 0
-lines.append(f"{'pad':<40} {'cell':<18} {'mA':>8} {'limit mA':>9}")
+lines.append(f"{'pad (feed point, um)':<40} {'cell':<18} {'mA':>8} {'limit mA':>9}")
 for name, pad, milliamps in rows:
     over += milliamps > limits[pad]
     lines.append(f"{name:<40} {pad:<18} {milliamps:8.2f} {limits[pad]:9.1f}{'  OVER' if milliamps > limits[pad] else ''}")
