@@ -82,6 +82,7 @@ export DRT_END_ITERATION ?= 64
 export LEVEL_HOOKS ?=
 export ROUTED_ECO ?= 0
 export ECO_HOLD_MARGIN ?= 0.08
+export ECO_STEPS ?= design setup hold
 
 # FILL AND VIEWS
 # Plain fill only: the kit's decap cells break Metal1 spacing (M1.b).
@@ -332,7 +333,7 @@ $(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/cts.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/grt.tcl --vars $(GRT_VARS)
 
 $(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/grt.inputs FORCE
-	@$(STAMP) $@ --files $< flow/common/drt.tcl $(ECO_SCRIPT) $(ECO_EXTRACT) --vars $(DRT_VARS) ROUTED_ECO ECO_HOLD_MARGIN
+	@$(STAMP) $@ --files $< flow/common/drt.tcl $(ECO_SCRIPT) $(ECO_EXTRACT) --vars $(DRT_VARS) ROUTED_ECO ECO_HOLD_MARGIN ECO_STEPS
 
 $(BUILD_DIR)/fill.inputs: $(BUILD_DIR)/drt.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/fill.tcl --vars FILL_CELLS

@@ -70,9 +70,17 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+# A level names the repairs it wants. Electrical repair here knows no
+# recovery check, so it may lengthen a reset tree that the flow has balanced.
+if {"design" in $::env(ECO_STEPS)} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+if {"setup" in $::env(ECO_STEPS)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+}
+if {"hold" in $::env(ECO_STEPS)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 set touched 0
 set changed [dict create]

@@ -27,20 +27,26 @@ export MACRO_HALO ?= 10
 export MACRO_PIN_HALO ?= 6
 export FB_PATTERN ?= gen_frame\W*(\d+)
 export FB_EAST_MARGIN ?= 80                 # streamer and output registers
-# The column's channels hold both buffers' collars and port registers; the
-# strip pair's channel cannot grow within the outline, so its fences reach
-# further along the strip below corr.
-export FB_COLLAR_ROWS ?= 14
-export FB_STRIP_COLLAR_ROWS ?= 8
-export FB_APRON ?= 100                      # fence beyond the channel's open end
-export FB_STRIP_APRON ?= 500
+# Each pair's port registers can be fenced into an apron at its channel's
+# open end (FB_FENCES, created by the flow hooks at the first legalization).
+# Packed there with the buffers that feed them, they left over 7,000 gcells
+# over capacity round the column's mouths in global routing (run r08), so
+# the placer places them freely. A channel of 14 collar rows put the upper
+# macros' pin edges where the global router's gcells straddle them, and
+# 4,381 gcells without capacity overflowed at their pins, so the channels
+# keep the height of run r07.
+export FB_COLLAR_ROWS ?= 8
+export FB_FENCES ?= 0
+export FB_APRON ?= 80                       # fence width beyond the channel's open end
+export FB_STRIP_APRON ?= 150
+export FB_PORT_PATTERN ?= (port_|write_count|read_sample|bist_fail)
+export FB_PORT_REGISTERS ?= 76                # the two unused command bits have none
 export FB_REGISTER_FILL ?= 0.7
-# Each frame buffer is fenced into its half of a pin channel, and the flow's
-# legalization keeps new cells on its nets inside (flow hooks).
+# The flow hooks create the fences and keep new cells on their nets inside.
 export LEVEL_HOOKS := flow/rangiroa/regions.tcl
 FLOORPLAN_SCRIPTS := flow/rangiroa/floorplan.py flow/rangiroa/pads.py flow/scripts/padring.py
 FLOORPLAN_VARS := CORE_UTILIZATION CORE_SIZE AREA_GROWTH CORR_DATABASE NOTCH_SIZE IO_OFFSET BONDPAD CORE_RING_SPACE \
-  CORR_HALO MACRO_HALO MACRO_PIN_HALO FB_PATTERN FB_EAST_MARGIN FB_COLLAR_ROWS FB_STRIP_COLLAR_ROWS FB_APRON FB_STRIP_APRON FB_REGISTER_FILL
+  CORR_HALO MACRO_HALO MACRO_PIN_HALO FB_PATTERN FB_EAST_MARGIN FB_COLLAR_ROWS FB_FENCES FB_APRON FB_STRIP_APRON FB_PORT_PATTERN FB_PORT_REGISTERS FB_REGISTER_FILL
 
 # POWER GRID
 PDN_VARS :=
@@ -108,9 +114,8 @@ CTS_VARS := REPAIR_CORNERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANC
 # twice the global router's overflow there, and 0.3 on Metal3 left six
 # gcells of the frame buffers' pin channels over capacity.
 export GRT_LAYER_ADJUSTMENTS := Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.05
-export FENCE_GRT_ADJUSTMENTS ?= Metal2 0.6 Metal3 0.45 Metal4 0.3 Metal5 0.2
 export PARTITION_INSTANCES ?= u_corr
-GRT_VARS := GRT_LAYER_ADJUSTMENTS FENCE_GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN \
+GRT_VARS := GRT_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN \
   CAP_MARGIN NUM_THREADS \
   PARTITION_INSTANCES
 DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS

@@ -1,5 +1,6 @@
 import math
 import os
+import re
 import sys
 
 import odb
@@ -36,7 +37,6 @@ def plan(fp):
     corr_halo = setting("CORR_HALO", kind=float)
     east_margin = setting("FB_EAST_MARGIN", kind=float)
     collar_rows = setting("FB_COLLAR_ROWS", kind=int)
-    strip_collar_rows = setting("FB_STRIP_COLLAR_ROWS", kind=int)
     apron = setting("FB_APRON", kind=float)
     strip_apron = setting("FB_STRIP_APRON", kind=float)
     row_fill = setting("FB_REGISTER_FILL", kind=float)
@@ -52,8 +52,6 @@ def plan(fp):
     register_rows = math.ceil(64 * flop_w / (sram_w * row_fill))
     channel = (2 * register_rows + collar_rows) * row_h + 2 * pin_halo
     pair_h = 2 * sram_h + channel
-    strip_channel = (2 * register_rows + strip_collar_rows) * row_h + 2 * pin_halo
-    strip_pair_h = 2 * sram_h + strip_channel
 
     # CORE SIZE
     # The L (core square less the notch) holds both levels' cells and all
@@ -66,7 +64,7 @@ def plan(fp):
     corr_cells = partition_cell_area(setting("CORR_DATABASE"))
     contents = chip_cells * growth + corr_cells + 12 * sram_w * sram_h
     side_utilization = math.sqrt(contents / utilization + notch_size ** 2)
-    side_stack = corr_h + corr_halo + strip_pair_h + 2 * halo + notch_size + halo
+    side_stack = corr_h + corr_halo + pair_h + 2 * halo + notch_size + halo
     side = max(side_utilization, side_stack)
     core_w = fp.snap(side, 0.48)
     core_h = fp.snap(side, row_h)
@@ -109,7 +107,7 @@ def plan(fp):
     # east edge below corr; the fourth fills the strip between the notch and corr.
     fences = []
 
-    def place_pair(upper, lower, x, y, mouth, channel, apron):
+    def place_pair(upper, lower, x, y, mouth, apron):
         fp.place(lower, x, y, "MX")
         fp.place(upper, x, y + sram_h + channel, "R0")
         for inst in (upper, lower):
@@ -119,22 +117,18 @@ def plan(fp):
             else:
                 fp.add_obstacle((x0 - halo, y0 - halo, x1 + halo, y1 + pin_halo))
 
-        # Each buffer's cells keep to its half of the channel, which its
-        # fence continues beyond the channel's open end by the apron, for the
-        # port registers and what the channel cannot hold.
-        bottom = y + sram_h + pin_halo
-        top = y + sram_h + channel - pin_halo
-        middle = bottom + fp.snap((top - bottom) / 2, row_h)
+        # The pair's port registers keep to an apron at the channel's open
+        # end, as high as the pair, so that every path between a buffer and
+        # the chip is cut where it leaves the channel.
         if mouth == "west":
-            x0, x1 = fp.snap(x - apron, 0.48), x + sram_w
+            apron_box = (fp.snap(x - apron, 0.48), y, x, y + 2 * sram_h + channel)
         else:
-            x0, x1 = x, fp.snap(x + sram_w + apron, 0.48)
-        fences.append((lower, [(x0, bottom, x1, middle)]))
-        fences.append((upper, [(x0, middle, x1, top)]))
+            apron_box = (x + sram_w, y, fp.snap(x + sram_w + apron, 0.48), y + 2 * sram_h + channel)
+        fences.append(((upper, lower), [apron_box]))
 
     strip = (notch[3], corr_box[1])
-    strip_y = fp.snap(strip[0] + (strip[1] - strip[0] - strip_pair_h) / 2, row_h)
-    place_pair(frame_buffers[7], frame_buffers[6], core[0], strip_y, "east", strip_channel, strip_apron)
+    strip_y = fp.snap(strip[0] + (strip[1] - strip[0] - pair_h) / 2, row_h)
+    place_pair(frame_buffers[7], frame_buffers[6], core[0], strip_y, "east", strip_apron)
     # A macro blocks Metal1 to Metal4, so nothing crosses the column. The
     # pairs stand back to back with only their halos between them, because
     # cells placed there could reach their own pin channel only around the
@@ -147,29 +141,37 @@ def plan(fp):
         raise SystemExit(f"floorplan: frame buffer column does not fit ({spare:.1f} um spare)")
     for pair in range(3):
         y = fp.snap(core[1] + spare + pair * (pair_h + back_gap), row_h)
-        place_pair(frame_buffers[2 * pair + 1], frame_buffers[2 * pair], column_x, y, "west", channel, apron)
+        place_pair(frame_buffers[2 * pair + 1], frame_buffers[2 * pair], column_x, y, "west", apron)
 
     rows = fp.cut_rows()
     registers = sum(fp.place_pin_registers(inst, "A_DOUT", pin_halo, depth=register_rows + 1)
                     for inst in frame_buffers)
 
     # FRAME BUFFER FENCES
-    # A fence per buffer holds every cell of its hierarchy. The global placer
-    # does not converge with fences in this design (its regions count the
-    # macros as their own fixed area), so the fences are only recorded here,
-    # and the flow's first legalization creates them (flow hooks).
+    # A fence per pair holds both buffers' port registers, found by name.
+    # The global placer does not converge with fences in this design (its
+    # regions count the macros as their own fixed area), so the fences are
+    # only recorded here, and the flow's first legalization creates them
+    # (flow hooks). Fencing every cell of the buffers put their logic across
+    # channel and apron, and the tree's hold repair then broke setup
+    # (-3.97 ns at the slow corner).
+    port_pattern = setting("FB_PORT_PATTERN")
     fence_list = []
     fence_fill = {}
-    for macro, boxes in fences:
-        prefix = macro.getName().split("/")[0] + "/"
-        name = prefix.rstrip("/").replace("\\", "")
+    if not setting("FB_FENCES", kind=int):
+        fences = []
+    for macros, boxes in fences:
+        prefixes = [macro.getName().split("/")[0] + "/" for macro in macros]
+        indices = sorted(int(re.search(setting("FB_PATTERN"), macro.getName()).group(1)) for macro in macros)
+        name = "fence_frame_" + "_".join(str(index) for index in indices)
         members = [inst for inst in fp.block.getInsts()
-                   if inst.getName().startswith(prefix) and not inst.getMaster().isBlock()]
-        if not members:
-            raise SystemExit(f"floorplan: no cells found for the fence of {name}")
+                   if any(inst.getName().startswith(prefix)
+                          and re.match(port_pattern, inst.getName()[len(prefix):]) for prefix in prefixes)]
+        if len(members) != 2 * setting("FB_PORT_REGISTERS", kind=int):
+            raise SystemExit(f"floorplan: {len(members)} port registers found for {name}")
         cells = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in members)
         fence_fill[name] = round(100 * fp.um(fp.um(cells)) / fp.row_area(boxes), 1)
-        fence_list.append({"name": f"fence_{name}", "prefix": prefix,
+        fence_list.append({"name": name, "prefixes": prefixes, "pattern": port_pattern,
                            "boxes": [[round(value, 3) for value in box] for box in boxes]})
 
     # PAD RING
@@ -234,7 +236,6 @@ def plan(fp):
         "side_for_stack_um": round(side_stack, 1),
         "planned_utilization_pct": round(100 * contents / l_area, 2),
         "frame_buffer_channel_um": round(channel, 2),
-        "strip_channel_um": round(strip_channel, 2),
         "row_segments": rows,
         "read_registers": registers,
         "fence_fill_pct": fence_fill,

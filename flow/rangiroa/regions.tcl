@@ -3,21 +3,10 @@
 # and legalization would push them out of every fence. Before each
 # legalization, a new cell whose loads all lie in one fence joins that
 # fence's group, and so does a cell without outputs whose net lies in one.
-# A macro counts as a member of the fence of its own hierarchy.
 proc fence_member {inst} {
   set group [$inst getGroup]
   if {$group ne "NULL"} {
     return [$group getName]
-  }
-  if {![[$inst getMaster] isBlock]} {
-    return ""
-  }
-  set name [string map {\\ ""} [$inst getName]]
-  foreach group [[ord::get_db_block] getGroups] {
-    set prefix "[string range [$group getName] 6 end]/"
-    if {[string first $prefix $name] == 0} {
-      return [$group getName]
-    }
   }
   return ""
 }
@@ -58,43 +47,59 @@ proc fence_of_cell {inst} {
   return $target
 }
 
-# FENCES
-# The floorplan records each frame buffer's fence, and the first
-# legalization after global placement creates it with every cell of the
-# buffer's hierarchy as a member.
-proc create_fences {} {
-  package require json
-  set block [ord::get_db_block]
-  if {[llength [$block getRegions]]} {
-    return
+proc fence_plan {} {
+  if {![info exists ::fence_plan]} {
+    package require json
+    set file [open $::env(BUILD_DIR)/floorplan.json]
+    set plan [json::json2dict [read $file]]
+    close $file
+    set ::fence_plan {}
+    set ::fence_boxes {}
+    set ::fence_patterns {}
+    if {[dict exists $plan fences]} {
+      foreach fence [dict get $plan fences] {
+        lappend ::fence_plan [dict get $fence name] [dict get $fence prefixes]
+        dict set ::fence_boxes [dict get $fence name] [dict get $fence boxes]
+        dict set ::fence_patterns [dict get $fence name] [dict get $fence pattern]
+      }
+    }
   }
-  set file [open $::env(BUILD_DIR)/floorplan.json]
-  set plan [json::json2dict [read $file]]
-  close $file
-  if {![dict exists $plan fences]} {
+  return $::fence_plan
+}
+
+proc create_fences {} {
+  set block [ord::get_db_block]
+  if {[llength [$block getRegions]] || ![llength [fence_plan]]} {
     return
   }
   set dbu [$block getDbUnitsPerMicron]
-  foreach fence [dict get $plan fences] {
-    set region [odb::dbRegion_create $block [dict get $fence name]]
+  foreach {name prefixes} [fence_plan] {
+    set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
-    foreach box [dict get $fence boxes] {
+    foreach box [dict get $::fence_boxes $name] {
       lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
       odb::dbBox_create $region $x0 $y0 $x1 $y1
     }
-    set group [odb::dbGroup_create $region [dict get $fence name]]
-    set prefix [dict get $fence prefix]
+    set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {
-      if {[string first $prefix [$inst getName]] == 0 && ![[$inst getMaster] isBlock]} {
-        $group addInst $inst
-        incr members
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set inst_name [$inst getName]
+      foreach prefix $prefixes {
+        if {[string first $prefix $inst_name] == 0
+            && [regexp "^[dict get $::fence_patterns $name]" [string range $inst_name [string length $prefix] end]]} {
+          $group addInst $inst
+          incr members
+          break
+        }
       }
     }
     if {!$members} {
-      error "fences: no cells for [dict get $fence name]"
+      error "fences: no cells for $name"
     }
-    puts "fences: [dict get $fence name] created with $members cells"
+    puts "fences: $name created with $members cells"
   }
 }
 
@@ -131,36 +136,5 @@ if {[info commands ::fence_detailed_placement] eq ""} {
   proc detailed_placement {args} {
     join_fences
     uplevel 1 [list ::fence_detailed_placement {*}$args]
-  }
-}
-
-# CHANNEL CAPACITY
-# The SRAM pins along both sides of a channel take much of its lower layers
-# for access, which the global router does not count: in run r07 it planned
-# wires along the channels that the detailed router then drew round the
-# column. Each fence's gcells lose more capacity than the rest of the chip.
-proc channel_adjustments {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set boxes 0
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      set rect [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
-      foreach {layer adjustment} $::env(FENCE_GRT_ADJUSTMENTS) {
-        set_global_routing_region_adjustment $rect -layer $layer -adjustment $adjustment
-      }
-      incr boxes
-    }
-  }
-  puts "fences: routing capacity adjusted in $boxes fences"
-}
-
-if {[info commands ::fence_global_route] eq ""} {
-  rename global_route ::fence_global_route
-  proc global_route {args} {
-    if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
-      channel_adjustments
-    }
-    uplevel 1 [list ::fence_global_route {*}$args]
   }
 }

@@ -29,6 +29,32 @@ foreach port $::env(STATIC_PORTS) {
 if {![llength $static]} {
   error "static nets: no pad output found for $::env(STATIC_PORTS)"
 }
+
+# A gate whose every input is static, such as the strap's inverter in front
+# of the reset muxes, drives a static net too.
+set added 1
+while {$added} {
+  set added 0
+  foreach net $static {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isSequential] || [$master isBlock] || [$master isPad]} {
+        continue
+      }
+      set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? [$pin getNet] : [continue]}}]
+      if {[llength [lmap input $inputs {expr {$input in $static ? [continue] : $input}}]]} {
+        continue
+      }
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [$pin getNet] ni $static} {
+          lappend static [$pin getNet]
+          set added 1
+        }
+      }
+    }
+  }
+}
 set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net isDoNotTouch] || $net in $static} {
