@@ -34,6 +34,14 @@ KIT_LIBS_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 KIT_LIBS_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib \
   $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+# Sign-off times the standard cells with the flow platform's copy of their
+# Liberty, an earlier revision than the kit's (up to 29% apart in eleven
+# cells). The routed-database repair uses it, so that its last word is
+# sign-off's. The platform's SRAM view gives its outputs no capacitance
+# limit, which stops repair (RSZ-0169), so the SRAMs keep the kit's.
+PLATFORM_LIBS_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(wordlist 2,3,$(KIT_LIBS_SLOW))
+PLATFORM_LIBS_TYP := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(wordlist 2,3,$(KIT_LIBS_TYP))
+PLATFORM_LIBS_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(wordlist 2,3,$(KIT_LIBS_FAST))
 export KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(KIT)/sg13g2_sram/gds/$(SRAM).gds \
   $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
@@ -82,7 +90,7 @@ export DRT_END_ITERATION ?= 64
 export LEVEL_HOOKS ?=
 export ROUTED_ECO ?= 0
 export ECO_HOLD_MARGIN ?= 0.08
-export ECO_STEPS ?= design setup hold
+export ECO_STEPS ?= upsize setup hold
 
 # FILL AND VIEWS
 # Plain fill only: the kit's decap cells break Metal1 spacing (M1.b).
@@ -333,7 +341,8 @@ $(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/cts.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/grt.tcl --vars $(GRT_VARS)
 
 $(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/grt.inputs FORCE
-	@$(STAMP) $@ --files $< flow/common/drt.tcl $(ECO_SCRIPT) $(ECO_EXTRACT) --vars $(DRT_VARS) ROUTED_ECO ECO_HOLD_MARGIN ECO_STEPS
+	@$(STAMP) $@ --files $< flow/common/drt.tcl $(ECO_SCRIPT) $(ECO_EXTRACT) $(if $(ECO_SCRIPT),$(PLATFORM_LIBS_SLOW) $(PLATFORM_LIBS_TYP) $(PLATFORM_LIBS_FAST)) \
+	  --vars $(DRT_VARS) ROUTED_ECO ECO_HOLD_MARGIN ECO_STEPS
 
 $(BUILD_DIR)/fill.inputs: $(BUILD_DIR)/drt.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/fill.tcl --vars FILL_CELLS
@@ -382,7 +391,9 @@ $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.inputs $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/drt.odb: $(BUILD_DIR)/drt.inputs $(BUILD_DIR)/grt.odb
 	$(OR_TCL) flow/common/drt.tcl $(LOG)
 	$(if $(ECO_SCRIPT),cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb)
-	$(if $(ECO_SCRIPT),CORNERS="$(REPAIR_CORNERS)" $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco.log)
+	$(if $(ECO_SCRIPT),CORNERS="$(REPAIR_CORNERS)" LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" \
+	  LIB_TYP="$(PLATFORM_LIBS_TYP) $(LEVEL_LIBS_TYP)" LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
+	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco.log)
 
 $(BUILD_DIR)/fill.odb: $(BUILD_DIR)/fill.inputs $(BUILD_DIR)/drt.odb
 	$(OR_TCL) flow/common/fill.tcl $(LOG)

@@ -70,10 +70,56 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# A level names the repairs it wants. Electrical repair here knows no
-# recovery check, so it may lengthen a reset tree that the flow has balanced.
-if {"design" in $::env(ECO_STEPS)} {
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# A level names the repairs it wants. Electrical repair by repair_design
+# has only wire-load estimates here (EST-0027): in corr it rebuilt the root
+# of the rst_n tree and the BIST data nets, and missed recovery by 0.70 ns
+# and slew by 0.9 ns at sign-off. Instead, the driver of every pin over its
+# slew or capacitance limit, timed on the extracted wires, takes the next
+# drive strength of its cell.
+proc stronger_master {master} {
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem drive]} {
+    return ""
+  }
+  foreach next {2 4 8 16} {
+    if {$next > $drive} {
+      set candidate [[ord::get_db] findMaster $stem$next]
+      if {$candidate ne "NULL"} {
+        return $candidate
+      }
+    }
+  }
+  return ""
+}
+if {"upsize" in $::env(ECO_STEPS)} {
+  set drivers [dict create]
+  foreach check {-max_slew -max_capacitance} {
+    sta::with_output_to_variable text "report_check_types $check -violators"
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  set upsized 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
+      continue
+    }
+    set master [stronger_master [$inst getMaster]]
+    if {$master ne ""} {
+      replace_cell [get_cells $name] [get_lib_cells */[$master getName]]
+      incr upsized
+    }
+  }
+  puts "eco: [dict size $drivers] drivers over a slew or capacitance limit, $upsized upsized"
 }
 if {"setup" in $::env(ECO_STEPS)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp

@@ -46,9 +46,8 @@ GDS_FINISH :=
 # ROUTED REPAIR
 # The history banks' data inputs kept only 0.014 ns of hold at the fast
 # corner in run r03, and 0.04 ns less in flat timing. The routed database is
-# repaired once more on its extracted wires, with 0.1 ns of hold margin and
-# for hold only: electrical repair there rebuilt the root of the rst_n tree
-# with small buffers and missed recovery by 0.49 ns at sign-off.
+# repaired once more on its extracted wires and sign-off's Liberty, for
+# slew and for hold with 0.1 ns of margin.
 export ROUTED_ECO := 1
 export ECO_HOLD_MARGIN := 0.1
-export ECO_STEPS := hold
+export ECO_STEPS := upsize hold

@@ -14,8 +14,9 @@ if {[llength $::env(CORNERS)] > 1} {
 # SRAM HOLD MARGIN
 # Extracted wires took up to 0.17 ns of hold from the SRAM address paths
 # against the placement estimate, and their hold time is up to 0.76 ns at
-# the slow corner. Repair keeps 0.07 ns more than the SDC at the macros'
-# clock pins; a full 0.17 ns filled the pin channels with delay cells until
-# global routing failed (GRT-0232), and the routed database's own repair
-# takes the rest.
-set_clock_uncertainty -hold 0.12 [get_pins */A_CLK]
+# the slow corner. Repair keeps 0.01 ns more than the SDC at the macros'
+# clock pins. A full 0.17 ns filled the pin channels with delay cells until
+# global routing failed (GRT-0232), and so did 0.07 ns once the port
+# registers came in (run r08, 1,092 hold endpoints at global route); the
+# routed database's own repair takes the rest with extracted wires.
+set_clock_uncertainty -hold 0.06 [get_pins */A_CLK]
