@@ -53,7 +53,12 @@
       "+test=detect",
       "+test=resets",
       "+test=streams",
-      "+test=workload"
+      "+test=workload",
+      "+test=collide",
+      "+test=window",
+      "+test=fault +fault_macro=3 +stuck_bit=21",
+      "+test=fault +fault_macro=10 +stuck_bit=50 +stuck_value=0 +fault_until_ns=140000",
+      "+test=fault +fault_macro=2 +stuck_bit=1 +bridge_bit=3"
     ]
   },
   "spec": "doc/spec.rst",

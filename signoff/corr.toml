@@ -19,6 +19,12 @@ sdc = ["constraints/corr_shift.sdc"]
 name = "bist"
 sdc = ["constraints/corr_bist.sdc"]
 
+# MEMORY MODEL
+# The kit's behaviour, plus a stuck data bit that a bench run may plant
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_macro_model.sv"]
+
 # PORT BUDGETS
 # Every port meets a register on both sides of the boundary. The chip keeps
 # 4.0 ns of each path and corr the rest of the period; the reset tree inside

@@ -37,6 +37,12 @@ sdc = ["constraints/rangiroa_shift.sdc"]
 name = "bist"
 sdc = ["constraints/rangiroa_bist.sdc"]
 
+# MEMORY MODEL
+# The kit's behaviour, plus a stuck data bit that a bench run may plant
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_macro_model.sv"]
+
 # CORRELATOR PARTITION
 [[macro]]
 name = "corr"
