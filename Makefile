@@ -91,6 +91,7 @@ export LEVEL_HOOKS ?=
 export ROUTED_ECO ?= 0
 export ECO_HOLD_MARGIN ?= 0.08
 export ECO_STEPS ?= upsize setup hold
+export ECO_SETUP_SEQUENCE ?=
 
 # FILL AND VIEWS
 # Plain fill only: the kit's decap cells break Metal1 spacing (M1.b).
@@ -342,7 +343,7 @@ $(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/cts.inputs FORCE
 
 $(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/grt.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/drt.tcl $(ECO_SCRIPT) $(ECO_EXTRACT) $(if $(ECO_SCRIPT),$(PLATFORM_LIBS_SLOW) $(PLATFORM_LIBS_TYP) $(PLATFORM_LIBS_FAST)) \
-	  --vars $(DRT_VARS) ROUTED_ECO ECO_HOLD_MARGIN ECO_STEPS
+	  --vars $(DRT_VARS) ROUTED_ECO ECO_HOLD_MARGIN ECO_STEPS ECO_SETUP_SEQUENCE
 
 $(BUILD_DIR)/fill.inputs: $(BUILD_DIR)/drt.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/fill.tcl --vars FILL_CELLS

@@ -241,15 +241,23 @@ if {[catch {
     set macros [get_cells -hierarchical -filter "ref_name == $::env(FLAT_SRAM)" *]
     close [open $out/sram.rpt w]
     foreach macro [lsort [lmap cell $macros { get_full_name $cell }]] {
-      set inputs {}
-      foreach pin [get_pins [lmap pattern {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN A_BIST_*} { string cat $macro / $pattern }]] {
+      set inputs [get_pins [lmap pattern {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN} { string cat $macro / $pattern }]]
+      set bist_inputs {}
+      foreach pin [get_pins $macro/A_BIST_*] {
         if {[get_property $pin name] ne "A_BIST_CLK"} {
-          lappend inputs $pin
+          lappend bist_inputs $pin
         }
       }
+      # The collar compares the owner's read register with the expected
+      # word into its sticky fail bit, beside the macro in the same hierarchy.
+      set compare [get_pins -quiet [string map {u_sram.u_macro u_collar.fail_reg} $macro]/D]
       # A path object lasts only until the next search
       set fields {}
-      foreach {option pins} [list -to $inputs -through [get_pins $macro/A_DOUT*]] {
+      foreach {option pins} [list -to $inputs -to $bist_inputs -through [get_pins $macro/A_DOUT*] -to $compare] {
+        if {![llength $pins]} {
+          lappend fields none - -
+          continue
+        }
         set paths [worst_paths $mode max 1 $option $pins]
         if {[llength $paths]} {
           lappend fields {*}[path_fields [lindex $paths 0]]
@@ -258,8 +266,8 @@ if {[catch {
         }
       }
       emit sram $macro {*}$fields
-      report_checks {*}[scene $mode] -path_delay max -to $inputs -format full_clock_expanded -digits 3 \
-        >> $out/sram.rpt
+      report_checks {*}[scene $mode] -path_delay max -to [concat $inputs $bist_inputs] \
+        -format full_clock_expanded -digits 3 >> $out/sram.rpt
       report_checks {*}[scene $mode] -path_delay max -through [get_pins $macro/A_DOUT*] \
         -format full_clock_expanded -digits 3 >> $out/sram.rpt
     }

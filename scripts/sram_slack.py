@@ -14,7 +14,7 @@ MACRO_COUNT = {"corr": 4, "rangiroa": 12}
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Setup slack of every SRAM read and write path, flat across the levels")
+        description="Setup slack of every SRAM read, write and BIST path, flat across the levels")
     add_input_options(parser, "rangiroa")
     parser.add_argument("--mode", choices=MODES, default="func")
     parser.add_argument("--corner", choices=CORNERS, default="slow")
@@ -33,21 +33,27 @@ def main():
         results = {"errors": [str(error)]}
     failures += results["errors"]
     rows = []
+    # The BIST columns show that the collar's wiring leaves the functional
+    # paths alone; a collar's compare needs no SRAM margin, only slack.
+    kinds = (("write", args.required), ("BIST write", args.required), ("read", args.required),
+             ("BIST compare", 0.0))
     for instance, *fields in results.get("sram", []):
         row = [instance]
-        for kind, (slack, start, end) in zip(("write", "read"), (fields[0:3], fields[3:6])):
+        for index, (kind, required) in enumerate(kinds):
+            slack, start, end = fields[3 * index:3 * index + 3]
             row += [slack, f"{start} -> {end}"]
             if number(slack) is None:
                 failures.append(f"{instance}: no constrained {kind} path")
-            elif number(slack) < args.required:
-                failures.append(f"{instance}: {kind} slack {slack} ns below {args.required:.3f}")
+            elif number(slack) < required:
+                failures.append(f"{instance}: {kind} slack {slack} ns below {required:.3f}")
         rows.append(row)
     if "done" in results and len(rows) != expected:
         failures.append(f"{len(rows)} {SRAM} instances, {args.level} has {expected}")
 
     lines = [f"SRAM read and write setup slack of {args.level}, {args.mode} mode, {args.corner} corner, "
              f"flat", label(args), f"Required slack {args.required:.3f} ns, slack in ns; paths in sram.rpt.", ""]
-    lines += format_table(["instance", "write", "worst write path", "read", "worst read path"], rows)
+    lines += format_table(["instance", "write", "worst write path", "BIST write", "worst BIST write path",
+                           "read", "worst read path", "BIST compare", "worst compare path"], rows)
     if failures:
         lines += ["", "Failures"] + failures
     verdict = "FAIL" if failures else "PASS"

@@ -90,7 +90,8 @@ proc stronger_master {master} {
   }
   return ""
 }
-if {"upsize" in $::env(ECO_STEPS)} {
+proc eco_upsize {} {
+  set block [ord::get_db_block]
   set drivers [dict create]
   foreach check {-max_slew -max_capacitance} {
     sta::with_output_to_variable text "report_check_types $check -violators"
@@ -115,17 +116,29 @@ if {"upsize" in $::env(ECO_STEPS)} {
     }
     set master [stronger_master [$inst getMaster]]
     if {$master ne ""} {
-      replace_cell [get_cells $name] [get_lib_cells */[$master getName]]
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[$master getName]] 0]
       incr upsized
     }
   }
   puts "eco: [dict size $drivers] drivers over a slew or capacitance limit, $upsized upsized"
 }
-if {"setup" in $::env(ECO_STEPS)} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+
+proc eco_setup {} {
+  set sequence [expr {[info exists ::env(ECO_SETUP_SEQUENCE)] ? $::env(ECO_SETUP_SEQUENCE) : ""}]
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp \
+    {*}[expr {$sequence ne "" ? [list -sequence $sequence] : {}}]
 }
-if {"hold" in $::env(ECO_STEPS)} {
+
+proc eco_hold {} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
+# The steps run in the order that the level gives. Setup repair that buffers
+# follows the nets' global routes, which the clock tree hooks and the antenna
+# diodes leave incomplete on some nets (RSZ-0074 on a frame buffer's BIST
+# enable in run r08), so a level may limit it to sizing.
+foreach step $::env(ECO_STEPS) {
+  eco_$step
 }
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 set touched 0

@@ -46,8 +46,10 @@ GDS_FINISH :=
 # ROUTED REPAIR
 # The history banks' data inputs kept only 0.014 ns of hold at the fast
 # corner in run r03, and 0.04 ns less in flat timing. The routed database is
-# repaired once more on its extracted wires and sign-off's Liberty, for
-# slew and for hold with 0.1 ns of margin.
+# repaired once more on its extracted wires and sign-off's standard-cell
+# Liberty, for slew and for hold. With 0.1 ns of margin the history bank's
+# A_DIN still missed hold by 0.001 ns at sign-off, whose SRAM view differs
+# from the kit's, so the margin is 0.2 ns.
 export ROUTED_ECO := 1
-export ECO_HOLD_MARGIN := 0.1
+export ECO_HOLD_MARGIN := 0.2
 export ECO_STEPS := upsize hold

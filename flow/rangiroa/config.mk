@@ -124,6 +124,8 @@ DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS
 # The routed database is repaired once more on its extracted wires, and only
 # the nets that the repair changed are routed again.
 export ROUTED_ECO := 1
+export ECO_STEPS := upsize setup hold
+export ECO_SETUP_SEQUENCE := sizeup,swap
 
 # LAYOUT
 # The kit's seal ring script takes the die's height as its width.
