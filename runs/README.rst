@@ -25,10 +25,17 @@ fill. A record of each row is in the file that the first column names.
    r05-chip-route (attempt 4)     rangiroa global rt. -0.414   -0.996    +0.047    0          not run     not recorded
    r06-chip-first-signoff         rangiroa sign-off   -3.778   -60.9     -2.916    0          163         694,099
    r07-chip-signoff               rangiroa sign-off   -1.012   -19.79    -0.021    0          76          727,570
+   r08-chip-port-registers (4)    rangiroa clock tree -3.969   n/a       n/a       not run    not run     not recorded
+   r08-chip-port-registers (7)    rangiroa clock tree -0.394   -0.945    +0.059    7,395      not run     not recorded
+   r08-chip-port-registers (8)    rangiroa global rt. +0.135   n/a       -0.152    0          not run     not recorded
+   r08-chip-port-registers (fin.) rangiroa global rt. -0.450   -0.469    -0.172    0          not run     not recorded
+   r09-corr-resignoff             corr     sign-off   +0.289   0.00      +0.183    0          0           593,660
+   r10-chip-signoff               rangiroa sign-off   -1.534   -2.65     see r10   0          see r10     see r10
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has
-not been run yet. Timing in the clock tree rows is read one corner at a time
+not been run yet; for r08 attempt 7 it is the count of gcells over capacity
+in a global route of three congestion iterations, which was then stopped. Timing in the clock tree rows is read one corner at a time
 from attempt 5 on. The DRC count of r06 is all density: that layout had no
 metal fill. TNS at sign-off is the sum of the missing endpoints' slack. The placer's own congestion estimate is given in each
 record.

@@ -98,3 +98,34 @@ Static nets
 ``test_mode`` and the gates whose inputs are all static now get their
 buffer trees in a session of their own after the clock tree, with every
 other net held: 84 loads on the pad's net before, 20 buffers after.
+
+Final layout
+------------
+
+The final layout has the port registers, no fences, run r07's channels and
+the fixed outline, and was built against the ``corr`` views of run r09's
+attempt 3 (the signed ``corr`` layout came one routed repair later).
+
+.. table:: Chip timing by stage, slow setup and worst hold
+
+   ==================== ============ ============ ==============================================
+   stage                setup ns     hold ns      notes
+   ==================== ============ ============ ==============================================
+   global route         -0.450       -0.172       two-corner estimate, no overflow after 7
+                                                  extra iterations
+   routed, extracted    -2.052       -0.068       sign-off's standard-cell Liberty; 6 endpoints
+   routed repair        (sizing)     (4 buffers)  5 of 51 drivers over a limit upsized, 228 nets
+                                                  routed again, 3 antenna rounds, no violation
+   sign-off (r10)       -1.534       see r10      2 endpoints, frame buffer 3
+   ==================== ============ ============ ==============================================
+
+The remaining misses are one net in frame buffer 3's collar: a ``nand3_1``
+(the BIST enable into the SRAM clock gate and ``A_BIST_MEN``) drives 410 fF
+of routed wire with a 5.5 ns edge. The kit has no stronger ``nand3`` for the
+repair's upsizing, and its setup repair may only size: buffering along the
+global routes stopped on RSZ-0074 on this very net, whose stored route
+reaches one of its three pins.
+
+Over all 9,462 frame buffer nets the routed wire is 2.2% longer than the
+global route (1,153,094 um planned, 1,177,986 um routed); the 20 worst nets
+are 2% to 33% longer (``scripts/route_lengths.py`` on the final database).
