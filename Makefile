@@ -217,7 +217,8 @@ final-scan-capture:
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks. Every step runs, and the target fails at the end if any failed.
-OWN_CHECKS := check-floorplan final-scan-sim final-reset-sim flat-timing sram-slack clock-report tm2-spacing pad-current ir-split
+OWN_CHECKS := check-floorplan final-scan-sim final-reset-sim final-bist-sim final-scan-capture flat-timing sram-slack clock-report \
+  tm2-spacing pad-current ir-split
 .PHONY: signoff
 
 signoff:
