@@ -118,7 +118,10 @@ specification.
      - medium
      - Sample replicated on four lanes, four mask groups, narrow BIST
        command, about 20 nets per macro.
-     - run r04, attempt 5: hold cells after the tree by the pin they feed
+     - run r04, attempt 5: hold cells after the tree by the pin they feed;
+       run r09: ``corr``'s routed repair keeps 0.2 ns of hold on the SRAM
+       inputs on sign-off's Liberty (hold +0.183 ns at sign-off, +0.024 ns
+       flat at worst in run r10)
    * - R15
      - The plan did not keep accesses out of the cycles around an
        ``A_BIST_EN`` change.

@@ -2,9 +2,12 @@ Verification status
 ===================
 
 Both benches are self-checking against the Python reference model and run
-under Verilator, as the sign-off command runs them. The figures below come
-from ``signoff run --only lock,design,bench,coverage,mutants`` on the commit
-that the README names.
+under Verilator, as the sign-off command runs them. The ``corr`` figures
+below come from ``signoff run --only lock,design,bench,coverage,mutants`` on
+the commit that the README names. The chip figures come from the same
+command on the working tree with the frame buffer port registers, with
+``--out build/h1/final_s1`` for the default mutant draw and ``--seed 2 --out
+build/h1/final_s2`` for the second.
 
 Benches
 -------
@@ -24,10 +27,127 @@ Benches
    chip       bist         BIST exactly 10,267 cycles, a reset mid-BIST, status and map
    chip       spi          every register at sixteen clock phases, second reads (R2)
    chip       detect       detection, reports, interrupt, stream of L = 32, FIFO burst
-   chip       streams      eight simultaneous detections at L = 960 (R5, case 3)
+   chip       streams      eight simultaneous detections at L = 960 (R5, case 3), a
+                           burst before the channel-7 peak, channel 2 streamed while
+                           it is written
    chip       resets       each reset alone and together, mid-traffic (R6)
    chip       workload     sustained traffic, spectrum windows, power activity
+   chip       collide      REPORT_POP and a clear of IRQ_STATUS in the cycle of a push
+   chip       window       SPEC_WINDOW grown and shrunk in the middle of windows
+   chip       fault        frame buffer 3, bit 21 stuck at 1: map, interrupt, reset
+                           mid-BIST, clears at the failure event, reads at BIST end
+   chip       fault        history bank 2, bit 50 stuck at 0, gone with a reset
+                           mid-BIST, so that the restarted BIST passes
+   chip       fault        frame buffer 2, bits 1 and 3 shorted, which only the
+                           0x3333 background finds
    ========== ============ ==========================================================
+
+The eleven chip runs pass and take 10.8 s of simulation together, against the
+40 s that sign-off allows (``build/h1/final_s1/bench``). Coverage over them is
+100% of lines (1,279) and 98.7% of branches (465 of 471). Five of the six
+branches left are test-mode arms of muxes, since test mode stays at 0. The
+sixth holds the SPI bit counter at 32, which only a frame of more than 32
+clocks reaches.
+
+SRAM model and planted faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels simulate ``RM_IHPSG13_1P_256x64_c2_bm_bist`` with the bench's own
+model ``tb/sram_macro_model.sv``, which the ``[[macro]]`` entries of both
+sign-off configurations name. It behaves as the kit's functional model. The
+BIST port takes over while ``A_BIST_EN`` is high, a write merges the data
+under the bit mask, a write with the read enable passes the written word to
+``A_DOUT``, and the output holds between reads. With no fault plusarg every
+run passes as with the kit's model: the six earlier chip runs
+(``build/h1/base_s2``) and the seven ``corr`` runs
+(``signoff run signoff/corr.toml --only lock,design,bench --out
+build/h1/corr_bench``). Its pins match the LEF in the sign-off check of the
+macros (``--only macros --out build/h1/macros``, on the layout of run r07).
+
+.. table:: Fault plusargs of the SRAM model
+
+   ===================== ==========================================================
+   plusarg               effect
+   ===================== ==========================================================
+   ``+fault_macro=N``    the macro of BIST_MAP bit N: frame buffer N (0 to 7) or
+                         history bank N - 8 (8 to 11)
+   ``+stuck_bit=B``      data bit B holds the stuck value at every address
+   ``+stuck_value=V``    the stuck value, 1 unless given
+   ``+bridge_bit=C``     bits B and C are shorted and both cells hold their AND
+   ``+fault_until_ns=T`` the fault leaves at T ns
+   ===================== ==========================================================
+
+The model finds its number in its instance path (``gen_frame[N]`` or
+``g_bank[N]``), which the synthesized and final netlists keep. In each fault
+run the first BIST takes exactly 10,267 cycles, ``bist_fail`` rises with
+``bist_done``, STATUS reads 0x0003, BIST_MAP holds the one bit of the faulty
+macro and IRQ_STATUS bit 2 is set. IRQ_MASK is written during BIST, and
+``irq`` rises two cycles after ``bist_done``. A clear of bit 2 drops ``irq``
+for good and leaves STATUS and BIST_MAP as they were.
+
+The bench then asserts ``rst_n`` about 6,000 cycles into the next BIST. The
+restarted BIST takes 10,267 cycles from the second release and gives the
+same result. In the history bank run the fault leaves with that reset, and
+the restarted BIST must pass with BIST_MAP 0 and no interrupt, so no fail
+bit of the interrupted run may survive ``rst_n``.
+
+Bits 1 and 3 of a word differ only in the 0x3333 background (0x5555, 0x0F0F
+and 0x0000 give them equal values), so the shorted pair fails BIST only if
+the collar of frame buffer 2 writes that background correctly.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+The interface settles what happens when two requests meet in one cycle, and
+the bench reaches that cycle from the pins. It starts a frame so that the
+SPI edge which completes the request (edge 24 of a write, edge 8 of a read)
+falls half a ``clk`` period before a chosen ``clk`` edge, and it notes the
+``clk`` edge of every ``irq`` change. Each run measures how many edges a
+clear of IRQ_STATUS takes to drop ``irq`` before it aims one (5 edges from
+the first edge that sees SPI edge 24).
+
+- Clear at the BIST failure (fault run of frame buffer 3). Clears are aimed
+  one cycle before, in and one cycle after the cycle in which the failure
+  sets bit 2. In the first two ``irq`` rises two cycles after ``bist_done``
+  and stays high, and IRQ_STATUS keeps 0x0004. In the third ``irq`` is high
+  for exactly one cycle and the bit is clear, which shows where the aim
+  lands.
+- Clear at a report push (collide run). The streams case pushes eight
+  reports one slot (25 cycles) apart, and ``irq`` rises with the first. A
+  clear aimed at the edge where push 6 sets bit 0 must leave ``irq`` high. A
+  clear one cycle early would drop it for one cycle, and one a cycle late
+  until push 7.
+- REPORT_POP at a report push (collide run). The queue moves one cycle ahead
+  of the status bit, so pops are aimed at three edges up to the bit's edge,
+  one pass each. After each, STATUS must count 7 reports and the host must
+  read the model's reports 2 to 8 in order.
+- Accesses at the end of BIST (fault run of frame buffer 3). A read of
+  STATUS executed in the last cycle of BIST returns 0, and reads executed in
+  the first cycle after it return STATUS 0x0003 and the full BIST_MAP. The
+  first ADC sample reaches a frame buffer or a history bank about 1.8 us
+  after ``bist_done``, since the channelizer needs 16 of them, so these
+  register accesses and the clear at the failure are the first functional
+  accesses that the pins can place there.
+- SPEC_WINDOW (window run). The workload case has windows of 64 periods.
+  SPEC_WINDOW goes to 7 in the middle of the model's window 2 (periods 128 to
+  191) and back to 6 in window 4. No window may end at period 191, so the
+  registers keep window 1 until 255. The window of periods 128 to 255 must
+  read the sum of the model's pulse counts of windows 2 and 3 and half the
+  sum of their powers. Where that sum is odd either neighbour is accepted,
+  because the model gives each window's power already shifted. Windows 4 to
+  6 then match the model.
+
+We planted seven faults in a scratch copy of the RTL (a clear that wins
+over the event, a pop lost at a push, a push lost at a pop, a window that
+ends at the old size, a fail bit that survives ``rst_n``, a shuffled
+BIST_MAP, a BIST interrupt raised for as long as ``bist_done`` is high), and
+each failed the run above that targets it.
+
+A clear of IRQ_STATUS and a write of REPORT_POP act one cycle later than
+writes to the other registers. Their strobe is registered once more, so the
+bit clears two cycles after the core executes the write, where the interface
+says that a write takes effect in the cycle after. No outcome in the
+interface's table depends on it.
 
 Mutant survivors
 ----------------
@@ -57,26 +177,71 @@ formal check did not finish.
                                                     the interface does not allow
    ================================================ ===========================================================
 
+The chip's survivors below were examined in the same way, by reading the
+logic that each one changes. Several of them only lose a reset. Every reset
+lasts at least 53 ``clk`` cycles with the clock running, so such a register
+takes its input's reset value long before the release.
+
+.. table:: Chip mutant draws
+
+   ============= ============================ ============================ ==========================
+   draw          before (original bench)      now                          run folder
+   ============= ============================ ============================ ==========================
+   default       28 of 30, control 18 of 20   28 of 30, control 18 of 20   ``build/h1/final_s1``
+   ``--seed 2``  23 of 30, control 18 of 20   26 of 30, control 19 of 20   ``build/h1/final_s2``
+   ============= ============================ ============================ ==========================
+
+The earlier figures are from ``build/h1/base_s1`` and ``build/h1/base_s2``.
+The bars are 26 of 30 and 14 of 20, so both draws now pass. Four survivors
+of the second draw had a test that the pins can see added for them:
+
+- ``state == STATE_RUN`` read as the enter state in ``bist_en``: the collars
+  never own the macros, BIST tests nothing and passes. Each fault run fails.
+- Background 0x3333 of the collar of frame buffer 2 written as 0x3131: the
+  shorted bits 1 and 3 go unseen, which the bridge fault run catches.
+- ``decide_index`` loaded in every cycle but the power update: a peak on
+  channel 7 takes the index of the next period when the slot of channel 0
+  follows at once. A burst of ADC edges in the streams run, a period before
+  the channel-7 peak, puts the correlator behind for a few periods, and the
+  report then carries the wrong index.
+- ``addr_q`` of frame buffer 2 held on a write: a write right after a read
+  goes to the read's address. The stream of channel 2 read its stored samples
+  only after the freeze, when nothing was written. The streams run now
+  freezes the ADC 16 periods later, so that this stream overlaps about nine
+  writes of its channel.
+
 .. table:: Surviving mutants of the chip, default draw
 
    ================================================ ===========================================================
    mutant                                           why no pin changes
    ================================================ ===========================================================
-   frame buffer 1 ``bist_en_q`` stuck at 0          that buffer skips BIST, the fault-free model passes anyway,
-                                                    and what BIST leaves is never streamed
+   ``age`` of the peak tracker not reset            set to 0 whenever a track starts and read only while
+                                                    tracking
    history bank 2 ``men`` forced by ``write``       extra enables only in cycles with no read or write
    ``corr_run`` not reset                           its input is 0 through reset, and the correlator leaves
                                                     reset after it has sampled that 0
+   frame buffer 7 ``port_read_valid`` not reset     follows ``read_valid``, which is 0 through reset
    ================================================ ===========================================================
 
-A second draw (``--seed 2``) of the chip's mutants catches 23 of 30 over all
-modules, under the bar of 26, and 18 of 20 in control logic. Most of its
-survivors change only memory contents after BIST that are never read, or
-start values that are overwritten before use. One of them, the index that
-the detector keeps for a channel-7 peak just before two back-to-back slots
-across a period boundary, is observable and has no test yet. This is an
-open weakness of the chip bench. The default draw, which CI runs, catches
-28 of 30 and 19 of 20.
+.. table:: Surviving mutants of the chip, second draw
+
+   ================================================ ===========================================================
+   mutant                                           why no pin changes
+   ================================================ ===========================================================
+   bit 0 of ``row_rotate + lane`` stuck at 1        the sum is only compared with 16, and setting bit 0 never
+                                                    moves an even sum across 16 (equivalent, the proof did
+                                                    not finish)
+   history bank 1 ``read_q`` not reset              loaded from the macro in every cycle, used only in the
+                                                    cycles after a read
+   SPI ``read_requested`` inverted                  written at edge 8 of every frame before its one use at
+                                                    edge 16, so only the value between frames changes
+   FIFO overflow synchronizer output not reset      clears in the first cycle of a FIFO reset, which lasts at
+                                                    least 400 ns, so the flag gains or loses no edge
+   channelizer ``out_valid`` not reset              follows the valid pipeline, which is 0 through reset
+   ================================================ ===========================================================
+
+The second draw also set aside one control mutant by rule (the collar's
+``enable_early`` of frame buffer 5 not reset).
 
 Own checks on the layout
 ------------------------
@@ -108,7 +273,35 @@ as on a miss. Each was run once on a planted fault and failed.
    current           static IR run against its metal's DC limit
    IR split          ``ir_split.py``: each level's drop against its       an invented chip drop of 2.5%
                      share and their sum against 3%
+   memory BIST       ``bist_gate.py``: the March test on both final      the fault cases run on fault-free macros
+                     netlists with a fault model of the macro, a stuck   (``--plant uncaught``)
+                     cell in frame buffer 3 and in history bank 1, pins
+                     and registers over SPI, a reset in mid-BIST
+   scan capture      ``scan_capture.py``: chains traced in both final    two chain bits swapped in the map, a flop held
+                     netlists, random states loaded at 20 MHz, one       through capture (``--plant swap``, ``stuck``)
+                     capture, unloaded bits against the pre-scan
+                     netlists' capture, with and without SDF delays
+   scan_en timing    the scan_en check in the shift and capture benches  scan_en 48 or 49 ns after an edge, an extra edge
+                                                                         two core periods after a change
    ================= =================================================== ====================================================
+
+The checks were run again on the layouts of runs r08 (chip) and r09
+(``corr``); run r10 gives the results. Memory BIST on those final netlists
+passes with both planted faults caught, the scan shift and four-state reset
+simulations pass, and flat timing and the SRAM slack check fail only on
+the frame buffer 3 net of the chip's sign-off miss (and, for the SRAM check,
+``corr``'s bank 0 write at 0.208 ns). The scan capture runs on those
+netlists and the supply pad current and IR split checks, which read the
+chip's drop analysis, had not finished when the record was written.
+
+Flat timing reads the kit's standard-cell Liberty; sign-off reads the flow
+platform's copy, an earlier revision (up to 29% apart in eleven cells).
+With sign-off's copy the flat figures of run r07 equal the chip's sign-off
+figures to 2 ps at 21,632 of 21,977 endpoints. Across the partition edge
+the chip's view of ``corr`` is optimistic by up to 0.42 ns for setup at the
+slow corner, because the view's arcs were characterized at ``corr``'s own
+input and clock slews; the margins there stay large (+0.64 ns setup, +0.22
+ns hold at worst on the r08 layout).
 
 .. table:: Own checks on the chip of run r07
 
@@ -126,6 +319,18 @@ as on a miss. Each was run once on a planted fault and failed.
                         figures are not usable; shared evenly, 23.1 mA a pad, 20.8%
                         of the VSS pad's limit
    IR split             VDD 1.48% + 0.074% = 1.56%, VSS 0.93% + 0.039% = 0.97%       pass
+   memory BIST          10,267 cycles from the release (12,000 allowed), also after  pass
+                        a reset 6,000 cycles in; a stuck cell gives ``bist_fail``,
+                        BIST_MAP 0x008 (frame buffer 3) or 0x200 (history bank 1)
+                        and ``irq`` 2 cycles after ``bist_done``; no access in a
+                        quiet cycle; the first write after BIST reads back
+   scan capture         8 patterns, none of 83,336 unloaded bits differs from the    pass
+                        pre-scan netlists; 4,115 to 4,321 flops toggle a capture,
+                        8,980 of 10,417 at least once
+   scan capture, SDF    slow and fast corners, 2 patterns each: no unloaded bit      pass
+                        differs, with the negative hold limits as wire delay
+   scan_en timing       each change 10 ns after an edge, edges 50 ns apart (45.07    pass
+                        ns needed), in the shift and capture benches
    ==================== ============================================================ ======
 
 The SDC limits no clock-path slew, so there is no clock slew script of our
@@ -137,16 +342,98 @@ pad layout, times the technology LEF's DC current density for that metal.
 The core ground pad (``sg13g2_IOPadVss``) joins its bond pad on Metal2 only,
 which limits it to 110.8 mA, against about 880 mA for the VDD pad.
 
+Memory BIST and scan on the final netlists
+------------------------------------------
+
+Three more checks simulate the chip's final netlist with the final netlist
+of ``corr`` inside, in Icarus with the kit's cell functions. They run with
+``make final-bist-sim`` and ``make final-scan-capture``, outside ``make
+signoff``, and ``FINAL_CHIP`` and ``FINAL_CORR`` name the layouts. The r07
+figures above come from ``build/rangiroa_pre`` and ``build/corr_r03``.
+
+``bist_gate.py`` simulates the macros with ``tb/bist/sram_fault_model.sv``,
+which wraps the kit's behavioural core as the PDK installs it. Its plusargs
+give one macro a stuck cell (word, bit and value), which shows in every read
+of that word. The model also flags any access in the cycle before or after a
+change of ``A_BIST_EN``, which the datasheet forbids. Each case releases
+``rst_n``, asserts it again 6,000 cycles into BIST, writes IRQ_MASK = 0x0004
+during the second BIST and reads STATUS, BIST_MAP and IRQ_STATUS over SPI
+during and after it. In the cycle after ``bist_done`` rises, a write is
+placed straight into the macro input registers of frame buffer 0 and read
+back in the next cycle, earlier than any port can reach the macro. It reaches
+the macro three cycles after ``A_BIST_EN`` fell. The bench then runs 800
+cycles of ADC traffic, in which all twelve macros take functional accesses.
+
+``scan_capture.py`` traces the chains through buffers and the test-mode
+gates of both final netlists. The traced ``corr`` segments equal the flow's
+chain file. Every flop is mapped to its name in the pre-scan netlists, whose
+frame buffers keep their hierarchy. Each pattern loads random bits into all
+10,417 flops at 20 MHz, captures once with ``scan_en`` low and random data
+inputs in the straps of the shift constraints (``test_mode`` 1, ``rst_n``
+high), and leaves while the next one loads. The pre-scan netlists are given
+the same state and macro outputs and clocked once, and every unloaded bit
+must equal their capture. The macro models start from zeros, so that the
+read registers capture known words during shift.
+
+The runs with delays take the kit's Verilog cell models and SDF files that
+OpenSTA writes (``write_sdf``) from each level's final database and
+extraction, with the capacitance scaled by 1.12 (slow) or 0.88 (fast) as the
+flow scales it, at the maximum of the slow corner and the minimum of the
+fast one. They run two patterns each and take about 30 minutes a corner.
+Icarus applies cell and wire delays but not all of the files. The script
+leaves out and counts what it cannot take, and the log gives the counts:
+
+- Timing checks. Icarus does not evaluate them, so a setup or hold
+  violation shows only as a wrong bit. The kit's flops have negative hold
+  limits (about -0.26 ns on SCD at the slow corner), which their models meet
+  with delayed copies of the data, and Icarus makes those copies without
+  delay. The D and SCD wire of every flop therefore gets its limit as extra
+  delay. Without it (``--zero-hold``) both corners load chain 0 wrong
+  (1,018 and 1,082 wrong flops in two patterns), from the shift path of
+  ``u_clk_rst.u_adc_reset.release_q_reg``, clocked through the ``adc_clk``
+  mux, into ``u_channelizer.operand_q[8]_reg``. Its data arrives before the
+  capturing edge, which the hold limit of about -0.25 ns allows, and
+  sign-off gives it +0.038 ns of hold slack at the slow corner.
+- Conditional delays (COND), which Icarus ignores, so each path takes its
+  unconditional figure. The kit's ``ifnone`` clock-to-output paths are
+  rejected at compile, and the conditional paths beside them take the same
+  figure.
+- Wire delays under 5 ps, below the models' 10 ps resolution, and those on
+  the vector pins of the macros and of ``corr`` (1,606 and 870 at the slow
+  corner).
+- The macros' bit-wise clock-to-output paths. The macro model delays its
+  outputs by one figure of the corner instead (5.17 ns slow, 1.89 ns fast).
+- The reset-to-output paths, whose rise delay is empty.
+
+The flow times ``scan_en`` against the core clock with no input delay, a
+setup multicycle of 6 (``SHIFT_CYCLES``) and a hold multicycle of 5. This
+holds for a tester only if a change launched after one rising edge of
+``clk`` is not captured before the edge 6 x 7.5117 = 45.07 ns later, nor by
+the launching edge itself. Both scan benches therefore check at the pins, in
+test mode, that the rising edges before and after each change of ``scan_en``
+are at least 45.07 ns apart, that the change comes 5 to 20 ns after the
+earlier edge (the input delays of the shift constraints), and that
+``scan_en`` changes at most once between two edges. The tester cycle meets
+this with its change 10 ns after the edge. Note that a change 20 ns after
+the edge leaves 30 ns, not 45.07 ns. The flow's multicycle alone covers only
+changes within 4.93 ns of the edge, and later ones are timed by the shift
+mode at sign-off.
+
 Not covered
 -----------
 
-- The chip bench cannot inject a memory fault from the pins, so the
-  ``bist_fail`` pad, the fail map and IRQ_STATUS bit 2 are exercised only by
-  the ``corr`` bench's planted compare failures.
-- Test mode stays at 0 in every bench run. Scan is checked by the shift
-  simulation on the final netlists (run r07), which shifts through every
-  chain but captures no functional pattern.
-- REPORT_POP in the same cycle as a push, and a clearing write to IRQ_STATUS
-  in the cycle of an event, are not driven.
-- A SPEC_WINDOW change in the middle of a run is not checked against the
-  model.
+- Test mode stays at 0 in every bench run. Scan is checked by the shift and
+  capture simulations on the final netlists (run r07). The capture patterns
+  are random states, not ATPG patterns, so there is no fault coverage
+  figure.
+- The gate-level BIST check runs without delays and plants a stuck cell in
+  two of the twelve macros only.
+- The pop at a push is aimed, not seen. Its outcome equals that of a pop one
+  cycle away, so the bench relies on the sweep over three edges and on the
+  clear at the same push, whose aim ``irq`` confirms.
+- A SPEC_WINDOW that shrinks in the middle of a window is not checked,
+  because the cases hold only whole windows of one size.
+- The chip bench's collide, window and fault runs have not yet run in the
+  sign-off gate simulation. The SRAM model finds its macro by its instance
+  path, and a short simulation with the escaped names of the final netlist
+  found it there too.
