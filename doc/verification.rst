@@ -290,9 +290,11 @@ The checks were run again on the layouts of runs r08 (chip) and r09
 passes with both planted faults caught, the scan shift and four-state reset
 simulations pass, and flat timing and the SRAM slack check fail only on
 the frame buffer 3 net of the chip's sign-off miss (and, for the SRAM check,
-``corr``'s bank 0 write at 0.208 ns). The scan capture runs on those
-netlists and the supply pad current and IR split checks, which read the
-chip's drop analysis, had not finished when the record was written.
+``corr``'s bank 0 write at 0.208 ns). The scan capture on those netlists
+passes without delays (8 patterns, no unloaded bit differs from the pre-scan
+netlists); its SDF runs, and the supply pad current and IR split checks,
+which read the chip's drop analysis, had not finished when the record was
+written.
 
 Flat timing reads the kit's standard-cell Liberty; sign-off reads the flow
 platform's copy, an earlier revision (up to 29% apart in eleven cells).

@@ -86,6 +86,9 @@ Own checks
                         and across its edge positive at every corner
    SRAM path slack      reads 1.21 to 1.37 ns; frame buffer 3 BIST write -1.166 ns   fail
                         (the path above); ``corr`` bank 0 write 0.208 ns
+   scan capture         8 patterns at 20 MHz without delays, no unloaded bit differs pass
+                        from the pre-scan netlists; 4,320 to 4,480 flops toggle a
+                        capture, 9,224 of 10,779 at least once; scan_en check passes
    TopMetal2 spacing    0 pairs                                                      pass
    clock report         slow corner complete; fast corner stopped on the script's    fail
                         own path count

@@ -53,6 +53,9 @@ of run r08 (its sign-off run r10) and `corr` of run r09.
 | core clock, chip | 7.5117 ns, every mode and corner | setup -1.534 ns on 2 endpoints (frame buffer 3's SRAM clock gate enable and `A_BIST_MEN`, func/bist slow); every other path met | sign-off (r10) | open |
 | output port `out_*` | 6.8 ns max, -1.5 ns min | met in every mode and corner | sign-off (r10) | met |
 | SRAM read and write path slack | at least 0.3 ns | reads 1.21 to 1.37 ns; writes: frame buffer 3 BIST write -1.166 ns (the path above), `corr` bank 0 0.208 ns | own script, flat (r10) | open |
+| flat timing across both levels | no negative slack | setup -1.578 ns (the two frame buffer 3 endpoints), hold +0.024 ns at worst, every corner and mode | own script, flat (r10) | open |
+| memory BIST on the final netlists | done, no fail, at most 12,000 cycles | 10,267 cycles; planted faults in frame buffer 3 and history bank 1 give BIST_MAP 0x0008 and 0x0200 | own script (r10) | met |
+| scan capture on the final netlists | unloaded bits as the pre-scan netlist captures | 8 patterns at 20 MHz without delays, no bit differs; 4,320 to 4,480 flops toggle a capture | own script (r10) | met without delays; SDF runs open |
 | correlator cycles per sample period | at most 213 | 200 | `corr` bench | met |
 | correlator decision latency | at most 38 cycles | 36 | `corr` bench | met |
 | BIST time from reset release | at most 12,000 cycles | 10,267 | chip bench | met |
@@ -68,9 +71,10 @@ Open work, in order: a buffer on the frame buffer 3 collar net that a
 setup by sizing only, and the kit has no stronger `nand3`), the `corr`
 record run, the chip's record, and `make signoff` from a clean checkout,
 which has not been run end to end (its parts were run one by one). The
-placement fences round each frame buffer are in the flow but off: three layouts of them failed, as run r08 records. The gate-level
-BIST and scan capture simulations on the final netlists are not yet in the
-project. Mutant survivors and what the benches do not cover are listed in
+placement fences round each frame buffer are in the flow but off: three layouts of them failed, as run r08 records. The supply
+pad current and IR split checks, which read the chip's drop analysis, and
+the scan capture runs with SDF delays had not finished on the new layout
+when these notes were written. Mutant survivors and what the benches do not cover are listed in
 the verification notes.
 
 ## Tools
