@@ -39,6 +39,18 @@ upsize to, and its setup repair may only size, since buffering along the
 stored global routes stopped on this very net (RSZ-0074). A buffer on the
 net, placed by hand in the routed-database repair, is the next step.
 
+Electrical
+----------
+
+Besides the frame buffer 3 net (5.5 ns of slew), the electrical reports of
+the run show seven read-register outputs at the macro pins over their
+300 fF limit (up to 353 fF), about ten buffers and lane selects over the
+fanout limit of 8 (up to 25), and a few SRAM input pins just over their
+0.595 ns slew limit (up to 0.621 ns). The routed repair found 51 drivers
+over a limit and could upsize 5; it has no buffering step, since
+repair_design there works from wire-load estimates (run r09). A routed
+repair that buffers on the extracted wires is the next step.
+
 Clock trees
 -----------
 

@@ -22,13 +22,13 @@ lower left, and the pad ring with its bond pads.
 
 ## Status
 
-Neither level is signed off on the layouts of this commit. `corr` passed
-every check of a full `signoff run` but `record` (run r09, whose hold slack
-rose from +0.014 to +0.183 ns); the run with `--record` that renews
-`runs/signoff.csv` was still going when these notes were written. The chip
-`rangiroa` fails on two setup endpoints and one slew in frame buffer 3
-(run r10, below). Every miss stands in `signoff/pending` with its figure
-and cause.
+The partition `corr` is signed off: a full `signoff run` gave SIGNOFF PASS
+on its rebuilt layout (run r09, with `--record`; `runs/signoff.csv` carries
+its figures). The chip `rangiroa` is not: its sign-off run (r10) fails on
+two setup endpoints in frame buffer 3 and on electrical limits (that net's
+slew, read-register capacitance, fanout of some buffers and SRAM input
+slews), below. Every miss stands in `signoff/pending` with its figure and
+cause.
 
 This round (runs r08 to r10) added a port register at the open end of each
 frame buffer's pin channel (an RTL change after freeze, with its reason in
@@ -64,12 +64,12 @@ of run r08 (its sign-off run r10) and `corr` of run r09.
 | four-state reset | no control output unknown | passes on RTL, synthesized and final netlists | own script (r08) | met |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 violations | own script (r08) | met |
 | DRC and LVS | no marker | `corr` 0 markers, LVS pass (r09); chip: see run r10 | sign-off | open at the chip |
-| sign-off | SIGNOFF PASS at both levels | `corr` passes all but `record` (r09); chip FAIL (r10) | `signoff run` | open |
+| sign-off | SIGNOFF PASS at both levels | `corr` PASS (r09); chip FAIL (r10) | `signoff run` | open at the chip |
 
 Open work, in order: a buffer on the frame buffer 3 collar net that a
 `nand3_1` drives through 410 fF of routed wire (the routed repair repairs
-setup by sizing only, and the kit has no stronger `nand3`), the `corr`
-record run, the chip's record, and `make signoff` from a clean checkout,
+setup by sizing only, and the kit has no stronger `nand3`), the chip's
+record, and `make signoff` from a clean checkout,
 which has not been run end to end (its parts were run one by one). The
 placement fences round each frame buffer are in the flow but off: three layouts of them failed, as run r08 records. The supply
 pad current and IR split checks, which read the chip's drop analysis, and
