@@ -63,7 +63,7 @@ of run r08 (its sign-off run r10) and `corr` of run r09.
 | scan chains | 8, lengths within 5% | 1,347 to 1,348 flops through both levels; shift simulation passes on the final netlists | own scripts (r08) | met |
 | four-state reset | no control output unknown | passes on RTL, synthesized and final netlists | own script (r08) | met |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 violations | own script (r08) | met |
-| DRC and LVS | no marker | `corr` 0 markers, LVS pass (r09); chip: see run r10 | sign-off | open at the chip |
+| DRC and LVS | no marker | `corr` 0 markers, LVS pass (r09); chip LVS pass (r10); chip DRC not finished, pad ring corners clean in a corner-only run (r08) | sign-off | open at the chip |
 | sign-off | SIGNOFF PASS at both levels | `corr` PASS (r09); chip FAIL (r10) | `signoff run` | open at the chip |
 
 Open work, in order: a buffer on the frame buffer 3 collar net that a
