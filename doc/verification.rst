@@ -6,8 +6,8 @@ under Verilator, as the sign-off command runs them. The ``corr`` figures
 below come from ``signoff run --only lock,design,bench,coverage,mutants`` on
 the commit that the README names. The chip figures come from the same
 command on the working tree with the frame buffer port registers, with
-``--out build/h1/final_s1`` for the default mutant draw and ``--seed 2 --out
-build/h1/final_s2`` for the second.
+``--out build/bench_runs/final_s1`` for the default mutant draw and ``--seed 2 --out
+build/bench_runs/final_s2`` for the second.
 
 Benches
 -------
@@ -43,7 +43,7 @@ Benches
    ========== ============ ==========================================================
 
 The eleven chip runs pass and take 10.8 s of simulation together, against the
-40 s that sign-off allows (``build/h1/final_s1/bench``). Coverage over them is
+40 s that sign-off allows (``build/bench_runs/final_s1/bench``). Coverage over them is
 100% of lines (1,279) and 98.7% of branches (465 of 471). Five of the six
 branches left are test-mode arms of muxes, since test mode stays at 0. The
 sixth holds the SPI bit counter at 32, which only a frame of more than 32
@@ -59,10 +59,10 @@ BIST port takes over while ``A_BIST_EN`` is high, a write merges the data
 under the bit mask, a write with the read enable passes the written word to
 ``A_DOUT``, and the output holds between reads. With no fault plusarg every
 run passes as with the kit's model: the six earlier chip runs
-(``build/h1/base_s2``) and the seven ``corr`` runs
+(``build/bench_runs/base_s2``) and the seven ``corr`` runs
 (``signoff run signoff/corr.toml --only lock,design,bench --out
-build/h1/corr_bench``). Its pins match the LEF in the sign-off check of the
-macros (``--only macros --out build/h1/macros``, on the layout of run r07).
+build/bench_runs/corr_bench``). Its pins match the LEF in the sign-off check of the
+macros (``--only macros --out build/bench_runs/macros``, on the layout of run r07).
 
 .. table:: Fault plusargs of the SRAM model
 
@@ -187,11 +187,11 @@ takes its input's reset value long before the release.
    ============= ============================ ============================ ==========================
    draw          before (original bench)      now                          run folder
    ============= ============================ ============================ ==========================
-   default       28 of 30, control 18 of 20   28 of 30, control 18 of 20   ``build/h1/final_s1``
-   ``--seed 2``  23 of 30, control 18 of 20   26 of 30, control 19 of 20   ``build/h1/final_s2``
+   default       28 of 30, control 18 of 20   28 of 30, control 18 of 20   ``build/bench_runs/final_s1``
+   ``--seed 2``  23 of 30, control 18 of 20   26 of 30, control 19 of 20   ``build/bench_runs/final_s2``
    ============= ============================ ============================ ==========================
 
-The earlier figures are from ``build/h1/base_s1`` and ``build/h1/base_s2``.
+The earlier figures are from ``build/bench_runs/base_s1`` and ``build/bench_runs/base_s2``.
 The bars are 26 of 30 and 14 of 20, so both draws now pass. Four survivors
 of the second draw had a test that the pins can see added for them:
 

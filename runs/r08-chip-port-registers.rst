@@ -12,7 +12,7 @@ reason), and tries to hold each buffer's cells in its channel with a fence.
 Route lengths in run r07
 ------------------------
 
-The issue was first read as the global router planning shorter wires
+The miss was first read as the global router planning shorter wires
 through the channels than the detailed router drew. The r07 layout does not
 show it. ``scripts/route_lengths.py`` compares, for every net with a pin on
 a frame buffer cell, the length of its global-route guides with its routed
@@ -76,7 +76,7 @@ Fences stay in the flow behind ``FB_FENCES`` (off): the floorplan records
 them, and the first legalization creates them with their members found by
 name. Three different fence layouts failed, each for the cause above, and
 the port registers alone close the paths of run r07, so the final layout has
-none. The placement region that the issue asks for is therefore not in the
+none. The placement region that the plan calls for is therefore not in the
 signed layout; the item stays open in ``signoff/pending`` with this record
 as its reason.
 
