@@ -215,27 +215,36 @@ final-scan-capture:
 	$(PYTHON) scripts/scan_capture.py --chip $(FINAL_CHIP) --corr $(FINAL_CORR) --sdf slow fast
 
 # SIGN-OFF
-# Both levels to GDS, the sign-off command on each, then the project's own
-# checks. Every step runs, and the target fails at the end if any failed.
-OWN_CHECKS := check-floorplan final-scan-sim final-reset-sim final-bist-sim final-scan-capture flat-timing sram-slack clock-report \
-  tm2-spacing pad-current ir-split
-.PHONY: signoff
+# Both levels to GDS, then the sign-off command on corr, whose passing run the
+# chip's LVS reads. The chip's sign-off runs beside the own checks that read
+# only the layouts; the checks that read the chip's sign-off run follow it.
+# Every step runs, and the target fails at the end if any failed.
+LAYOUT_CHECKS := check-floorplan final-scan-sim final-reset-sim final-bist-sim final-scan-capture tm2-spacing
+SIGNOFF_CHECKS := flat-timing sram-slack clock-report pad-current ir-split
+OWN_CHECKS := $(LAYOUT_CHECKS) $(SIGNOFF_CHECKS)
+.PHONY: signoff signoff-checks $(addprefix logged-,$(OWN_CHECKS) signoff-corr signoff-rangiroa)
 
 signoff:
 	$(PARTITION_MAKE) views
 	$(MAKE) --no-print-directory rangiroa-gds
 	@mkdir -p build/checks
-	@failed=""; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml > build/checks/signoff_$$level.log 2>&1 || failed="$$failed signoff:$$level"; \
-	  tail -n 40 build/checks/signoff_$$level.log; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > build/checks/$$check.log 2>&1 || failed="$$failed $$check"; \
-	  tail -n 5 build/checks/$$check.log; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	@rm -f build/checks/*.failed
+	@date +%s > build/checks/start
+	@$(MAKE) --no-print-directory logged-signoff-corr
+	@$(MAKE) --no-print-directory -j4 logged-signoff-rangiroa $(addprefix logged-,$(LAYOUT_CHECKS))
+	@$(MAKE) --no-print-directory -j3 $(addprefix logged-,$(SIGNOFF_CHECKS))
+	@echo "make signoff: $$(( $$(date +%s) - $$(cat build/checks/start) )) s after GDS"
+	@failed="$$(cd build/checks && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' ')"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+logged-signoff-%:
+	@signoff run signoff/$*.toml > build/checks/signoff_$*.log 2>&1 || touch build/checks/signoff_$*.failed
+	@tail -n 40 build/checks/signoff_$*.log
+
+logged-%:
+	@$(MAKE) --no-print-directory $* > build/checks/$*.log 2>&1 || touch build/checks/$*.failed
+	@tail -n 5 build/checks/$*.log
 
 # HAND-OFF VIEWS
 # Collects both levels' views from their build folders and writes the chip's
@@ -340,7 +349,7 @@ $(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/cts.tcl $(CTS_HOOK) $(CTS_SCRIPTS) $(LIB_TYP) $(LIB_FAST) --vars $(CTS_VARS)
 
 $(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/cts.inputs FORCE
-	@$(STAMP) $@ --files $< flow/common/grt.tcl --vars $(GRT_VARS)
+	@$(STAMP) $@ --files $< flow/common/grt.tcl $(GRT_HOOK) --vars $(GRT_VARS)
 
 $(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/grt.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/drt.tcl $(ECO_SCRIPT) $(ECO_EXTRACT) $(if $(ECO_SCRIPT),$(PLATFORM_LIBS_SLOW) $(PLATFORM_LIBS_TYP) $(PLATFORM_LIBS_FAST)) \
@@ -388,7 +397,7 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs $(BUILD_DIR)/place.odb
 	$(CTS_FINISH)
 
 $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.inputs $(BUILD_DIR)/cts.odb
-	CORNERS="$(REPAIR_CORNERS)" $(OR_TCL) flow/common/grt.tcl $(LOG)
+	CORNERS="$(REPAIR_CORNERS)" $(OR_TCL) $(or $(GRT_HOOK),flow/common/grt.tcl) $(LOG)
 
 $(BUILD_DIR)/drt.odb: $(BUILD_DIR)/drt.inputs $(BUILD_DIR)/grt.odb
 	$(OR_TCL) flow/common/drt.tcl $(LOG)

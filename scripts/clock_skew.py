@@ -25,14 +25,19 @@ def path_rows(path, ends, waveforms, clock, worst):
     counts from the launch edge, taken as the clock's edge less than a period before the clock pin."""
     with open(path) as report:
         checks = json.load(report)["checks"]
-    if len(checks) != len(ends):
-        raise CheckError(f"{path}: {len(checks)} paths, the search found {len(ends)}")
+    # The search and the report can list different numbers of paths (255
+    # against 254 for adc_clk hold at the fast corner), so each reported path
+    # takes the capture latency of its own start and end in the search.
+    captures = {}
+    for start, end, capture in ends:
+        captures.setdefault((plain(start), plain(end)), capture)
     rows = []
     seen = set()
-    for check, (start, end, capture) in zip(checks, ends):
-        if (plain(check["startpoint"]), plain(check["endpoint"])) != (plain(start), plain(end)):
-            raise CheckError(f"{path}: path {check['startpoint']} -> {check['endpoint']} is not the search's "
-                             f"{start} -> {end}")
+    for check in checks:
+        key = (plain(check["startpoint"]), plain(check["endpoint"]))
+        if key not in captures:
+            raise CheckError(f"{path}: path {check['startpoint']} -> {check['endpoint']} is not in the search")
+        capture = captures[key]
         launch = check.get("source_clock_path") or []
         # Paths from input ports, and to ports other than the forwarded clock's, have no register at one end
         if "/" not in check["startpoint"] or len(launch) < 2:

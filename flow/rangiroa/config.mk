@@ -115,9 +115,13 @@ CTS_VARS := REPAIR_CORNERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANC
 # gcells of the frame buffers' pin channels over capacity.
 export GRT_LAYER_ADJUSTMENTS := Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.05
 export PARTITION_INSTANCES ?= u_corr
+
+# The chip's own script repeats the electrical repair on the final global
+# routes, which hold buffers and the incremental route change.
+GRT_HOOK := flow/rangiroa/grt_repair.tcl
 GRT_VARS := GRT_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN \
   CAP_MARGIN NUM_THREADS \
-  PARTITION_INSTANCES
+  PARTITION_INSTANCES STATIC_PORTS
 DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS
 
 # ROUTED REPAIR
