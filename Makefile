@@ -238,8 +238,10 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+SIGNOFF_ARGS ?=
+
 logged-signoff-%:
-	@signoff run signoff/$*.toml > build/checks/signoff_$*.log 2>&1 || touch build/checks/signoff_$*.failed
+	@signoff run signoff/$*.toml $(SIGNOFF_ARGS) > build/checks/signoff_$*.log 2>&1 || touch build/checks/signoff_$*.failed
 	@tail -n 40 build/checks/signoff_$*.log
 
 logged-%:
@@ -353,7 +355,7 @@ $(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/cts.inputs FORCE
 
 $(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/grt.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/drt.tcl $(ECO_SCRIPT) $(ECO_EXTRACT) $(if $(ECO_SCRIPT),$(PLATFORM_LIBS_SLOW) $(PLATFORM_LIBS_TYP) $(PLATFORM_LIBS_FAST)) \
-	  --vars $(DRT_VARS) ROUTED_ECO ECO_HOLD_MARGIN ECO_STEPS ECO_SETUP_SEQUENCE
+	  --vars $(DRT_VARS) ROUTED_ECO ECO_HOLD_MARGIN ECO_STEPS ECO_SETUP_SEQUENCE ECO_SETUP_MARGIN
 
 $(BUILD_DIR)/fill.inputs: $(BUILD_DIR)/drt.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/fill.tcl --vars FILL_CELLS

@@ -125,7 +125,8 @@ proc eco_upsize {} {
 
 proc eco_setup {} {
   set sequence [expr {[info exists ::env(ECO_SETUP_SEQUENCE)] ? $::env(ECO_SETUP_SEQUENCE) : ""}]
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp \
+  set margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne "" ? $::env(ECO_SETUP_MARGIN) : $::env(SETUP_MARGIN)}]
+  repair_timing -setup -setup_margin $margin -skip_last_gasp \
     {*}[expr {$sequence ne "" ? [list -sequence $sequence] : {}}]
 }
 

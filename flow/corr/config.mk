@@ -49,7 +49,12 @@ GDS_FINISH :=
 # repaired once more on its extracted wires and sign-off's standard-cell
 # Liberty, for slew and for hold. With 0.1 ns of margin the history bank's
 # A_DIN still missed hold by 0.001 ns at sign-off, whose SRAM view differs
-# from the kit's, so the margin is 0.2 ns.
+# from the kit's, so the margin is 0.2 ns. Those hold buffers took history
+# bank 0's A_ADDR[6] from 1.2 ns of setup slack to 0.208 ns in run r10, under
+# the 0.3 ns that SRAM paths need, so setup is repaired by sizing after hold
+# with 0.35 ns of margin (0.012 ns goes to the chip's context in flat timing).
 export ROUTED_ECO := 1
 export ECO_HOLD_MARGIN := 0.2
-export ECO_STEPS := upsize hold
+export ECO_STEPS := upsize hold setup
+export ECO_SETUP_SEQUENCE := sizeup,swap
+export ECO_SETUP_MARGIN := 0.35

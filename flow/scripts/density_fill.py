@@ -140,14 +140,16 @@ rails = [(1.2, 2.0, 1.7, 3.78, row_origin + 0.89)]
 # Metal2 over the core is sparse routing between dense Via1 landings, and
 # its 800 um windows there fall short of MFil.h with the common passes. It
 # takes larger first squares, then the smallest squares again on grids
-# shifted by half a pitch, which catch gaps the first grid misses.
+# shifted by half a pitch, which catch gaps the first grid misses. Metal3
+# takes the same passes, since a window over corr read 24.98% against 25%
+# (M3Fil.h, run r08).
 shifted = [(1.0, 1.0, 1.5, 1.5, margin + 0.75, 0.75), (1.0, 1.0, 1.5, 1.5, margin, 0.75),
            (1.0, 1.0, 1.5, 1.5, margin + 0.75, 0.0)]
 metal2 = [(3.4, 3.4, 4.2, 4.2, margin)] + squares[1:] + shifted
 metals = [
     ("Metal1", 8, 0.45, squares[:2] + rails + squares[2:]),
     ("Metal2", 10, 0.45, metal2),
-    ("Metal3", 30, 0.45, squares),
+    ("Metal3", 30, 0.45, metal2),
     ("Metal4", 50, 0.45, squares),
     ("Metal5", 67, 0.45, squares),
     ("TopMetal1", 126, 3.2, [(6.0, 6.0, 10.0, 10.0, margin)]),
