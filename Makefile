@@ -215,25 +215,24 @@ final-scan-capture:
 	$(PYTHON) scripts/scan_capture.py --chip $(FINAL_CHIP) --corr $(FINAL_CORR) --sdf slow fast
 
 # SIGN-OFF
-# Both levels to GDS, then the sign-off command on corr, whose passing run the
-# chip's LVS reads. The chip's sign-off runs beside the own checks that read
-# only the layouts; the checks that read the chip's sign-off run follow it.
+# corr's sign-off runs while the chip is built, since the chip's LVS reads its
+# passing run. The chip's sign-off runs beside the own checks that read only
+# the layouts; the checks that read the chip's sign-off run follow it.
 # Every step runs, and the target fails at the end if any failed.
 LAYOUT_CHECKS := check-floorplan final-scan-sim final-reset-sim final-bist-sim final-scan-capture tm2-spacing
 SIGNOFF_CHECKS := flat-timing sram-slack clock-report pad-current ir-split
 OWN_CHECKS := $(LAYOUT_CHECKS) $(SIGNOFF_CHECKS)
-.PHONY: signoff signoff-checks $(addprefix logged-,$(OWN_CHECKS) signoff-corr signoff-rangiroa)
+.PHONY: signoff $(addprefix logged-,$(OWN_CHECKS) signoff-corr signoff-rangiroa)
 
 signoff:
-	$(PARTITION_MAKE) views
-	$(MAKE) --no-print-directory rangiroa-gds
 	@mkdir -p build/checks
 	@rm -f build/checks/*.failed
 	@date +%s > build/checks/start
-	@$(MAKE) --no-print-directory logged-signoff-corr
+	$(PARTITION_MAKE) views
+	@$(MAKE) --no-print-directory -j2 logged-signoff-corr rangiroa-gds
 	@$(MAKE) --no-print-directory -j4 logged-signoff-rangiroa $(addprefix logged-,$(LAYOUT_CHECKS))
 	@$(MAKE) --no-print-directory -j3 $(addprefix logged-,$(SIGNOFF_CHECKS))
-	@echo "make signoff: $$(( $$(date +%s) - $$(cat build/checks/start) )) s after GDS"
+	@echo "make signoff: $$(( $$(date +%s) - $$(cat build/checks/start) )) s"
 	@failed="$$(cd build/checks && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' ')"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
