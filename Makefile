@@ -374,7 +374,9 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
 	@mkdir -p $(BUILD_DIR)
 	$(YOSYS) -q -l $(BUILD_DIR)/synth.log -c flow/common/synth.tcl >/dev/null
 
-$(BUILD_DIR)/netlist.odb: $(BUILD_DIR)/netlist.inputs $(BUILD_DIR)/synth.v
+# The netlist's stamp holds synth.v's digest, so a synthesis that writes the
+# same netlist again reruns nothing after it.
+$(BUILD_DIR)/netlist.odb: $(BUILD_DIR)/netlist.inputs
 	$(OR_TCL) flow/common/netlist.tcl $(LOG)
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.inputs $(BUILD_DIR)/netlist.odb
