@@ -110,7 +110,8 @@ proc eco_upsize {} {
   }
   set upsized 0
   foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
+    # The database escapes the brackets of bus and generate names
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
       continue
     }

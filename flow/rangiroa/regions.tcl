@@ -131,10 +131,23 @@ proc join_fences {} {
   puts "fences: $joined cells joined their fence"
 }
 
+# A repair buffer in a full frame buffer channel can find no site within the
+# displacement limit (DPL-0036 on a hold buffer at global route), so the
+# legalization is tried once more with three times the limit.
 if {[info commands ::fence_detailed_placement] eq ""} {
   rename detailed_placement ::fence_detailed_placement
   proc detailed_placement {args} {
     join_fences
-    uplevel 1 [list ::fence_detailed_placement {*}$args]
+    if {![catch {uplevel 1 [list ::fence_detailed_placement {*}$args]} message]} {
+      return
+    }
+    set index [lsearch -exact $args -max_displacement]
+    if {$index < 0} {
+      error $message
+    }
+    set wider [lreplace $args [expr {$index + 1}] [expr {$index + 1}] \
+      [lmap limit [lindex $args [expr {$index + 1}]] {expr {3 * $limit}}]]
+    puts "detailed placement: $message, legalizing again with $wider"
+    uplevel 1 [list ::fence_detailed_placement {*}$wider]
   }
 }
