@@ -65,6 +65,7 @@ export SHIFT_CYCLES ?= 6
 export CHECK_SETUP_FLAGS ?= -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 export GPL_ARGS ?= -timing_driven
 export DPL_MAX_DISPLACEMENT ?= 1000
+export ECO_ROUNDS ?= 1
 
 # CLOCK TREE AND REPAIR
 # A session loads the slow corner alone unless its recipe names more.
@@ -404,10 +405,12 @@ $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.inputs $(BUILD_DIR)/cts.odb
 
 $(BUILD_DIR)/drt.odb: $(BUILD_DIR)/drt.inputs $(BUILD_DIR)/grt.odb
 	$(OR_TCL) flow/common/drt.tcl $(LOG)
-	$(if $(ECO_SCRIPT),cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb)
-	$(if $(ECO_SCRIPT),CORNERS="$(REPAIR_CORNERS)" LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" \
+	$(if $(ECO_SCRIPT),for round in $$(seq $(ECO_ROUNDS)); do \
+	  cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb; \
+	  CORNERS="$(REPAIR_CORNERS)" LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" \
 	  LIB_TYP="$(PLATFORM_LIBS_TYP) $(LEVEL_LIBS_TYP)" LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
-	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco.log)
+	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco$$round.log; \
+	done)
 
 $(BUILD_DIR)/fill.odb: $(BUILD_DIR)/fill.inputs $(BUILD_DIR)/drt.odb
 	$(OR_TCL) flow/common/fill.tcl $(LOG)

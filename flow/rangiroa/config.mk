@@ -43,7 +43,7 @@ export FB_PORT_PATTERN ?= (port_|write_count|read_sample|bist_fail)
 export FB_PORT_REGISTERS ?= 76                # the two unused command bits have none
 export FB_REGISTER_FILL ?= 0.7
 # The flow hooks create the fences and keep new cells on their nets inside.
-export LEVEL_HOOKS := flow/rangiroa/regions.tcl
+export LEVEL_HOOKS := flow/rangiroa/hooks.tcl
 FLOORPLAN_SCRIPTS := flow/rangiroa/floorplan.py flow/rangiroa/pads.py flow/scripts/padring.py
 FLOORPLAN_VARS := CORE_UTILIZATION CORE_SIZE AREA_GROWTH CORR_DATABASE NOTCH_SIZE IO_OFFSET BONDPAD CORE_RING_SPACE \
   CORR_HALO MACRO_HALO MACRO_PIN_HALO FB_PATTERN FB_EAST_MARGIN FB_COLLAR_ROWS FB_FENCES FB_APRON FB_STRIP_APRON FB_PORT_PATTERN FB_PORT_REGISTERS FB_REGISTER_FILL
@@ -122,14 +122,18 @@ GRT_HOOK := flow/rangiroa/grt_repair.tcl
 GRT_VARS := GRT_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN \
   CAP_MARGIN NUM_THREADS \
   PARTITION_INSTANCES STATIC_PORTS
-DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS
+DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS ECO_BUFFER_CELL ECO_ROUNDS
 
 # ROUTED REPAIR
 # The routed database is repaired once more on its extracted wires, and only
-# the nets that the repair changed are routed again.
+# the nets that the repair changed are routed again. Those nets can take
+# detours of their own through the frame buffer channels, and the hold
+# buffers of a round are judged only in the next, so the chip repairs twice.
 export ROUTED_ECO := 1
-export ECO_STEPS := upsize setup hold
+export ECO_STEPS := upsize buffer setup hold
 export ECO_SETUP_SEQUENCE := sizeup,swap
+export ECO_BUFFER_CELL := sg13g2_buf_4
+export ECO_ROUNDS := 2
 
 # LAYOUT
 # The kit's seal ring script takes the die's height as its width.

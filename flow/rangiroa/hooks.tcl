@@ -151,3 +151,67 @@ if {[info commands ::fence_detailed_placement] eq ""} {
     uplevel 1 [list ::fence_detailed_placement {*}$wider]
   }
 }
+
+# ROUTED REPAIR BUFFERS
+# Called by the routed repair as its step "buffer", after upsizing. A driver
+# still over a slew or capacitance limit on the extracted wires, mostly a
+# frame buffer's a22oi_1 read mux, which the kit has in one size only, gets
+# a buffer beside it that takes all its loads.
+proc eco_buffer {} {
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  foreach check {-max_slew -max_capacitance} {
+    sta::with_output_to_variable text "report_check_types $check -violators"
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name $driver] 1
+      }
+    }
+  }
+  set buffered 0
+  set index 0
+  set master [[ord::get_db] findMaster $::env(ECO_BUFFER_CELL)]
+  foreach name [dict keys $drivers] {
+    set driver [get_pins $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $driver]]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]
+        || [string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm [get_property $driver lib_pin_name]]
+    set net [$output getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $loads]} {
+      continue
+    }
+
+    # insert_buffer stops in its naming inside the frame buffers' modules
+    # (signal 11), so the buffer and its net are made in the database.
+    while {[$block findInst eco_buffer_$index] ne "NULL" || [$block findNet eco_buffer_net_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master eco_buffer_$index]
+    set buffered_net [odb::dbNet_create $block eco_buffer_net_$index]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr buffered
+  }
+  global_connect
+  puts "eco: [dict size $drivers] drivers still over a slew or capacitance limit, $buffered buffered"
+}
