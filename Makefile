@@ -223,7 +223,7 @@ final-scan-capture:
 LAYOUT_CHECKS := check-floorplan final-scan-sim final-reset-sim final-bist-sim final-scan-capture tm2-spacing
 SIGNOFF_CHECKS := flat-timing sram-slack clock-report pad-current ir-split
 OWN_CHECKS := $(LAYOUT_CHECKS) $(SIGNOFF_CHECKS)
-.PHONY: signoff $(addprefix logged-,$(OWN_CHECKS) signoff-corr signoff-rangiroa)
+.PHONY: signoff
 
 signoff:
 	@mkdir -p build/checks
@@ -238,6 +238,8 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# The logged-* targets are pattern rules, which make never applies to a
+# .PHONY target, so they are left off that list.
 SIGNOFF_ARGS ?=
 
 logged-signoff-%:
