@@ -273,6 +273,9 @@ as on a miss. Each was run once on a planted fault and failed.
    current           static IR run against its metal's DC limit
    IR split          ``ir_split.py``: each level's drop against its       an invented chip drop of 2.5%
                      share and their sum against 3%
+   clock report      ``clock_skew.py``: skew between launch and capture   a clock that the design lacks
+                     on the worst 100 paths of each clock, insertion      (``--clocks ... core_clk_missing``)
+                     delay and tree levels, slow and fast, flat
    memory BIST       ``bist_gate.py``: the March test on both final      the fault cases run on fault-free macros
                      netlists with a fault model of the macro, a stuck   (``--plant uncaught``)
                      cell in frame buffer 3 and in history bank 1, pins

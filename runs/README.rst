@@ -31,6 +31,9 @@ fill. A record of each row is in the file that the first column names.
    r08-chip-port-registers (fin.) rangiroa global rt. -0.450   -0.469    -0.172    0          not run     not recorded
    r09-corr-resignoff             corr     sign-off   +0.289   0.00      +0.183    0          0           593,660
    r10-chip-signoff               rangiroa sign-off   -1.534   -2.65     see r10   0          see r10     see r10
+   r11-r08-layout-checks          rangiroa sign-off   n/a      n/a       n/a       n/a        1           n/a
+   r12-closure (trial, grt)       rangiroa global rt. +0.172   0.00      +0.080    0          not run     not recorded
+   r12-closure (trial, repair)    rangiroa routed     +0.063   0.00      +0.217    0          not run     not recorded
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has
