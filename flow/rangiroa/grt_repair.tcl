@@ -1,3 +1,24 @@
+# FULL CHANNELS
+# Timing repair legalizes its own buffers within a fixed window, and a hold
+# buffer in a full frame buffer channel can find no site there (DPL-0036,
+# built against the r12 corr views). The repair then legalizes with three
+# times the flow's limit and runs again, up to three times.
+if {[info commands ::channel_repair_timing] eq ""} {
+  rename repair_timing ::channel_repair_timing
+  proc repair_timing {args} {
+    for {set attempt 1} {1} {incr attempt} {
+      if {![catch {uplevel 1 [list ::channel_repair_timing {*}$args]} message]} {
+        return
+      }
+      if {![string match *DPL-0036* $message] || $attempt == 3} {
+        error $message
+      }
+      puts "repair_timing: $message, legalizing with three times the limit (attempt $attempt)"
+      detailed_placement -max_displacement [expr {3 * $::env(DPL_MAX_DISPLACEMENT)}]
+    }
+  }
+}
+
 source $::env(FLOW_DIR)/common/grt.tcl
 
 # SECOND ELECTRICAL REPAIR
