@@ -610,10 +610,6 @@ report, a review or a failing test. The outline below is fixed from here on.
    ``corr``'s ``one_transfer_per_slot``          run r07 gatesim: from the all-ones and
    assertion waits for the first reset           seeded starts the assertion fired before
                                                  any reset had acted
-   ``corr_hist``'s ``quiet_around_bist_en``      gatesim of the r08 netlists (run r11):
-   assertion waits for the first reset, both     from the all-ones start the assertion
-   under ``SYNTHESIS`` so that the netlists do   fired in history bank 1 before any reset
-   not change                                    had acted
    ============================================= ==========================================
 
 The floorplan script sizes the core square from both constraints and takes

@@ -30,21 +30,6 @@ module corr_hist (
     end
   end
 
-  // Gate-level runs may start with the banks' access signals at any value,
-  // so the bank check waits for the first reset. Synthesis leaves the flag
-  // out, as it does the check.
-`ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end else begin
-      reset_seen <= reset_seen;
-    end
-  end
-`endif
-
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic        men;
     logic        gclk;
@@ -115,12 +100,10 @@ module corr_hist (
     );
 
     // No access in the cycle before or after A_BIST_EN changes
-`ifndef SYNTHESIS
     quiet_around_bist_en: assert property (
-      @(posedge clk) disable iff (!rst_n || !reset_seen)
+      @(posedge clk) disable iff (!rst_n)
       (bist_en_pin == $past(bist_en_pin)) || !(men || bist_men || $past(men) || $past(bist_men))
     );
-`endif
   end
 
 endmodule

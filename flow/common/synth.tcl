@@ -15,9 +15,8 @@ foreach cell $::env(DONT_USE_CELLS) {
 }
 
 # ELABORATION
-# Assertions stay in the RTL for the benches; synthesis skips them, and the
-# code under SYNTHESIS that only they read.
-set slang_args [list --ignore-assertions --keep-hierarchy -D SYNTHESIS --top $top]
+# Assertions stay in the RTL for the benches; synthesis skips them.
+set slang_args [list --ignore-assertions --keep-hierarchy --top $top]
 foreach module $::env(SYNTH_BLACKBOXES) {
   lappend slang_args --blackboxed-module $module
 }
