@@ -38,13 +38,14 @@ start, on the synthesized and on the final netlist alike::
 The chip's gate simulation runs ``corr`` from its RTL, and at the all-ones
 start its reset synchronizer reads as released before any reset has acted,
 so the assertion judged history bank 1's random start state. This is the
-same cause as run r07's ``one_transfer_per_slot``. The assertion now waits
-for the first reset, with the flag and the assertion under ``SYNTHESIS``,
-which the flow's synthesis defines: both levels' netlists came out byte for
-byte the same as before the change. The change is entered in the
-specification's RTL freeze table. Every other test (bist, collide, detect,
-the three fault cases, spi, streams, window, workload) passed from the
-all-ones start and three seeds on both netlists.
+same cause as run r07's ``one_transfer_per_slot``. A guard in the RTL under
+``SYNTHESIS`` left both netlists unchanged but failed sign-off's design
+check (code that one tool reads and another does not), so the chip bench
+now turns assertions off at time zero and on once its power-on resets have
+acted, where its own output checks start; ``corr_hist`` stays as frozen.
+Every other test (bist, collide, detect, the three fault cases, spi,
+streams, window, workload) passed from the all-ones start and three seeds
+on both netlists.
 
 Static IR drop
 --------------

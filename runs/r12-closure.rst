@@ -37,6 +37,9 @@ delay cell on history bank 0's ``A_ADDR[6]`` path, leaving 0.208 ns of the
 after hold, with 0.35 ns of margin.
 
 Metal3 density over ``corr`` and the ``corr_hist`` assertion: run r11.
+The assertion guard first went into the RTL under ``SYNTHESIS``; ``corr``'s
+sign-off in this run failed its design check on it (rtl/tool_switches),
+and the guard moved to the chip bench.
 
 Trial at global route and after the routed repair
 -------------------------------------------------
