@@ -288,16 +288,13 @@ as on a miss. Each was run once on a planted fault and failed.
                                                                          two core periods after a change
    ================= =================================================== ====================================================
 
-The checks were run again on the layouts of runs r08 (chip) and r09
-(``corr``); run r10 gives the results. Memory BIST on those final netlists
-passes with both planted faults caught, the scan shift and four-state reset
-simulations pass, and flat timing and the SRAM slack check fail only on
-the frame buffer 3 net of the chip's sign-off miss (and, for the SRAM check,
-``corr``'s bank 0 write at 0.208 ns). The scan capture on those netlists
-passes without delays (8 patterns, no unloaded bit differs from the pre-scan
-netlists); its SDF runs, and the supply pad current and IR split checks,
-which read the chip's drop analysis, had not finished when the record was
-written.
+The checks ran on the layouts of run r12 as part of ``make signoff``.
+Memory BIST on the final netlists passes with both planted faults caught,
+the scan shift and four-state reset simulations pass, the floorplan,
+TopMetal2, supply pad current, IR split and clock report checks pass, and
+the SRAM slack check fails on one path, ``corr``'s history bank 0
+``A_ADDR[6]`` at 0.232 ns against 0.3 ns (see below). The run record gives
+the flat timing and scan capture results.
 
 Flat timing reads the kit's standard-cell Liberty; sign-off reads the flow
 platform's copy, an earlier revision (up to 29% apart in eleven cells).

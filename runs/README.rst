@@ -34,6 +34,8 @@ fill. A record of each row is in the file that the first column names.
    r11-r08-layout-checks          rangiroa sign-off   n/a      n/a       n/a       n/a        1           n/a
    r12-closure (trial, grt)       rangiroa global rt. +0.172   0.00      +0.080    0          not run     not recorded
    r12-closure (trial, repair)    rangiroa routed     +0.063   0.00      +0.217    0          not run     not recorded
+   r12-closure                    corr     sign-off   +0.413   0.00      +0.183    0          0           593,663
+   r12-closure                    rangiroa sign-off   +0.204   0.00      +0.081    0          0           762,759
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has

@@ -75,3 +75,89 @@ The first chip built against the new ``corr`` views stopped at global
 route: a hold buffer in a full frame buffer channel found no site within
 the displacement limit (DPL-0036). The chip's legalization now tries once
 more with three times the limit.
+
+The make run
+------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone whose
+``build/`` linked to an empty folder under ``/var/cache``. It started at
+commit 91a6a51 and was restarted four times as fixes landed: 1dd9e5c (the
+chip's buffering step), b5857f6 (the ``.PHONY`` rule that kept the logged
+targets from running), 214b083 (the chip's legalization at global route)
+and edfb169 (the assertion guard). Each restart reran only the stages whose inputs had
+changed in content: ``corr`` was built once, from the empty folder at
+91a6a51, with inputs that produce the same netlist and layout at edfb169;
+the chip was built from synthesis at 1dd9e5c and b5857f6 and from global
+route on at 214b083. The run took from 13:53 to about 18:30, with the
+failed attempts. The last restart, at edfb169, found both layouts up to date and
+ran the two sign-off runs and the own checks. A single run without
+restarts has not been made.
+
+.. table:: Sign-off of run r12
+
+   ============ ================================================================ ========
+   level        result                                                           verdict
+   ============ ================================================================ ========
+   ``corr``     every check passes; setup +0.413 ns, hold +0.183 ns, power       PASS
+                87.7 mW, IR 0.048%, DRC 0, LVS pass; recorded
+   chip         timing met in every mode and corner (setup +0.204 ns, hold       FAIL
+                +0.081 ns); DRC 0 markers, LVS, gate simulation (22 of 22),
+                mutants, IR (VDD 1.617%), power 165.8 mW pass; electrical open
+                on two pins; slack, drc and record fail only because their
+                pending rows excused nothing
+   ============ ================================================================ ========
+
+The electrical item, slow corner, every mode::
+
+   fail capacitance/func/slow_1p08V_125C: 2 pins over;
+        gen_frame[1].u_frame_buffer/read_data_q[15]_reg/Q 303.4 fF (at most 300),
+        gen_frame[0].u_frame_buffer/read_data_q[27]_reg/Q 301.3 fF (at most 300)
+
+Both are ``sdfrbpq_1`` port registers. The routed repair judges a pin at
+its limit exactly, and the nets that its second round rerouted coupled
+these two just over it. A margin in the repair's check is the fix; it was
+not built in this run. The stale pending rows are removed, so the next run
+of the same layout reads OPEN on electrical alone.
+
+The routed repair's second round on the chip (``eco2.log``)::
+
+   worst slack max -0.430
+   eco: 23 drivers over a slew or capacitance limit, 0 upsized
+   eco: 23 drivers still over a slew or capacitance limit, 0 buffered
+   [INFO RSZ-0051] Resized 7 instances: 7 up, 0 up match, 0 down, 0 VT
+
+The 23 drivers are pad cells, whose board-side pins sign-off does not
+judge. The repair's count of rerouted nets reads 0 in this round although
+seven cells were resized: their wires were already gone when the count was
+taken, and detailed routing routed them again (LVS passes).
+
+Own checks
+----------
+
+.. table:: Own checks on the layouts of run r12
+
+   ==================== ============================================================ ======
+   check                result                                                       state
+   ==================== ============================================================ ======
+   floorplan, chains    L 46.05%, ``corr`` 45.81%; 1,347 to 1,348 flops a chain      pass
+   scan shift           eight chains shifted through both final netlists             pass
+   four-state reset     no control output unknown, final netlists                    pass
+   memory BIST          10,267 cycles; faults in frame buffer 3 and history bank 1   pass
+                        give maps 0x0008 and 0x0200
+   flat timing          setup +0.034 ns (func and bist slow, a spectrum power        pass
+                        register), hold +0.065 ns (fast), every corner and mode
+   SRAM path slack      reads 1.25 to 1.40 ns, writes 0.83 ns and more, BIST writes  fail
+                        1.62 ns and more, except ``corr`` bank 0 ``A_ADDR[6]`` at
+                        0.232 ns (the repair saw 0.377 ns with sign-off's Liberty)
+   scan capture         no unloaded bit differs without delays (8 patterns) and      pass
+                        with the slow-corner SDF (2 patterns); 4,315 to 4,601 flops
+                        toggle a capture; fast-corner SDF still running when written
+   TopMetal2 spacing    0 pairs                                                      pass
+   supply pad current   worst pad at 49.4% of its DC limit                           pass
+   IR split             VDD 1.617% + 0.048%, VSS 0.926% + 0.041%, within 2%, 1%, 3%  pass
+   clock report         both corners complete                                        pass
+   ==================== ============================================================ ======
+
+Flat setup (+0.034 ns) is below the chip's sign-off figure (+0.204 ns)
+because the flat check reads the kit's standard-cell Liberty and sign-off
+the flow platform's earlier copy.

@@ -16,65 +16,74 @@ and the hardened correlator partition `corr`.
 
 <img src="runs/img/chip-small.png" alt="chip layout" width="320">
 
-The picture is the routed chip (run r08): `corr` at the top left, the
+The picture is the routed chip of run r12: `corr` at the top left, the
 eight frame buffers in a column below it and beside the ADC notch at the
 lower left, and the pad ring with its bond pads.
 
 ## Status
 
-The partition `corr` is signed off: a full `signoff run` gave SIGNOFF PASS
-on its rebuilt layout (run r09, with `--record`; `runs/signoff.csv` carries
-its figures). The chip `rangiroa` is not: its sign-off run (r10) fails on
-two setup endpoints in frame buffer 3 and on electrical limits (that net's
-slew, read-register capacitance, fanout of some buffers and SRAM input
-slews), below. Every miss stands in `signoff/pending` with its figure and
-cause.
+The figures below are from run r12, the layouts that `make signoff` built
+at commit edfb169 (both levels, from an empty build folder restarted at
+newer commits as fixes landed; the record of run r12 gives the history).
 
-This round (runs r08 to r10) added a port register at the open end of each
-frame buffer's pin channel (an RTL change after freeze, with its reason in
-the specification), which removed the frame buffer timing misses of run
-r07; redrew the pad ring's supply buses through the corner cells' bends;
-built the `test_mode` buffer tree; repaired shift-mode hold at the fast
-corner; and gave both levels a routed-database repair on sign-off's own
-standard-cell Liberty. `corr` was rebuilt with its assertion guarded until
-the first reset and with 0.2 ns of SRAM hold margin in that repair.
+`corr` is signed off: SIGNOFF PASS, recorded with `--record` in
+`runs/signoff.csv` (setup +0.413 ns, hold +0.183 ns).
+
+The chip `rangiroa` is not signed off. Its sign-off run is open on one
+item only: two frame buffer read-data port registers drive 303.4 fF and
+301.3 fF against their 300 fF limit at the slow corner. Timing, DRC, LVS,
+gate simulation, mutants, IR and every other check pass; the run's verdict
+reads FAIL because three pending rows (slack, DRC, record) had nothing left
+to excuse. They are removed here, and a run of slack and electrical on the
+same layout then reads slack PASS and electrical open. `--record` wrote the
+chip's figures to `runs/signoff.csv` as well; they are not a sign-off.
+
+Of the project's own checks, the SRAM path slack misses on one path:
+`corr`'s history bank 0 `A_ADDR[6]` has 0.232 ns flat against 0.3 ns with
+the kit's standard-cell Liberty, while `corr`'s routed repair, which times
+with sign-off's older copy of that Liberty, saw 0.377 ns. Flat timing across
+both levels passes (setup +0.034 ns, hold +0.065 ns). Every miss stands in
+`signoff/pending` with its figure and cause.
+
+This round (runs r11 and r12) repeated the chip's electrical repair on the
+final global routes, gave the chip's routed repair a buffering step and a
+second round and fixed its cell lookup, resized `corr`'s SRAM write paths
+after its hold repair, filled Metal3 more densely, and moved the guard of
+`corr`'s assertions before the first reset into the chip bench.
 
 RTL freeze is declared at commit 65062e6 with three changes since, each
 with its reason in the specification. The outline is fixed (die
-3078.24 x 3076.92 um, an L-shaped core of 4.921 mm2) and is now a locked
-goal of the chip's sign-off.
-
-The figures below are from the layouts built at commit 9e8ff7e: the chip
-of run r08 (its sign-off run r10) and `corr` of run r09.
+3078.24 x 3076.92 um, an L-shaped core of 4.921 mm2) and is a locked goal
+of the chip's sign-off.
 
 | target | limit | measured | where | state |
 |---|---|---|---|---|
-| core clock, `corr` | 7.5117 ns, every mode and corner | setup +0.289 ns, hold +0.183 ns | sign-off (r09) | met |
-| core clock, chip | 7.5117 ns, every mode and corner | setup -1.534 ns on 2 endpoints (frame buffer 3's SRAM clock gate enable and `A_BIST_MEN`, func/bist slow); every other path met | sign-off (r10) | open |
-| output port `out_*` | 6.8 ns max, -1.5 ns min | met in every mode and corner | sign-off (r10) | met |
-| SRAM read and write path slack | at least 0.3 ns | reads 1.21 to 1.37 ns; writes: frame buffer 3 BIST write -1.166 ns (the path above), `corr` bank 0 0.208 ns | own script, flat (r10) | open |
-| flat timing across both levels | no negative slack | setup -1.578 ns (the two frame buffer 3 endpoints), hold +0.024 ns at worst, every corner and mode | own script, flat (r10) | open |
-| memory BIST on the final netlists | done, no fail, at most 12,000 cycles | 10,267 cycles; planted faults in frame buffer 3 and history bank 1 give BIST_MAP 0x0008 and 0x0200 | own script (r10) | met |
-| scan capture on the final netlists | unloaded bits as the pre-scan netlist captures | 8 patterns at 20 MHz without delays, no bit differs; 4,320 to 4,480 flops toggle a capture | own script (r10) | met without delays; SDF runs open |
+| core clock, `corr` | 7.5117 ns, every mode and corner | setup +0.413 ns, hold +0.183 ns | sign-off (r12) | met |
+| core clock, chip | 7.5117 ns, every mode and corner | setup +0.204 ns, hold +0.081 ns | sign-off (r12) | met |
+| output port `out_*` | 6.8 ns max, -1.5 ns min | met in every mode and corner | sign-off (r12) | met |
+| electrical, chip | slew, capacitance, fanout limits | 2 pins at 303.4 and 301.3 fF against 300 fF | sign-off (r12) | open |
+| SRAM read and write path slack | at least 0.3 ns | reads 1.25 to 1.40 ns; writes 0.83 to 4.05 ns except `corr` bank 0 `A_ADDR[6]` at 0.232 ns; BIST writes 1.62 to 4.17 ns | own script, flat (r12) | open |
+| flat timing across both levels | no negative slack | setup +0.034 ns (func slow), hold +0.065 ns (fast), every corner and mode | own script, flat (r12) | met |
+| memory BIST on the final netlists | done, no fail, at most 12,000 cycles | 10,267 cycles; planted faults in frame buffer 3 and history bank 1 give BIST_MAP 0x0008 and 0x0200 | own script (r12) | met |
+| scan capture on the final netlists | unloaded bits as the pre-scan netlist captures | 8 patterns at 20 MHz without delays and 2 with the slow-corner SDF, no unloaded bit differs; 4,315 to 4,601 flops toggle a capture; the fast-corner SDF run had not finished when this was written | own script (r12) | met without delays and at slow; fast open |
 | correlator cycles per sample period | at most 213 | 200 | `corr` bench | met |
 | correlator decision latency | at most 38 cycles | 36 | `corr` bench | met |
 | BIST time from reset release | at most 12,000 cycles | 10,267 | chip bench | met |
-| core utilization | 46% | chip L 46.05%, `corr` 45.81% at placement | own script (r08) | met |
-| scan chains | 8, lengths within 5% | 1,347 to 1,348 flops through both levels; shift simulation passes on the final netlists | own scripts (r08) | met |
-| four-state reset | no control output unknown | passes on RTL, synthesized and final netlists | own script (r08) | met |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 violations | own script (r08) | met |
-| DRC and LVS | no marker | `corr` 0 markers, LVS pass (r09); chip LVS pass (r10); chip DRC not finished, pad ring corners clean in a corner-only run (r08) | sign-off | open at the chip |
-| sign-off | SIGNOFF PASS at both levels | `corr` PASS (r09); chip FAIL (r10) | `signoff run` | open at the chip |
+| core utilization | 46% | chip L 46.05%, `corr` 45.81% at placement | own script (r12) | met |
+| scan chains | 8, lengths within 5% | 1,347 to 1,348 flops through both levels; shift simulation passes on the final netlists | own scripts (r12) | met |
+| four-state reset | no control output unknown | passes on the final netlists | own script (r12) | met |
+| static IR drop | 3% (chip 2%, `corr` 1%) | VDD 1.617% + 0.048%, VSS 0.926% + 0.041% | sign-off and own script (r12) | met |
+| supply pad current | each pad within its DC limit | worst pad 49.4% of its limit | own script (r12) | met |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 violations | own script (r12) | met |
+| DRC and LVS | no marker | 0 markers and LVS pass at both levels | sign-off (r12) | met |
+| sign-off | SIGNOFF PASS at both levels | `corr` PASS; chip open on electrical | `signoff run` (r12) | open at the chip |
 
-Open work, in order: a buffer on the frame buffer 3 collar net that a
-`nand3_1` drives through 410 fF of routed wire (the routed repair repairs
-setup by sizing only, and the kit has no stronger `nand3`), the chip's
-record, and `make signoff` from a clean checkout,
-which has not been run end to end (its parts were run one by one). The
-placement fences round each frame buffer are in the flow but off: three layouts of them failed, as run r08 records. The supply
-pad current and IR split checks, which read the chip's drop analysis, and
-the scan capture runs with SDF delays had not finished on the new layout
-when these notes were written. Mutant survivors and what the benches do not cover are listed in
+Open work, in order: a margin in the routed repair's electrical check (the
+two registers above are 1.1% and 0.4% over), the SRAM write margin of
+`corr`'s routed repair timed with the kit's Liberty, a run of `make signoff`
+from a clean checkout without restarts, and the placement fences round the
+frame buffers, which are in the flow but off (three layouts of them failed,
+run r08). Mutant survivors and what the benches do not cover are listed in
 the verification notes.
 
 ## Tools
