@@ -293,8 +293,10 @@ Memory BIST on the final netlists passes with both planted faults caught,
 the scan shift and four-state reset simulations pass, the floorplan,
 TopMetal2, supply pad current, IR split and clock report checks pass, and
 the SRAM slack check fails on one path, ``corr``'s history bank 0
-``A_ADDR[6]`` at 0.232 ns against 0.3 ns (see below). The run record gives
-the flat timing and scan capture results.
+``A_ADDR[6]`` at 0.232 ns against 0.3 ns (see below). Flat timing passes.
+The scan capture check fails: no unloaded bit differs from the pre-scan
+netlists' capture, with or without SDF delays, but the reference leaves 48
+bits of its first pattern unknown, and the check fails an unknown bit.
 
 Flat timing reads the kit's standard-cell Liberty; sign-off reads the flow
 platform's copy, an earlier revision (up to 29% apart in eleven cells).

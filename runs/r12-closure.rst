@@ -149,14 +149,29 @@ Own checks
    SRAM path slack      reads 1.25 to 1.40 ns, writes 0.83 ns and more, BIST writes  fail
                         1.62 ns and more, except ``corr`` bank 0 ``A_ADDR[6]`` at
                         0.232 ns (the repair saw 0.377 ns with sign-off's Liberty)
-   scan capture         no unloaded bit differs without delays (8 patterns) and      pass
-                        with the slow-corner SDF (2 patterns); 4,315 to 4,601 flops
-                        toggle a capture; fast-corner SDF still running when written
+   scan capture         no unloaded bit differs without delays (8 patterns) or with  fail
+                        the slow- and fast-corner SDF (2 patterns each); 4,315 to
+                        4,601 flops toggle a capture; 48 bits of the pre-scan
+                        reference's first pattern are unknown
    TopMetal2 spacing    0 pairs                                                      pass
    supply pad current   worst pad at 49.4% of its DC limit                           pass
    IR split             VDD 1.617% + 0.048%, VSS 0.926% + 0.041%, within 2%, 1%, 3%  pass
    clock report         both corners complete                                        pass
    ==================== ============================================================ ======
+
+The scan capture check compares each unloaded bit with the capture of the
+pre-scan netlists from the same loaded state. In run r12 the reference
+simulation left 12 hexadecimal digits (48 flops) of its first pattern
+unknown, and none in the seven others; the check counts an unknown bit as a
+failure, in the run without delays and in both SDF runs, since all three
+compare with that reference. In run r10 the same check found none. The
+chains of the new layout run through the flops in another order, so the
+random loaded states differ; which state leaves those flops unknown was not
+found in this session.
+
+``make signoff`` reported, after 7,828 s from its last restart::
+
+   make signoff: failed: final-scan-capture signoff_rangiroa sram-slack
 
 Flat setup (+0.034 ns) is below the chip's sign-off figure (+0.204 ns)
 because the flat check reads the kit's standard-cell Liberty and sign-off

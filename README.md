@@ -41,8 +41,11 @@ chip's figures to `runs/signoff.csv` as well; they are not a sign-off.
 Of the project's own checks, the SRAM path slack misses on one path:
 `corr`'s history bank 0 `A_ADDR[6]` has 0.232 ns flat against 0.3 ns with
 the kit's standard-cell Liberty, while `corr`'s routed repair, which times
-with sign-off's older copy of that Liberty, saw 0.377 ns. Flat timing across
-both levels passes (setup +0.034 ns, hold +0.065 ns). Every miss stands in
+with sign-off's older copy of that Liberty, saw 0.377 ns. The scan capture
+check fails too: no unloaded bit differs, with or without SDF delays, but
+the pre-scan reference simulation leaves 48 bits unknown in its first
+pattern, and an unknown bit is a failure; the cause is not yet found. Flat
+timing across both levels passes (setup +0.034 ns, hold +0.065 ns). Every miss stands in
 `signoff/pending` with its figure and cause.
 
 This round (runs r11 and r12) repeated the chip's electrical repair on the
@@ -65,7 +68,7 @@ of the chip's sign-off.
 | SRAM read and write path slack | at least 0.3 ns | reads 1.25 to 1.40 ns; writes 0.83 to 4.05 ns except `corr` bank 0 `A_ADDR[6]` at 0.232 ns; BIST writes 1.62 to 4.17 ns | own script, flat (r12) | open |
 | flat timing across both levels | no negative slack | setup +0.034 ns (func slow), hold +0.065 ns (fast), every corner and mode | own script, flat (r12) | met |
 | memory BIST on the final netlists | done, no fail, at most 12,000 cycles | 10,267 cycles; planted faults in frame buffer 3 and history bank 1 give BIST_MAP 0x0008 and 0x0200 | own script (r12) | met |
-| scan capture on the final netlists | unloaded bits as the pre-scan netlist captures | 8 patterns at 20 MHz without delays and 2 with the slow-corner SDF, no unloaded bit differs; 4,315 to 4,601 flops toggle a capture; the fast-corner SDF run had not finished when this was written | own script (r12) | met without delays and at slow; fast open |
+| scan capture on the final netlists | unloaded bits as the pre-scan netlist captures | 8 patterns at 20 MHz without delays and 2 each with the slow- and fast-corner SDF: no unloaded bit differs, 4,315 to 4,601 flops toggle a capture; the pre-scan reference leaves 48 bits unknown in its first pattern, which the check fails | own script (r12) | open |
 | correlator cycles per sample period | at most 213 | 200 | `corr` bench | met |
 | correlator decision latency | at most 38 cycles | 36 | `corr` bench | met |
 | BIST time from reset release | at most 12,000 cycles | 10,267 | chip bench | met |
