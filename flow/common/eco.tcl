@@ -90,13 +90,20 @@ proc stronger_master {master} {
   }
   return ""
 }
-proc eco_upsize {} {
-  set block [ord::get_db_block]
+# A pin within ECO_ELECTRICAL_MARGIN (a fraction of its limit) of its slew
+# or capacitance limit counts as over it. The routing of the last round
+# changes wires after this check, and in run r12 it left two port registers
+# at 303 fF against 300 fF.
+proc electrical_drivers {} {
+  set margin [expr {[info exists ::env(ECO_ELECTRICAL_MARGIN)] ? $::env(ECO_ELECTRICAL_MARGIN) : 0}]
   set drivers [dict create]
   foreach check {-max_slew -max_capacitance} {
-    sta::with_output_to_variable text "report_check_types $check -violators"
+    sta::with_output_to_variable text "report_check_types $check -max_count 20000 -digits 4"
     foreach line [split $text "\n"] {
-      if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+      if {![regexp {^(\S+/\S+)\s+(\S+)\s+(\S+)\s+(\S+) \((VIOLATED|MET)\)} $line -> name limit value slack]} {
+        continue
+      }
+      if {$slack >= $margin * $limit} {
         continue
       }
       set pin [get_pins -quiet $name]
@@ -104,12 +111,19 @@ proc eco_upsize {} {
         continue
       }
       foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        dict set drivers [get_full_name $driver] 1
       }
     }
   }
+  return [dict keys $drivers]
+}
+
+proc eco_upsize {} {
+  set block [ord::get_db_block]
+  set drivers [electrical_drivers]
+  set cells [lsort -unique [lmap driver $drivers {get_full_name [get_cells -of_objects [get_pins $driver]]}]]
   set upsized 0
-  foreach name [dict keys $drivers] {
+  foreach name $cells {
     # The database escapes the brackets of bus and generate names
     set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
@@ -121,7 +135,7 @@ proc eco_upsize {} {
       incr upsized
     }
   }
-  puts "eco: [dict size $drivers] drivers over a slew or capacitance limit, $upsized upsized"
+  puts "eco: [llength $drivers] drivers over or near a slew or capacitance limit, $upsized upsized"
 }
 
 proc eco_setup {} {

@@ -51,10 +51,14 @@ GDS_FINISH :=
 # A_DIN still missed hold by 0.001 ns at sign-off, whose SRAM view differs
 # from the kit's, so the margin is 0.2 ns. Those hold buffers took history
 # bank 0's A_ADDR[6] from 1.2 ns of setup slack to 0.208 ns in run r10, under
-# the 0.3 ns that SRAM paths need, so setup is repaired by sizing after hold
-# with 0.35 ns of margin (0.012 ns goes to the chip's context in flat timing).
+# the 0.3 ns that SRAM paths need, so setup is repaired by sizing after hold.
+# The SRAM slack check times with the kit's standard-cell Liberty, which is
+# newer than sign-off's copy and gave that path 0.145 ns less in run r12
+# (0.232 ns against 0.377 ns), and the chip's context takes 0.012 ns more. The
+# setup margin is therefore 0.5 ns, which leaves 0.34 ns in the check.
 export ROUTED_ECO := 1
 export ECO_HOLD_MARGIN := 0.2
 export ECO_STEPS := upsize hold setup
 export ECO_SETUP_SEQUENCE := sizeup,swap
-export ECO_SETUP_MARGIN := 0.35
+export ECO_SETUP_MARGIN := 0.5
+export ECO_ELECTRICAL_MARGIN := 0.05        # of a pin's slew or capacitance limit

@@ -134,6 +134,7 @@ export ECO_STEPS := upsize buffer setup hold
 export ECO_SETUP_SEQUENCE := sizeup,swap
 export ECO_BUFFER_CELL := sg13g2_buf_4
 export ECO_ROUNDS := 2
+export ECO_ELECTRICAL_MARGIN := 0.05        # of a pin's slew or capacitance limit
 
 # LAYOUT
 # The kit's seal ring script takes the die's height as its width.

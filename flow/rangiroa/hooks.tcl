@@ -154,35 +154,25 @@ if {[info commands ::fence_detailed_placement] eq ""} {
 
 # ROUTED REPAIR BUFFERS
 # Called by the routed repair as its step "buffer", after upsizing. A driver
-# still over a slew or capacitance limit on the extracted wires, mostly a
+# still over or near a slew or capacitance limit on the extracted wires, mostly a
 # frame buffer's a22oi_1 read mux, which the kit has in one size only, gets
 # a buffer beside it that takes all its loads.
 proc eco_buffer {} {
   set block [ord::get_db_block]
-  set drivers [dict create]
-  foreach check {-max_slew -max_capacitance} {
-    sta::with_output_to_variable text "report_check_types $check -violators"
-    foreach line [split $text "\n"] {
-      if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
-        continue
-      }
-      set pin [get_pins -quiet $name]
-      if {$pin eq ""} {
-        continue
-      }
-      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        dict set drivers [get_full_name $driver] 1
-      }
-    }
-  }
+  set drivers [electrical_drivers]
   set buffered 0
   set index 0
   set master [[ord::get_db] findMaster $::env(ECO_BUFFER_CELL)]
-  foreach name [dict keys $drivers] {
+  foreach name $drivers {
     set driver [get_pins $name]
     set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $driver]]]]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]
         || [string match clkbuf* [$inst getName]]} {
+      continue
+    }
+
+    # A buffer or inverter as strong as the repair buffer gains nothing
+    if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind drive] && $drive >= 4} {
       continue
     }
     set output [$inst findITerm [get_property $driver lib_pin_name]]
@@ -213,5 +203,5 @@ proc eco_buffer {} {
     incr buffered
   }
   global_connect
-  puts "eco: [dict size $drivers] drivers still over a slew or capacitance limit, $buffered buffered"
+  puts "eco: [llength $drivers] drivers still over or near a slew or capacitance limit, $buffered buffered"
 }
