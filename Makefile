@@ -231,8 +231,10 @@ signoff:
 	@date +%s > build/checks/start
 	$(PARTITION_MAKE) views
 	@$(MAKE) --no-print-directory -j2 logged-signoff-corr rangiroa-gds
-	@$(MAKE) --no-print-directory -j4 logged-signoff-rangiroa $(addprefix logged-,$(LAYOUT_CHECKS))
-	@$(MAKE) --no-print-directory -j3 $(addprefix logged-,$(SIGNOFF_CHECKS))
+	@$(MAKE) --no-print-directory -j3 $(addprefix logged-,$(LAYOUT_CHECKS)) & \
+	$(MAKE) --no-print-directory logged-signoff-rangiroa; \
+	$(MAKE) --no-print-directory -j3 $(addprefix logged-,$(SIGNOFF_CHECKS)); \
+	wait
 	@echo "make signoff: $$(( $$(date +%s) - $$(cat build/checks/start) )) s"
 	@failed="$$(cd build/checks && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' ')"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \

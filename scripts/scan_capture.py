@@ -32,9 +32,10 @@ parser.add_argument("--sdf", nargs="*", default=[], choices=sorted(CORNER_LIBS),
 parser.add_argument("--sdf-patterns", type=int, default=2, help="patterns of each run with delays")
 parser.add_argument("--zero-hold", action="store_true",
                     help="runs with delays leave the flops' negative hold limits out")
-parser.add_argument("--plant", choices=["swap", "stuck", "scan-en"],
+parser.add_argument("--plant", choices=["swap", "stuck", "scan-en", "unknown"],
                     help="swap: two chain bits exchanged in the map; stuck: one flop keeps its loaded value "
-                         "through capture; scan-en: scan_en falls 1 ns before the capture edge")
+                         "through capture; scan-en: scan_en falls 1 ns before the capture edge; unknown: "
+                         "frame buffer 0's macro gives an unknown lane in every capture cycle")
 parser.add_argument("--work", default="build/dft/scan_capture")
 parser.add_argument("--timeout", type=int, default=5400)
 args = parser.parse_args()
@@ -477,7 +478,7 @@ def synthesized_macro_paths(path, prefix):
 
 
 # GENERATED BENCH PARTS
-def write_capture_include(work, flops, macros, stuck):
+def write_capture_include(work, flops, macros, stuck, unknown=False):
     lines = [f"localparam int FLOPS = {len(flops)};", "",
              "function automatic logic [FLOPS-1:0] flop_state();", "  logic [FLOPS-1:0] value;"]
     lines += [f"  value[{index}] = {path}.Q;" for index, path in enumerate(flops)]
@@ -489,6 +490,8 @@ def write_capture_include(work, flops, macros, stuck):
     lines += [f"  stuck_value = {stuck}.Q;"] if stuck else []
     lines += ["endtask", "", "task automatic stuck_restore();"]
     lines += [f"  {stuck}.IQ = stuck_value;"] if stuck else []
+    lines += ["endtask", "", "task automatic unknown_word();"]
+    lines += [f"  {macros[0]}.i_core.dr_r[15:0] = 16'bx;"] if unknown else []
     lines += ["endtask"]
     with open(f"{work}/capture.svh", "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -878,7 +881,7 @@ try:
     stuck = final_paths[stuck_index] if args.plant == "stuck" else None
     if stuck:
         print(f"held through capture: {order[stuck_index][1]}")
-    write_capture_include(work, final_paths, final_macros, stuck)
+    write_capture_include(work, final_paths, final_macros, stuck, args.plant == "unknown")
     defines = [f"-DCORE_PERIOD={CORE_PERIOD}", f"-DSHIFT_CYCLES={SHIFT_CYCLES}"]
     binary = f"{work}/scan_capture_tb.vvp"
     command = [gate_sim.need_tool("iverilog"), "-g2012", "-DFUNCTIONAL", "-o", binary, "-s", "scan_capture_tb",
@@ -980,6 +983,7 @@ try:
 
         plain_macros = {index: plain_path(level, name) for index, (level, name) in macros.items()}
         write_capture_include(f"{work}/sdf", [plain_path(level, name) for level, name in order], plain_macros, None)
+    timed_runs = []
     for corner in args.sdf:
         sdfs = {}
         for level, folder in [("rangiroa", args.chip), ("corr", args.corr)]:
@@ -1004,9 +1008,13 @@ try:
         timed[2] = f"+trace={trace}"
         timed[4] = f"+patterns={timed_patterns}"
         timed += [f"+sdf={sdfs['rangiroa']}", f"+sdf_corr={sdfs['corr']}"]
-        start = time.time()
-        wait_all([launch([gate_sim.need_tool("vvp"), "-n", binary] + timed, f"{work}/sim_{corner}.log",
-                         args.timeout)])
+        timed_runs.append((corner, delay, seconds, trace, time.time(),
+                           launch([gate_sim.need_tool("vvp"), "-n", binary] + timed, f"{work}/sim_{corner}.log",
+                                  args.timeout)))
+
+    # The corners simulate side by side
+    for corner, delay, seconds, trace, start, job in timed_runs:
+        wait_all([job])
         timed_log = open(f"{work}/sim_{corner}.log", errors="replace").read()
         if "SCAN CAPTURE BENCH DONE" not in timed_log:
             raise Failure(f"the {corner} capture bench did not finish, see {work}/sim_{corner}.log")
@@ -1041,5 +1049,7 @@ try:
         summary += f"; {corner} delays: {timed_patterns} patterns match"
 except Failure as error:
     failures.append(str(error))
+    for run in locals().get("timed_runs", []):
+        run[-1][0].kill()
 
 gate_sim.finish("SCAN CAPTURE", failures, summary)
