@@ -205,3 +205,42 @@ proc eco_buffer {} {
   global_connect
   puts "eco: [llength $drivers] drivers still over or near a slew or capacitance limit, $buffered buffered"
 }
+
+# CLOCK PIN SLEW
+# Called by the routed repair as its step "clock". Clock tree synthesis hangs
+# a few registers on nets that drive clock buffers, and two of them in frame
+# buffer 6 reached 307 ps and 205 ps of clock slew at the typical corner in
+# run r13, against 150 ps. A register whose clock pin is over ECO_CLOCK_SLEW
+# at any loaded corner gets a clock buffer of its own beside it.
+proc eco_clock {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ECO_BUFFER_CELL)]
+  set buffered 0
+  set index 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $::env(ECO_CLOCK_SLEW)} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    set clock_pin [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$clock_pin getNet]
+    while {[$block findInst clkbuf_eco_$index] ne "NULL" || [$block findNet clknet_eco_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_eco_$index]
+    set buffered_net [odb::dbNet_create $block clknet_eco_$index]
+    $buffered_net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $buffered_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "eco: $name clock pin at [format %.3f $slew] ns, buffered"
+    incr buffered
+  }
+  global_connect
+  puts "eco: $buffered registers over the clock slew limit buffered"
+}
