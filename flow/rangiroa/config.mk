@@ -122,7 +122,7 @@ GRT_HOOK := flow/rangiroa/grt_repair.tcl
 GRT_VARS := GRT_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN \
   CAP_MARGIN NUM_THREADS \
   PARTITION_INSTANCES STATIC_PORTS
-DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS ECO_BUFFER_CELL ECO_ROUNDS ECO_CLOCK_SLEW
+DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS ECO_BUFFER_CELL ECO_ROUNDS ECO_CLOCK_SLEW ECO_LAST_SETUP_MARGIN
 
 # ROUTED REPAIR
 # The routed database is repaired once more on its extracted wires, and only
@@ -138,18 +138,26 @@ export ECO_BUFFER_CELL := sg13g2_buf_4
 export ECO_ROUNDS := 3
 export ECO_ELECTRICAL_MARGIN := 0.05        # of a pin's slew or capacitance limit
 
-# Two last rounds follow. Registers whose clock pin is over the clock slew
+# Three last rounds follow. Registers whose clock pin is over the clock slew
 # limit at a loaded corner get a clock buffer of their own (step "clock").
-# Then hold is repaired with the fast corner alone, because the paths into
+# Setup is then sized to 0.25 ns of margin on sign-off's Liberty, because the
+# kit's newer Liberty, which flat timing and the SRAM slack check read, gave
+# frame buffer 0's BIST compare path 0.09 ns less in run r13 (-0.058 ns).
+# Last, hold is repaired with the fast corner alone, because the paths into
 # out_div and out_clk are only timed right with one corner loaded: in run r13
 # stage_frame_reg to out_frame_reg missed hold by 0.019 ns at sign-off after
 # three rounds that loaded both corners.
 export ECO_CLOCK_SLEW := 0.15               # ns, the clock slew limit
+export ECO_LAST_SETUP_MARGIN := 0.25
 define ECO_FINISH
 cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	CORNERS="$(REPAIR_CORNERS)" ECO_STEPS=clock LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" \
 	  LIB_TYP="$(PLATFORM_LIBS_TYP) $(LEVEL_LIBS_TYP)" LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
 	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_clock.log
+	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
+	CORNERS="$(REPAIR_CORNERS)" ECO_STEPS=setup ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN) \
+	  LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" LIB_TYP="$(PLATFORM_LIBS_TYP) $(LEVEL_LIBS_TYP)" \
+	  LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_setup.log
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	CORNERS=fast ECO_STEPS=hold LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
 	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_hold.log
