@@ -7,7 +7,7 @@ correlator partition ``corr`` is placed in the chip as a hardened block. Pin
 timing and registers are in the interface specification, and test pins and
 sequences in the BIST and scan description. Every figure names the run that
 made it. Most of the chip's come from run r07 and ``corr``'s from run r03;
-the hand-off views are those of runs r08 (chip) and r09 (``corr``).
+the hand-off views are those of runs r14 (chip) and r13 (``corr``).
 
 Pad ring
 ========
@@ -262,17 +262,17 @@ driving cell.
    ======== ======== =========================================== =========================================
    level    view     file under ``build/handoff/``               made by
    ======== ======== =========================================== =========================================
-   ``corr`` GDS      ``corr/corr.gds``                           run r09, flow views stage
-   ``corr`` LEF      ``corr/corr.lef``                           run r09, flow views stage
-   ``corr`` Liberty  ``corr/corr_{slow,typ,fast}.lib``           run r09, flow views stage
-   ``corr`` netlist  ``corr/corr.v``                             run r09, final stage
-   ``corr`` SPEF     ``corr/corr_{slow,typ,fast}.spef``          run r09, final stage, scaled
+   ``corr`` GDS      ``corr/corr.gds``                           run r13, flow views stage
+   ``corr`` LEF      ``corr/corr.lef``                           run r13, flow views stage
+   ``corr`` Liberty  ``corr/corr_{slow,typ,fast}.lib``           run r13, flow views stage
+   ``corr`` netlist  ``corr/corr.v``                             run r13, final stage
+   ``corr`` SPEF     ``corr/corr_{slow,typ,fast}.spef``          run r13, final stage, scaled
    ``corr`` SDC      ``corr/corr_{func,shift,bist}.sdc``         checkout, commit in the manifest
-   chip     GDS      ``rangiroa/rangiroa.gds``                   run r08, with seal ring and fill
-   chip     LEF      ``rangiroa/rangiroa.lef``                   run r08 database, ``make views``
-   chip     Liberty  ``rangiroa/rangiroa_{slow,typ,fast}.lib``   run r08 database and SPEF, ``make views``
-   chip     netlist  ``rangiroa/rangiroa.v``                     run r08, final stage
-   chip     SPEF     ``rangiroa/rangiroa_{slow,typ,fast}.spef``  run r08, final stage, scaled
+   chip     GDS      ``rangiroa/rangiroa.gds``                   run r14, with seal ring and fill
+   chip     LEF      ``rangiroa/rangiroa.lef``                   run r14 database, ``make views``
+   chip     Liberty  ``rangiroa/rangiroa_{slow,typ,fast}.lib``   run r14 database and SPEF, ``make views``
+   chip     netlist  ``rangiroa/rangiroa.v``                     run r14, final stage
+   chip     SPEF     ``rangiroa/rangiroa_{slow,typ,fast}.spef``  run r14, final stage, scaled
    chip     SDC      ``rangiroa/rangiroa_{func,shift,bist}.sdc`` checkout, commit in the manifest
    both     manifest ``manifest.tsv``                            ``make views``
    ======== ======== =========================================== =========================================

@@ -11,8 +11,8 @@ partition ``corr`` with its four history bank SRAMs. All twelve SRAMs are
 tested by BIST after every reset, and eight scan chains run through both
 levels.
 
-These notes are a draft. Every place marked "(final run)" is to be filled
-from the final sign-off run and its record.
+Release 1.0 is the layout of run r14. Its flow is that of commit e3eab15,
+and the documents are those of the commit that states this release.
 
 Release
 =======
@@ -22,12 +22,13 @@ Release
    ============================ ==========================
    item                         value
    ============================ ==========================
-   commit                       (final run)
-   chip run                     (final run)
-   ``corr`` run                 (final run)
-   sign-off verdict, chip       (final run)
-   sign-off verdict, ``corr``   (final run)
-   ``signoff`` command version  (final run)
+   flow commit                  e3eab15
+   chip run                     r14 (r13's routed database and three more
+                                rounds of the routed repair)
+   ``corr`` run                 r13 (``make signoff`` at edd99a7)
+   sign-off verdict, chip       SIGNOFF PASS, and PASS with ``--release``
+   sign-off verdict, ``corr``   SIGNOFF PASS, and PASS with ``--release``
+   ``signoff`` command version  1.6d
    ============================ ==========================
 
 Contents
@@ -38,15 +39,15 @@ Contents
    ============== ============================================== ==========================
    item           where                                          made by
    ============== ============================================== ==========================
-   chip GDS       ``build/handoff/rangiroa/rangiroa.gds``, with  chip run (final run)
+   chip GDS       ``build/handoff/rangiroa/rangiroa.gds``, with  chip run r14
                   seal ring and fill
-   chip views     ``build/handoff/rangiroa/``: LEF, Liberty per  chip run (final run),
+   chip views     ``build/handoff/rangiroa/``: LEF, Liberty per  chip run r14,
                   corner, netlist, SPEF per corner, SDC per mode ``make views``
-   ``corr`` views ``build/handoff/corr/``: GDS, LEF, Liberty,    ``corr`` run (final run)
+   ``corr`` views ``build/handoff/corr/``: GDS, LEF, Liberty,    ``corr`` run r13
                   netlist, SPEF, SDC
    manifest       ``build/handoff/manifest.tsv``: sha256 and run ``make views``
                   of every view
-   sources        RTL, benches, flow and constraints in the      commit (final run)
+   sources        RTL, benches, flow and constraints in the      commit e3eab15
                   repository
    reports        ``build/signoff/rangiroa``,                    ``signoff run``
                   ``build/signoff/corr``
@@ -84,54 +85,43 @@ Figures
    ================================ ====================================== ==============
    target                           limit                                  release
    ================================ ====================================== ==============
-   core clock, ``corr``             7.5117 ns in every mode and corner     (final run)
-   core clock, chip                 7.5117 ns in every mode and corner     (final run)
-   output port ``out_*``            6.8 ns max, -1.5 ns min to ``out_clk`` (final run)
-   SRAM read and write path slack   at least 0.3 ns                        (final run)
-   flat timing across both levels   no negative slack                      (final run)
-   correlator cycles per period     at most 213                            (final run)
-   correlator decision latency      at most 38 cycles                      (final run)
-   BIST time from reset release     at most 12,000 cycles                  (final run)
-   core utilization                 46%, within 3 points                   (final run)
-   scan chains                      8, lengths within 5%                   (final run)
-   four-state reset                 no control output unknown              (final run)
-   static IR drop                   3% per rail (2% chip, 1% ``corr``)     (final run)
-   TopMetal2 spacing (TM2.bR)       5 um beside wide lines                 (final run)
-   DRC and LVS                      no marker, LVS clean                   (final run)
+   core clock, ``corr``             7.5117 ns in every mode and corner     +0.513, +0.183
+   core clock, chip                 7.5117 ns in every mode and corner     +0.279, +0.083
+   output port ``out_*``            6.8 ns max, -1.5 ns min to ``out_clk`` met
+   SRAM read and write path slack   at least 0.3 ns                        0.839 ns
+   flat timing across both levels   no negative slack                      +0.173, +0.072
+   correlator cycles per period     at most 213                            200
+   correlator decision latency      at most 38 cycles                      36
+   BIST time from reset release     at most 12,000 cycles                  10,267
+   core utilization                 46%, within 3 points                   46.06%
+   scan chains                      8, lengths within 5%                   1,347-1,348
+   four-state reset                 no control output unknown              met
+   static IR drop                   3% per rail (2% chip, 1% ``corr``)     1.668% VDD
+   TopMetal2 spacing (TM2.bR)       5 um beside wide lines                 0 pairs
+   DRC and LVS                      no marker, LVS clean                   0, clean
    ================================ ====================================== ==============
+
+Timing figures are setup and hold slack in ns: ``corr``'s from run r13, the
+chip's from run r14, flat timing from the project's check on r14. The SRAM
+figure is the least write or read slack (BIST compares need 0 and have
+0.173 ns at least). The IR figure is the chip's drop and ``corr``'s added.
 
 Open items
 ==========
 
-The sign-off pending list (``signoff/pending``) holds every miss that the
-release carries, each with its figure and cause. Its items at the final
-run are (final run).
+The sign-off pending list (``signoff/pending``) holds two rows at release,
+neither of them a sign-off check:
 
-At run r07 it held these items:
-
-- Chip slack, setup -1.012 ns at func and bist slow (57 endpoints, the
-  frame buffers' read lanes into the streamer) and hold -0.021 ns at shift
-  fast (9 endpoints). The frame buffer port registers were added for the
-  setup paths.
-- Chip electrical, slew up to 7.76 ns on the ``test_mode`` net, 20 pins
-  over capacitance and a fanout of 16 on the ``spi_sclk`` root buffer.
-- Chip gate simulation, where ``corr``'s ``one_transfer_per_slot`` assertion
-  fired before the first reset. The assertion now waits for it.
-- Chip DRC, 76 markers on the pad ring's TopMetal1 supply buses at the
-  four corner cells.
-- Flat timing across both levels, with the chip paths above and hold -0.026 ns
-  inside ``corr`` at fast.
-- Supply pad current. The static IR run's feed currents cover only 46.0 of
-  125.0 mA, so per-pad currents are not known. Shared evenly, a core pad
-  carries 23.1 mA, 20.8% of the core ground pad's limit.
-- Chip record. No run is recorded until the chip passes sign-off.
-
-At run r07 no check covered these, and the verification notes at the final
-run say which still hold (final run):
-
-- No scan capture was simulated, and the project had no ATPG patterns.
-- The ``bist_fail`` pin, ``BIST_MAP`` and IRQ_STATUS bit 2 were exercised
-  only by the ``corr`` bench's planted compare failures.
+- A ``make signoff`` from an empty build folder at e3eab15 has not been
+  run. Run r13 was one at edd99a7, without restarts (12,150 s), and failed
+  on three chip items of the routed repair. The r14 chip is r13's routed
+  database taken through the three rounds that e3eab15 adds, each run with
+  that commit's scripts and the flow recipe's command line. The flow repeats
+  exactly at a fixed thread count (``corr``'s routed database came out
+  byte-identical in two builds), so the make run is expected to give the
+  same layout.
+- The placement fences round the frame buffers are in the flow but off;
+  three layouts of them failed (run r08).
 
 These lie outside what a sign-off run decides and stay open in release
 1.0:

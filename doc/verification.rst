@@ -281,22 +281,21 @@ as on a miss. Each was run once on a planted fault and failed.
                      cell in frame buffer 3 and in history bank 1, pins
                      and registers over SPI, a reset in mid-BIST
    scan capture      ``scan_capture.py``: chains traced in both final    two chain bits swapped in the map, a flop held
-                     netlists, random states loaded at 20 MHz, one       through capture (``--plant swap``, ``stuck``)
-                     capture, unloaded bits against the pre-scan
-                     netlists' capture, with and without SDF delays
+                     netlists, random states loaded at 20 MHz, one       through capture, an unknown lane of a macro
+                     capture, unloaded bits against the pre-scan         output at capture (``--plant swap``, ``stuck``,
+                     netlists' capture, with and without SDF delays      ``unknown``)
    scan_en timing    the scan_en check in the shift and capture benches  scan_en 48 or 49 ns after an edge, an extra edge
                                                                          two core periods after a change
    ================= =================================================== ====================================================
 
-The checks ran on the layouts of run r12 as part of ``make signoff``.
-Memory BIST on the final netlists passes with both planted faults caught,
-the scan shift and four-state reset simulations pass, the floorplan,
-TopMetal2, supply pad current, IR split and clock report checks pass, and
-the SRAM slack check fails on one path, ``corr``'s history bank 0
-``A_ADDR[6]`` at 0.232 ns against 0.3 ns (see below). Flat timing passes.
-The scan capture check fails: no unloaded bit differs from the pre-scan
-netlists' capture, with or without SDF delays, but the reference leaves 48
-bits of its first pattern unknown, and the check fails an unknown bit.
+The checks ran on the layouts of run r14 (``corr`` of run r13), and every
+one passes: memory BIST on the final netlists with both planted faults
+caught, scan capture (8 patterns, and 2 each with the slow and fast SDF, no bit differing or unknown), scan shift, four-state reset, floorplan,
+TopMetal2, supply pad current, IR split and the clock report, flat timing
+(setup +0.173 ns, hold +0.072 ns) and SRAM path slack (0.839 ns at
+worst). In run r13, the make run before the last routed-repair rounds,
+flat timing and SRAM slack failed on frame buffer 0's BIST compare path
+(-0.063 ns with the kit's Liberty), which run r14 sizes.
 
 Flat timing reads the kit's standard-cell Liberty; sign-off reads the flow
 platform's copy, an earlier revision (up to 29% apart in eleven cells).
@@ -378,6 +377,15 @@ high), and leaves while the next one loads. The pre-scan netlists are given
 the same state and macro outputs and clocked once, and every unloaded bit
 must equal their capture. The macro models start from zeros, so that the
 read registers capture known words during shift.
+
+The bench pulses ``rst_n`` low for 400 ns before the first load, as the
+tester sequence allows. In test mode the macros stay clocked during shift
+and take their enables and data from chain flops. Without the pulse, the
+first load shifted through unknown flops and wrote unknown words. On the
+r12 layout a write-through then left an unknown lane in frame buffer 5's
+output, and its 16 read-data port registers captured it in the first
+pattern (48 unknown bits as the check counts them, by hex digit). With the
+pulse the same netlists give no unknown bit.
 
 The runs with delays take the kit's Verilog cell models and SDF files that
 OpenSTA writes (``write_sdf``) from each level's final database and

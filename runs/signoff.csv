@@ -1,15 +1,15 @@
 name,figure,value
 corr,bench_corr_cycles_per_period,200
 corr,bench_corr_latency_cycles,36
-corr,cell_area_um2,593663
+corr,cell_area_um2,593693
 corr,core_area_um2,1.93979e+06
 corr,die_area_um2,2.0012e+06
 corr,excepted_endpoints,0
 corr,exceptions,3
-corr,hold_slack_ns,0.183095
+corr,hold_slack_ns,0.183188
 corr,period_ns,7.5117
-corr,power_mw,87.6717
-corr,setup_slack_ns,0.412625
+corr,power_mw,87.6715
+corr,setup_slack_ns,0.51286
 corr,synth_cells,39225
 corr,timed_endpoints,39578
 corr,wire_length_um,1.89183e+06
@@ -17,16 +17,16 @@ rangiroa,bench_bist_cycles,10267
 rangiroa,bench_sample_period_cycles,213.01
 rangiroa,bench_workload_from_ns,78144
 rangiroa,bench_workload_to_ns,849737
-rangiroa,cell_area_um2,762759
+rangiroa,cell_area_um2,765414
 rangiroa,core_area_um2,5.56243e+06
 rangiroa,die_area_um2,9.4715e+06
-rangiroa,excepted_endpoints,1052
+rangiroa,excepted_endpoints,1092
 rangiroa,exceptions,15
-rangiroa,hold_slack_ns,0.081075
+rangiroa,hold_slack_ns,0.083439
 rangiroa,max_delays_ns,48.0234
 rangiroa,period_ns,7.5117
-rangiroa,power_mw,165.775
-rangiroa,setup_slack_ns,0.204406
+rangiroa,power_mw,166.059
+rangiroa,setup_slack_ns,0.278773
 rangiroa,synth_cells,23768
 rangiroa,timed_endpoints,76511
-rangiroa,wire_length_um,2.48259e+06
+rangiroa,wire_length_um,2.53193e+06
