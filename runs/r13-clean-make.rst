@@ -45,7 +45,7 @@ The make run
 ------------
 
 ``corr`` took 26 minutes from synthesis to GDS and signed off while the
-chip was built. The chip reached GDS 2 h 4 min after the start.
+chip was built. The chip reached GDS about two hours after the start.
 
 .. table:: Sign-off of run r13
 
