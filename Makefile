@@ -236,7 +236,15 @@ signoff:
 	$(MAKE) --no-print-directory -j3 $(addprefix logged-,$(SIGNOFF_CHECKS)); \
 	wait
 	@echo "make signoff: $$(( $$(date +%s) - $$(cat build/checks/start) )) s"
-	@failed="$$(cd build/checks && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' ')"; \
+	@$(MAKE) --no-print-directory signoff-verdict
+
+# The verdict of the last make signoff, from the marks its steps left in
+# build/checks. find, unlike a glob that matches nothing, succeeds when no
+# step failed, which matters under pipefail.
+.PHONY: signoff-verdict
+signoff-verdict:
+	@test -f build/checks/start || { echo "make signoff: no run in build/checks"; exit 1; }
+	@failed="$$(find build/checks -maxdepth 1 -name '*.failed' -printf '%f\n' | sed 's/\.failed$$//' | sort | tr '\n' ' ')"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
