@@ -11,8 +11,10 @@ partition ``corr`` with its four history bank SRAMs. All twelve SRAMs are
 tested by BIST after every reset, and eight scan chains run through both
 levels.
 
-Release 1.0 is the layout of run r14. Its flow is that of commit e3eab15,
-and the documents are those of the commit that states this release.
+Release 1.0 is the layout of run r14, which run r15 builds again from an
+empty build folder by ``make signoff``. Its flow is that of commit e3eab15,
+its make target that of commit ad9dc57 (a fix to the target's verdict step
+only), and the documents are those of the commit that states this release.
 
 Release
 =======
@@ -22,10 +24,12 @@ Release
    ============================ ==========================
    item                         value
    ============================ ==========================
-   flow commit                  e3eab15
+   flow commit                  e3eab15 (make target ad9dc57)
    chip run                     r14 (r13's routed database and three more
-                                rounds of the routed repair)
-   ``corr`` run                 r13 (``make signoff`` at edd99a7)
+                                rounds of the routed repair), built again
+                                by ``make signoff`` in run r15
+   ``corr`` run                 r13 (``make signoff`` at edd99a7), built
+                                again in run r15
    sign-off verdict, chip       SIGNOFF PASS, and PASS with ``--release``
    sign-off verdict, ``corr``   SIGNOFF PASS, and PASS with ``--release``
    ``signoff`` command version  1.6d
@@ -47,8 +51,8 @@ Contents
                   netlist, SPEF, SDC
    manifest       ``build/handoff/manifest.tsv``: sha256 and run ``make views``
                   of every view
-   sources        RTL, benches, flow and constraints in the      commit e3eab15
-                  repository
+   sources        RTL, benches, flow and constraints in the      commit ad9dc57 (flow
+                  repository                                     of e3eab15)
    reports        ``build/signoff/rangiroa``,                    ``signoff run``
                   ``build/signoff/corr``
    documents      specification, interface, integration notes,   the repository
@@ -102,7 +106,8 @@ Figures
    ================================ ====================================== ==============
 
 Timing figures are setup and hold slack in ns: ``corr``'s from run r13, the
-chip's from run r14, flat timing from the project's check on r14. The SRAM
+chip's from run r14, flat timing from the project's check on r14; run r15
+gave each of them again on the same layouts. The SRAM
 figure is the least write or read slack (BIST compares need 0 and have
 0.173 ns at least). The IR figure is the chip's drop and ``corr``'s added.
 
@@ -112,14 +117,14 @@ Open items
 The sign-off pending list (``signoff/pending``) holds two rows at release,
 neither of them a sign-off check:
 
-- A ``make signoff`` from an empty build folder at e3eab15 has not been
-  run. Run r13 was one at edd99a7, without restarts (12,150 s), and failed
-  on three chip items of the routed repair. The r14 chip is r13's routed
-  database taken through the three rounds that e3eab15 adds, each run with
-  that commit's scripts and the flow recipe's command line. The flow repeats
-  exactly at a fixed thread count (``corr``'s routed database came out
-  byte-identical in two builds), so the make run is expected to give the
-  same layout.
+- Run r15 ran ``make signoff`` once, without restarts, from an empty
+  build folder in a clean clone at commit 053c185 (flow of e3eab15): every
+  step passed, both levels signed off and recorded, and the layouts came
+  out the same as those of runs r13 and r14. The target then exited with
+  status 2 from a fault in its verdict step, which ad9dc57 fixes.
+  The same target at ad9dc57, on run r15's build folder with every stage
+  up to date, ran both sign-off runs and every own check again and passed.
+  A ``make signoff`` from an empty folder at ad9dc57 has not been run.
 - The placement fences round the frame buffers are in the flow but off;
   three layouts of them failed (run r08).
 

@@ -295,7 +295,10 @@ TopMetal2, supply pad current, IR split and the clock report, flat timing
 (setup +0.173 ns, hold +0.072 ns) and SRAM path slack (0.839 ns at
 worst). In run r13, the make run before the last routed-repair rounds,
 flat timing and SRAM slack failed on frame buffer 0's BIST compare path
-(-0.063 ns with the kit's Liberty), which run r14 sizes.
+(-0.063 ns with the kit's Liberty), which run r14 sizes. Run r15, a
+``make signoff`` from an empty build folder, built the same layouts
+(byte-identical final databases) and every check passed there again with
+the same figures.
 
 Flat timing reads the kit's standard-cell Liberty; sign-off reads the flow
 platform's copy, an earlier revision (up to 29% apart in eleven cells).

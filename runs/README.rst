@@ -39,6 +39,8 @@ fill. A record of each row is in the file that the first column names.
    r13-clean-make                 corr     sign-off   +0.513   0.00      +0.183    0          0           593,693
    r13-clean-make                 rangiroa sign-off   +0.050   0.00      -0.019    0          0           765,143
    r14-eco-finish                 rangiroa sign-off   +0.279   0.00      +0.083    0          0           765,414
+   r15-clean-make                 corr     sign-off   +0.513   0.00      +0.183    0          0           593,693
+   r15-clean-make                 rangiroa sign-off   +0.279   0.00      +0.083    0          0           765,414
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has

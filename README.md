@@ -16,49 +16,52 @@ and the hardened correlator partition `corr`.
 
 <img src="runs/img/chip-small.png" alt="chip layout" width="320">
 
-The picture is the routed chip of run r14: `corr` at the top left, the
-eight frame buffers in a column below it and beside the ADC notch at the
-lower left, and the pad ring with its bond pads.
+The picture is the routed chip of run r14, the layout that run r15 builds
+again: `corr` at the top left, the eight frame buffers in a column below
+it and beside the ADC notch at the lower left, and the pad ring with its
+bond pads.
 
 ## Status
 
-Both levels are signed off. The figures below are from run r14. Its
-layouts were built by `make signoff` from an empty build folder at commit
-edd99a7 (run r13), and the chip's routed database then went through the
-three routed-repair rounds that commit e3eab15 adds. Those rounds were run
-by hand in a copy of r13's build folder, each with the command line of the
-flow's recipe. A `make signoff` from an empty folder at e3eab15, which runs
-them in the same order, has not been run. The records of runs r13 and r14
-give the details.
+Both levels are signed off, and `make signoff` builds and signs them off
+from committed files. The figures below are from run r15:
+`make signoff SIGNOFF_ARGS=--record` run once, without restarts, in a
+clean clone at commit 053c185 (flow of commit e3eab15) with an empty build
+folder. It took 11,630 s, and every step passed: both sign-off runs, both
+recorded, and every own check. Its layouts are those of runs r13 (`corr`)
+and r14 (chip): the final databases and netlists are byte-identical and
+the GDS files equal in geometry, since the flow repeats exactly at its
+fixed thread count.
+
+The make target itself then exited with status 2: its verdict step listed
+failed steps with a glob that, with none failed, matched nothing and
+stopped the shell under `pipefail`. Commit ad9dc57 fixes that step.
+The same target at ad9dc57, run again on r15's build folder (every stage
+up to date by its content stamps, so only the sign-off runs and the own
+checks ran), ended with `make signoff: every step passed` in 4,595 s.
+A `make signoff` from an empty folder at ad9dc57 has not been run; the
+commit changes only the verdict step, which reads no layout.
 
 `corr`: SIGNOFF PASS, recorded with `--record` in `runs/signoff.csv`
 (setup +0.513 ns, hold +0.183 ns), and a `--release` run on the same
-layout passes too (run r13).
+layout passes too (run r15).
 
 The chip `rangiroa`: SIGNOFF PASS, recorded with `--record` (setup +0.279
 ns, hold +0.083 ns, DRC 0, LVS pass, IR 1.620% on VDD), and a `--release`
-run on the same layout passes too.
+run on the same layout passes too (run r15).
 
-Every own check of `make signoff` passes on the r14 layouts, each run by
-its own target: flat timing
-across both levels (setup +0.173 ns, hold +0.072 ns), SRAM path slack
-(0.839 ns at worst), memory BIST and scan capture on the final netlists,
-scan shift, four-state reset, floorplan and chains, TopMetal2 spacing,
-supply pad current, IR split and the clock report.
+Every own check of `make signoff` passes on the r15 layouts, each run by
+its own target: flat timing across both levels (setup +0.173 ns, hold
++0.072 ns), SRAM path slack (0.839 ns at worst), memory BIST and scan
+capture on the final netlists, scan shift, four-state reset, floorplan and
+chains, TopMetal2 spacing, supply pad current, IR split and the clock
+report.
 
-Run r13 was the first `make signoff` from a clean checkout without
-restarts: 12,150 s, with both layouts built, `corr` signed off and the
-chip failing on three items of its routed repair (a rerouted frame buffer 3
-net at 396 fF, two registers at 307 ps and 205 ps of clock slew, and a
-0.019 ns hold miss into the generated clock `out_div`), plus flat timing
-and the SRAM slack check on one frame buffer BIST compare path. Run r14
-fixes each with a round of the routed repair.
-
-This round also gave the routed repair a 5% margin on slew and
-capacitance limits, set `corr`'s setup margin to 0.5 ns so that the SRAM
-write paths keep 0.3 ns with the kit's Liberty, and found the cause of the
-scan capture check's unknown bits (the bench now pulses `rst_n` before the
-first load).
+How the chip got there: run r13, the first `make signoff` from a clean
+checkout without restarts (at edd99a7), failed on three items of the
+chip's routed repair; commit e3eab15 adds a repair round for each, run r14
+ran those rounds by hand on r13's routed database and signed the result
+off, and run r15 built the same layout by `make` alone.
 
 RTL freeze is declared at commit 65062e6 with three changes since, each
 with its reason in the specification. The outline is fixed (die
@@ -67,34 +70,34 @@ of the chip's sign-off.
 
 | target | limit | measured | where | state |
 |---|---|---|---|---|
-| core clock, `corr` | 7.5117 ns, every mode and corner | setup +0.513 ns, hold +0.183 ns | sign-off (r13) | met |
-| core clock, chip | 7.5117 ns, every mode and corner | setup +0.279 ns, hold +0.083 ns | sign-off (r14) | met |
-| output port `out_*` | 6.8 ns max, -1.5 ns min | met in every mode and corner | sign-off (r14) | met |
-| electrical, both levels | slew, capacitance, fanout limits | every pin within its limits | sign-off (r13, r14) | met |
-| clock slew | 150 ps at registers, typical corner | within the limit at every register | sign-off (r14) | met |
-| SRAM read and write path slack | at least 0.3 ns | reads 0.84 to 1.40 ns, writes 0.84 to 4.14 ns, BIST writes 1.64 to 3.45 ns, BIST compares 0.17 ns and more (at least 0) | own script, flat (r14) | met |
-| flat timing across both levels | no negative slack | setup +0.173 ns (func slow), hold +0.072 ns (fast), every corner and mode | own script, flat (r14) | met |
-| memory BIST on the final netlists | done, no fail, at most 12,000 cycles | 10,267 cycles; planted faults in frame buffer 3 and history bank 1 give BIST_MAP 0x0008 and 0x0200 | own script (r14) | met |
-| scan capture on the final netlists | unloaded bits as the pre-scan netlist captures | 8 patterns at 20 MHz without delays and 2 each with the slow- and fast-corner SDF: no unloaded bit differs and none is unknown, 4,276 to 4,549 flops toggle a capture | own script (r14) | met |
+| core clock, `corr` | 7.5117 ns, every mode and corner | setup +0.513 ns, hold +0.183 ns | sign-off (r15) | met |
+| core clock, chip | 7.5117 ns, every mode and corner | setup +0.279 ns, hold +0.083 ns | sign-off (r15) | met |
+| output port `out_*` | 6.8 ns max, -1.5 ns min | met in every mode and corner | sign-off (r15) | met |
+| electrical, both levels | slew, capacitance, fanout limits | every pin within its limits | sign-off (r15) | met |
+| clock slew | 150 ps at registers, typical corner | within the limit at every register | sign-off (r15) | met |
+| SRAM read and write path slack | at least 0.3 ns | reads 0.84 to 1.40 ns, writes 0.84 to 4.14 ns, BIST writes 1.64 to 3.45 ns, BIST compares 0.17 ns and more (at least 0) | own script, flat (r15) | met |
+| flat timing across both levels | no negative slack | setup +0.173 ns (func slow), hold +0.072 ns (fast), every corner and mode | own script, flat (r15) | met |
+| memory BIST on the final netlists | done, no fail, at most 12,000 cycles | 10,267 cycles; planted faults in frame buffer 3 and history bank 1 give BIST_MAP 0x0008 and 0x0200 | own script (r15) | met |
+| scan capture on the final netlists | unloaded bits as the pre-scan netlist captures | 8 patterns at 20 MHz without delays and 2 each with the slow- and fast-corner SDF: no unloaded bit differs and none is unknown, 4,276 to 4,549 flops toggle a capture | own script (r15) | met |
 | correlator cycles per sample period | at most 213 | 200 | `corr` bench | met |
 | correlator decision latency | at most 38 cycles | 36 | `corr` bench | met |
 | BIST time from reset release | at most 12,000 cycles | 10,267 | chip bench | met |
-| core utilization | 46% | chip L 46.06%, `corr` 45.81% at placement | own script (r14) | met |
-| scan chains | 8, lengths within 5% | 1,347 to 1,348 flops through both levels; shift simulation passes on the final netlists | own scripts (r14) | met |
-| four-state reset | no control output unknown | passes on the final netlists | own script (r14) | met |
-| static IR drop | 3% (chip 2%, `corr` 1%) | VDD 1.620% + 0.048%, VSS 1.027% + 0.041% | sign-off and own script (r14) | met |
-| supply pad current | each pad within its DC limit | worst pad 49.4% of its limit | own script (r14) | met |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 violations | own script (r14) | met |
-| DRC and LVS | no marker | 0 markers and LVS pass at both levels | sign-off (r13, r14) | met |
-| sign-off | SIGNOFF PASS at both levels | PASS at both, also with `--release` | `signoff run` (r13 `corr`, r14 chip) | met |
-| `make signoff` from a clean checkout | passes | run r13 at edd99a7: 12,150 s, failed on the chip; not yet run at e3eab15 | make (r13) | open |
+| core utilization | 46% | chip L 46.06%, `corr` 45.81% at placement | own script (r15) | met |
+| scan chains | 8, lengths within 5% | 1,347 to 1,348 flops through both levels; shift simulation passes on the final netlists | own scripts (r15) | met |
+| four-state reset | no control output unknown | passes on the final netlists | own script (r15) | met |
+| static IR drop | 3% (chip 2%, `corr` 1%) | VDD 1.620% + 0.048%, VSS 1.027% + 0.041% | sign-off and own script (r15) | met |
+| supply pad current | each pad within its DC limit | worst pad 49.4% of its limit | own script (r15) | met |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 violations | own script (r15) | met |
+| DRC and LVS | no marker | 0 markers and LVS pass at both levels | sign-off (r15) | met |
+| sign-off | SIGNOFF PASS at both levels | PASS at both, also with `--release` | `signoff run` (r15) | met |
+| `make signoff` from a clean checkout | passes | at 053c185: 11,630 s, every step passed, exit status 2 from the verdict step's own fault; at ad9dc57 (that fix) on the same build folder: every step passed; not run from an empty folder at ad9dc57 | make (r15) | open |
 
-Open work: a `make signoff` from an empty build folder at e3eab15, which
-should reproduce the r14 layouts (the flow is repeatable at a fixed thread
-count, but that run has not been made), and the placement fences round the
-frame buffers, which are in the flow but off (three layouts of them failed,
-run r08). Both stand in `signoff/pending`. Mutant survivors and what the
-benches do not cover are listed in the verification notes.
+Open work: a `make signoff` from an empty build folder at ad9dc57, the
+commit that fixes the target's verdict step (run r15 ran every other step
+from an empty folder at 053c185 and passed them), and the placement fences
+round the frame buffers, which are in the flow but off (three layouts of
+them failed, run r08). Both stand in `signoff/pending`. Mutant survivors
+and what the benches do not cover are listed in the verification notes.
 
 ## Tools
 
