@@ -191,6 +191,17 @@ clock-report:
 tm2-spacing:
 	$(KLAYOUT) -b -r scripts/tm2_spacing.py -rd gds=build/rangiroa/final.gds -rd top=rangiroa
 
+# Antenna ratios of the chip's GDS by the kit's deck (antenna-kit) and by a
+# stricter reading of it (antenna-strict), in which a diffusion protects a
+# gate only once the layers etched so far join them. Not steps of make
+# signoff: the sign-off command judges antennas by its own check; these are
+# probes whose findings the README lists.
+ANTENNA_GDS ?= build/rangiroa/final.gds
+ANTENNA_TOP ?= rangiroa
+.PHONY: antenna-strict antenna-kit
+antenna-strict antenna-kit: antenna-%:
+	$(PYTHON) scripts/antenna_strict.py --reading $* --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --threads 4 --klayout $(KLAYOUT)
+
 pad-current:
 	$(PYTHON) scripts/pad_current.py --run build/signoff/rangiroa $(CHECK_OPTIONS)
 
