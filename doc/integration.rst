@@ -8,7 +8,7 @@ timing and registers are in the interface specification, and test pins and
 sequences in the BIST and scan description. Every figure names the run that
 made it. Most of the chip's come from run r07 and ``corr``'s from run r03;
 the hand-off views are those of runs r14 (chip) and r13 (``corr``), whose
-layouts run r15 builds again by ``make signoff`` from an empty build folder
+layouts runs r15 and r16 build again by ``make signoff`` from an empty build folder
 (the same final databases).
 
 Pad ring

@@ -11,10 +11,12 @@ partition ``corr`` with its four history bank SRAMs. All twelve SRAMs are
 tested by BIST after every reset, and eight scan chains run through both
 levels.
 
-Release 1.0 is the layout of run r14, which run r15 builds again from an
-empty build folder by ``make signoff``. Its flow is that of commit e3eab15,
-its make target that of commit ad9dc57 (a fix to the target's verdict step
-only), and the documents are those of the commit that states this release.
+Release 1.0 is the layout of run r14, which runs r15 and r16 build again
+from an empty build folder by ``make signoff``. Its flow is that of commit
+e3eab15, its make target that of commit ad9dc57 (a fix to the target's
+verdict step only), and the documents are those of the commit that states
+this release. Run r16, at commit 7053cd9, is the make run that passes as a
+whole: every step passed and the target exited with status 0.
 
 Release
 =======
@@ -27,9 +29,9 @@ Release
    flow commit                  e3eab15 (make target ad9dc57)
    chip run                     r14 (r13's routed database and three more
                                 rounds of the routed repair), built again
-                                by ``make signoff`` in run r15
+                                by ``make signoff`` in runs r15 and r16
    ``corr`` run                 r13 (``make signoff`` at edd99a7), built
-                                again in run r15
+                                again in runs r15 and r16
    sign-off verdict, chip       SIGNOFF PASS, and PASS with ``--release``
    sign-off verdict, ``corr``   SIGNOFF PASS, and PASS with ``--release``
    ``signoff`` command version  1.6d
@@ -106,30 +108,38 @@ Figures
    ================================ ====================================== ==============
 
 Timing figures are setup and hold slack in ns: ``corr``'s from run r13, the
-chip's from run r14, flat timing from the project's check on r14; run r15
-gave each of them again on the same layouts. The SRAM
+chip's from run r14, flat timing from the project's check on r14; runs r15
+and r16 gave each of them again on the same layouts. The SRAM
 figure is the least write or read slack (BIST compares need 0 and have
 0.173 ns at least). The IR figure is the chip's drop and ``corr``'s added.
 
 Open items
 ==========
 
+``make signoff`` from a clean checkout is no longer open. Run r15 ran it
+from an empty build folder at commit 053c185,
+where every step passed and the target exited with status 2 from a fault
+in its verdict step, which ad9dc57 fixes. Run r16 ran it again from an
+empty folder at 7053cd9: every step passed, exit status 0, with the same
+layouts.
+
 The sign-off pending list (``signoff/pending``) holds two rows at release,
 neither of them a sign-off check:
 
-- Run r15 ran ``make signoff`` once, without restarts, from an empty
-  build folder in a clean clone at commit 053c185 (flow of e3eab15): every
-  step passed, both levels signed off and recorded, and the layouts came
-  out the same as those of runs r13 and r14. The target then exited with
-  status 2 from a fault in its verdict step, which ad9dc57 fixes.
-  The same target at ad9dc57, on run r15's build folder with every stage
-  up to date, ran both sign-off runs and every own check again and passed.
-  A ``make signoff`` from an empty folder at ad9dc57 has not been run.
 - The placement fences round the frame buffers are in the flow but off;
   three layouts of them failed (run r08).
+- Antenna ratios by a stricter reading of the kit's antenna deck, in which
+  a diffusion protects a gate only once the layers etched so far join them:
+  9 inputs of the chip's GDS (18 transistor gates) are over the limit of
+  200, at 200.2 to 236.3.
+  Six sit behind SRAM input pins whose routed nets are long (frame buffers
+  0, 4, 5 and 7, and ``corr``'s history bank 0), three are standard-cell
+  inputs. Sign-off's antenna check and the kit's deck as it is find none.
+  The fix, a diode beside each such SRAM input and a margin in the antenna
+  repair, changes both layouts; run r16 lists the gates.
 
-These lie outside what a sign-off run decides and stay open in release
-1.0:
+These, too, lie outside what a sign-off run decides and stay open in
+release 1.0:
 
 - Dynamic supply drop is not analysed, and the core holds no decoupling
   cells.

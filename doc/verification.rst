@@ -298,7 +298,34 @@ flat timing and SRAM slack failed on frame buffer 0's BIST compare path
 (-0.063 ns with the kit's Liberty), which run r14 sizes. Run r15, a
 ``make signoff`` from an empty build folder, built the same layouts
 (byte-identical final databases) and every check passed there again with
+the same figures. Run r16, the same target from an empty build folder at
+7053cd9, built the same layouts again, and every check passed there with
 the same figures.
+
+Antenna probes outside ``make signoff``
+---------------------------------------
+
+Sign-off judges antennas by the router's check on the routed wires, with
+each macro's antenna figures from its LEF, and its DRC run does not include
+the kit's antenna deck. ``antenna_strict.py`` runs that deck on the chip's
+GDS in two readings: as it is (``make antenna-kit``), and with a diffusion
+protecting a gate only at the layers where the net as etched so far already
+joins it (``make antenna-strict``; the kit's deck counts any diffusion of
+the finished net). The script writes its copy of the deck in the build
+folder and fails when one of its edits finds no match, when KLayout fails or
+leaves no report, or on any gate over a limit. Both readings failed on a
+small layout with one gate under a large Metal1 plate, and on a missing
+GDS; the first strict run on the chip failed on a report that KLayout had
+not written (a relative path, now absolute).
+
+On the chip of run r16 the kit's deck finds nothing and the stricter
+reading finds 9 inputs (18 transistor gates) over the limit of 200, at
+200.2 to 236.3: six behind
+SRAM input pins with long routed nets (the SRAM's own layout alone has none
+over), three standard-cell inputs within 1.2% of the limit. They are listed
+in the run record and stand open in ``signoff/pending``. The probes are not
+steps of ``make signoff``, since antennas are the sign-off command's check;
+their finding is a listed weakness of release 1.0.
 
 Flat timing reads the kit's standard-cell Liberty; sign-off reads the flow
 platform's copy, an earlier revision (up to 29% apart in eleven cells).

@@ -41,6 +41,8 @@ fill. A record of each row is in the file that the first column names.
    r14-eco-finish                 rangiroa sign-off   +0.279   0.00      +0.083    0          0           765,414
    r15-clean-make                 corr     sign-off   +0.513   0.00      +0.183    0          0           593,693
    r15-clean-make                 rangiroa sign-off   +0.279   0.00      +0.083    0          0           765,414
+   r16-clean-make                 corr     sign-off   +0.513   0.00      +0.183    0          0           593,693
+   r16-clean-make                 rangiroa sign-off   +0.279   0.00      +0.083    0          0           765,414
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has
@@ -49,3 +51,7 @@ in a global route of three congestion iterations, which was then stopped. Timing
 from attempt 5 on. The DRC count of r06 is all density: that layout had no
 metal fill. TNS at sign-off is the sum of the missing endpoints' slack. The placer's own congestion estimate is given in each
 record.
+
+The DRC column is sign-off's deck; the r16 record also gives two antenna
+probes on the chip's GDS that sign-off does not run (the kit's antenna deck:
+no marker; a stricter reading of it: 9 inputs over the limit).

@@ -16,41 +16,34 @@ and the hardened correlator partition `corr`.
 
 <img src="runs/img/chip-small.png" alt="chip layout" width="320">
 
-The picture is the routed chip of run r14, the layout that run r15 builds
-again: `corr` at the top left, the eight frame buffers in a column below
-it and beside the ADC notch at the lower left, and the pad ring with its
-bond pads.
+The picture is the routed chip of run r14, the layout that runs r15 and
+r16 build again: `corr` at the top left, the eight frame buffers in a
+column below it and beside the ADC notch at the lower left, and the pad
+ring with its bond pads.
 
 ## Status
 
 Both levels are signed off, and `make signoff` builds and signs them off
-from committed files. The figures below are from run r15:
+from committed files. The figures below are from run r16:
 `make signoff SIGNOFF_ARGS=--record` run once, without restarts, in a
-clean clone at commit 053c185 (flow of commit e3eab15) with an empty build
-folder. It took 11,630 s, and every step passed: both sign-off runs, both
-recorded, and every own check. Its layouts are those of runs r13 (`corr`)
-and r14 (chip): the final databases and netlists are byte-identical and
-the GDS files equal in geometry, since the flow repeats exactly at its
-fixed thread count.
-
-The make target itself then exited with status 2: its verdict step listed
-failed steps with a glob that, with none failed, matched nothing and
-stopped the shell under `pipefail`. Commit ad9dc57 fixes that step.
-The same target at ad9dc57, run again on r15's build folder (every stage
-up to date by its content stamps, so only the sign-off runs and the own
-checks ran), ended with `make signoff: every step passed` in 4,595 s.
-A `make signoff` from an empty folder at ad9dc57 has not been run; the
-commit changes only the verdict step, which reads no layout.
+clean clone at commit 7053cd9 (flow of commit e3eab15, make target of
+ad9dc57) with an empty build folder. It took 10,546 s and ended with
+`make signoff: every step passed` and exit status 0: both sign-off runs,
+both recorded, and every own check. Its layouts are those of runs r13
+(`corr`) and r14 (chip): the final databases and netlists are
+byte-identical to run r15's and the GDS files equal in geometry, since the
+flow repeats exactly at its fixed thread count. The commits after 7053cd9
+add the antenna probe targets and documents only.
 
 `corr`: SIGNOFF PASS, recorded with `--record` in `runs/signoff.csv`
-(setup +0.513 ns, hold +0.183 ns), and a `--release` run on the same
-layout passes too (run r15).
+(setup +0.513 ns, hold +0.183 ns, run r16), and a `--release` run on the
+same layout passes too (runs r15 and r16).
 
 The chip `rangiroa`: SIGNOFF PASS, recorded with `--record` (setup +0.279
-ns, hold +0.083 ns, DRC 0, LVS pass, IR 1.620% on VDD), and a `--release`
-run on the same layout passes too (run r15).
+ns, hold +0.083 ns, DRC 0, LVS pass, IR 1.620% on VDD, run r16), and a
+`--release` run on the same layout passes too (runs r15 and r16).
 
-Every own check of `make signoff` passes on the r15 layouts, each run by
+Every own check of `make signoff` passes on the r16 layouts, each run by
 its own target: flat timing across both levels (setup +0.173 ns, hold
 +0.072 ns), SRAM path slack (0.839 ns at worst), memory BIST and scan
 capture on the final netlists, scan shift, four-state reset, floorplan and
@@ -61,7 +54,8 @@ How the chip got there: run r13, the first `make signoff` from a clean
 checkout without restarts (at edd99a7), failed on three items of the
 chip's routed repair; commit e3eab15 adds a repair round for each, run r14
 ran those rounds by hand on r13's routed database and signed the result
-off, and run r15 built the same layout by `make` alone.
+off, and runs r15 and r16 built the same layout by `make` alone (r16 at
+the commit that fixes the target's verdict step).
 
 RTL freeze is declared at commit 65062e6 with three changes since, each
 with its reason in the specification. The outline is fixed (die
@@ -70,33 +64,38 @@ of the chip's sign-off.
 
 | target | limit | measured | where | state |
 |---|---|---|---|---|
-| core clock, `corr` | 7.5117 ns, every mode and corner | setup +0.513 ns, hold +0.183 ns | sign-off (r15) | met |
-| core clock, chip | 7.5117 ns, every mode and corner | setup +0.279 ns, hold +0.083 ns | sign-off (r15) | met |
-| output port `out_*` | 6.8 ns max, -1.5 ns min | met in every mode and corner | sign-off (r15) | met |
-| electrical, both levels | slew, capacitance, fanout limits | every pin within its limits | sign-off (r15) | met |
-| clock slew | 150 ps at registers, typical corner | within the limit at every register | sign-off (r15) | met |
-| SRAM read and write path slack | at least 0.3 ns | reads 0.84 to 1.40 ns, writes 0.84 to 4.14 ns, BIST writes 1.64 to 3.45 ns, BIST compares 0.17 ns and more (at least 0) | own script, flat (r15) | met |
-| flat timing across both levels | no negative slack | setup +0.173 ns (func slow), hold +0.072 ns (fast), every corner and mode | own script, flat (r15) | met |
-| memory BIST on the final netlists | done, no fail, at most 12,000 cycles | 10,267 cycles; planted faults in frame buffer 3 and history bank 1 give BIST_MAP 0x0008 and 0x0200 | own script (r15) | met |
-| scan capture on the final netlists | unloaded bits as the pre-scan netlist captures | 8 patterns at 20 MHz without delays and 2 each with the slow- and fast-corner SDF: no unloaded bit differs and none is unknown, 4,276 to 4,549 flops toggle a capture | own script (r15) | met |
+| core clock, `corr` | 7.5117 ns, every mode and corner | setup +0.513 ns, hold +0.183 ns | sign-off (r16) | met |
+| core clock, chip | 7.5117 ns, every mode and corner | setup +0.279 ns, hold +0.083 ns | sign-off (r16) | met |
+| output port `out_*` | 6.8 ns max, -1.5 ns min | met in every mode and corner | sign-off (r16) | met |
+| electrical, both levels | slew, capacitance, fanout limits | every pin within its limits | sign-off (r16) | met |
+| clock slew | 150 ps at registers, typical corner | within the limit at every register | sign-off (r16) | met |
+| SRAM read and write path slack | at least 0.3 ns | reads 0.84 to 1.40 ns, writes 0.84 to 4.14 ns, BIST writes 1.64 to 3.45 ns, BIST compares 0.17 ns and more (at least 0) | own script, flat (r16) | met |
+| flat timing across both levels | no negative slack | setup +0.173 ns (func slow), hold +0.072 ns (fast), every corner and mode | own script, flat (r16) | met |
+| memory BIST on the final netlists | done, no fail, at most 12,000 cycles | 10,267 cycles; planted faults in frame buffer 3 and history bank 1 give BIST_MAP 0x0008 and 0x0200 | own script (r16) | met |
+| scan capture on the final netlists | unloaded bits as the pre-scan netlist captures | 8 patterns at 20 MHz without delays and 2 each with the slow- and fast-corner SDF: no unloaded bit differs and none is unknown, 4,276 to 4,549 flops toggle a capture | own script (r16) | met |
 | correlator cycles per sample period | at most 213 | 200 | `corr` bench | met |
 | correlator decision latency | at most 38 cycles | 36 | `corr` bench | met |
 | BIST time from reset release | at most 12,000 cycles | 10,267 | chip bench | met |
-| core utilization | 46% | chip L 46.06%, `corr` 45.81% at placement | own script (r15) | met |
-| scan chains | 8, lengths within 5% | 1,347 to 1,348 flops through both levels; shift simulation passes on the final netlists | own scripts (r15) | met |
-| four-state reset | no control output unknown | passes on the final netlists | own script (r15) | met |
-| static IR drop | 3% (chip 2%, `corr` 1%) | VDD 1.620% + 0.048%, VSS 1.027% + 0.041% | sign-off and own script (r15) | met |
-| supply pad current | each pad within its DC limit | worst pad 49.4% of its limit | own script (r15) | met |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 violations | own script (r15) | met |
-| DRC and LVS | no marker | 0 markers and LVS pass at both levels | sign-off (r15) | met |
-| sign-off | SIGNOFF PASS at both levels | PASS at both, also with `--release` | `signoff run` (r15) | met |
-| `make signoff` from a clean checkout | passes | at 053c185: 11,630 s, every step passed, exit status 2 from the verdict step's own fault; at ad9dc57 (that fix) on the same build folder: every step passed; not run from an empty folder at ad9dc57 | make (r15) | open |
+| core utilization | 46% | chip L 46.06%, `corr` 45.81% at placement | own script (r16) | met |
+| scan chains | 8, lengths within 5% | 1,347 to 1,348 flops through both levels; shift simulation passes on the final netlists | own scripts (r16) | met |
+| four-state reset | no control output unknown | passes on the final netlists | own script (r16) | met |
+| static IR drop | 3% (chip 2%, `corr` 1%) | VDD 1.620% + 0.048%, VSS 1.027% + 0.041% | sign-off and own script (r16) | met |
+| supply pad current | each pad within its DC limit | worst pad 49.4% of its limit | own script (r16) | met |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 violations | own script (r16) | met |
+| DRC and LVS | no marker | 0 markers and LVS pass at both levels | sign-off (r16) | met |
+| antenna ratio | 200 (kit's rule) | sign-off's antenna check and the kit's antenna deck: none over; a stricter reading of the deck: 9 inputs (18 transistor gates) at 200.2 to 236.3 | sign-off, own probe (r16) | open |
+| sign-off | SIGNOFF PASS at both levels | PASS at both, also with `--release` | `signoff run` (r16) | met |
+| `make signoff` from a clean checkout | passes | 10,546 s from an empty build folder in a clean clone at 7053cd9, every step passed, exit status 0 (at 053c185, run r15: every step passed, exit status 2 from a fault in the verdict step, fixed in ad9dc57) | make (r16) | met |
 
-Open work: a `make signoff` from an empty build folder at ad9dc57, the
-commit that fixes the target's verdict step (run r15 ran every other step
-from an empty folder at 053c185 and passed them), and the placement fences
-round the frame buffers, which are in the flow but off (three layouts of
-them failed, run r08). Both stand in `signoff/pending`. Mutant survivors
+Open work: the placement fences round the frame buffers, which are in the
+flow but off (three layouts of them failed, run r08), and the antenna
+ratios of 9 inputs (18 transistor gates) by a stricter reading of the kit's antenna deck (a
+diffusion protects a gate only once the layers etched so far join them),
+200.2 to 236.3 against 200: six behind SRAM input pins with long routed
+nets, three standard-cell inputs. Sign-off's antenna check and the kit's
+deck as it is find none; the fix (diodes at those SRAM inputs, a margin in
+the antenna repair) changes both layouts and is not in release 1.0 (run
+r16 gives the gates). Both stand in `signoff/pending`. Mutant survivors
 and what the benches do not cover are listed in the verification notes.
 
 ## Tools
@@ -123,6 +122,7 @@ and `signoff run --early` on both levels. Other targets:
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (flat timing, SRAM slack, TopMetal2 spacing, pad current, IR split, scan and reset simulations on the final netlists) |
 | `make views` | both levels' hand-off views into `build/handoff/` with a manifest (sha256 and run); `CHIP_RUN` and `CORR_RUN` name the runs |
 | `make flat-timing`, `make sram-slack`, `make tm2-spacing`, `make pad-current`, `make ir-split` | one own check each |
+| `make antenna-kit`, `make antenna-strict` | antenna probes on the chip's GDS, outside `make signoff`: the kit's antenna deck, and a stricter reading of it (`ANTENNA_GDS`, `ANTENNA_TOP` name another layout); about 35 minutes each on 4 threads |
 | `make clean-flow` | removes the flow's databases |
 
 `build/` may be a link to a cache folder. A stage reruns only when the
