@@ -35,6 +35,11 @@ byte-identical to run r15's and the GDS files equal in geometry, since the
 flow repeats exactly at its fixed thread count. The commits after 7053cd9
 add the antenna probe targets and documents only.
 
+Closed: every target of the table below but one. Open: the antenna ratios
+of 9 inputs by a stricter reading of the kit's antenna deck (sign-off's
+check and the kit's deck pass), and the frame buffer placement fences,
+which are off; see Open work below the table.
+
 `corr`: SIGNOFF PASS, recorded with `--record` in `runs/signoff.csv`
 (setup +0.513 ns, hold +0.183 ns, run r16), and a `--release` run on the
 same layout passes too (runs r15 and r16).
