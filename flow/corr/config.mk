@@ -80,10 +80,16 @@ GDS_FINISH :=
 # The SRAM slack check times with the kit's standard-cell Liberty, which is
 # newer than sign-off's copy and gave that path 0.145 ns less in run r12
 # (0.232 ns against 0.377 ns), and the chip's context takes 0.012 ns more. The
-# setup margin is therefore 0.5 ns, which leaves 0.34 ns in the check.
+# setup margin was therefore 0.5 ns, which leaves 0.34 ns in the check.
+# Release 1.1 sets a floor of +0.90 ns on the functional setup slack at
+# sign-off, which a 0.5 ns margin does not aim at: run r19's build from an
+# empty folder met it by -0.002 ns (+0.898 ns on bank 0's A_BM[48], behind
+# buf_1 repair buffers that the repair never looked at). With 1.0 ns the
+# repair sizes 2 cells on 8 bit-mask endpoints and sign-off reads +1.037 ns
+# (run r19, margin build).
 export ROUTED_ECO := 1
 export ECO_HOLD_MARGIN := 0.2
 export ECO_STEPS := upsize hold setup
 export ECO_SETUP_SEQUENCE := sizeup,swap
-export ECO_SETUP_MARGIN := 0.5
+export ECO_SETUP_MARGIN := 1.0
 export ECO_ELECTRICAL_MARGIN := 0.05        # of a pin's slew or capacitance limit
