@@ -203,7 +203,13 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: wires of $touched nets removed"
-global_route -end_incremental
+# The rerouted nets are routed over the finished wires of every other net, so
+# a few full gcells can remain (run r19: the chip's last hold round, 6 hold
+# buffers and 302 rerouted nets, stopped here on GRT-0116). The detailed
+# router below resolves them or the round fails on its violations. The
+# antenna repair's own reroute of its diode nets meets the same gcells, and
+# without -allow_congestion its guides stop the router (DRT-0352).
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 
 # ROUTING
@@ -212,7 +218,7 @@ set route_args [list -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITE
 detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < $::env(ANTENNA_ITERATIONS)} {
-  repair_antennas $::env(ANTENNA_CELL)
+  repair_antennas $::env(ANTENNA_CELL) -allow_congestion
   detailed_route {*}$route_args
   incr rounds
 }
