@@ -154,7 +154,8 @@ export ECO_ROUNDS := 3
 export ECO_ELECTRICAL_MARGIN := 0.05        # of a pin's slew or capacitance limit
 
 # Three last rounds follow. Registers whose clock pin is over the clock slew
-# limit at a loaded corner get a clock buffer of their own (step "clock").
+# limit at the typical corner, where the limit applies, get a clock buffer of
+# their own (step "clock").
 # Setup is then sized to 0.25 ns of margin on sign-off's Liberty, because the
 # kit's newer Liberty, which flat timing and the SRAM slack check read, gave
 # frame buffer 0's BIST compare path 0.09 ns less in run r13 (-0.058 ns).
@@ -166,7 +167,7 @@ export ECO_CLOCK_SLEW := 0.15               # ns, the clock slew limit
 export ECO_LAST_SETUP_MARGIN := 0.25
 define ECO_FINISH
 cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
-	CORNERS="$(REPAIR_CORNERS)" ECO_STEPS=clock LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" \
+	CORNERS=typ ECO_STEPS=clock LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" \
 	  LIB_TYP="$(PLATFORM_LIBS_TYP) $(LEVEL_LIBS_TYP)" LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
 	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_clock.log
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb

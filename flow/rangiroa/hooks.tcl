@@ -78,7 +78,11 @@ proc eco_buffer {} {
 # a few registers on nets that drive clock buffers, and two of them in frame
 # buffer 6 reached 307 ps and 205 ps of clock slew at the typical corner in
 # run r13, against 150 ps. A register whose clock pin is over ECO_CLOCK_SLEW
-# at any loaded corner gets a clock buffer of its own beside it.
+# at any loaded corner gets a clock buffer of its own beside it. The limit is
+# the typical corner's, and the round loads that corner alone: with the
+# buf_2 leaves of release 1.1, 1,736 of 7,105 clock pins read over 150 ps at
+# the slow or fast corner after the first repair round and 4 at the typical
+# corner (run r19), and the round run with both outer corners buffered 239.
 proc eco_clock {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(ECO_BUFFER_CELL)]
