@@ -344,6 +344,10 @@ in the run record and stand open in ``signoff/pending``. The probes are not
 steps of ``make signoff``, since antennas are the sign-off command's check;
 their finding is a listed weakness of release 1.0.
 
+On the chip of run r19, built with release 1.1's diodes at SRAM inputs and
+the router's antenna margin (not signed off: its electrical check fails),
+the stricter reading finds no gate over the limit; the kit's deck as it is had not finished when this was written.
+
 Flat timing reads the kit's standard-cell Liberty; sign-off reads the flow
 platform's copy, an earlier revision (up to 29% apart in eleven cells).
 Given sign-off's copy, the flat check on run r16 finds the chip's
@@ -388,6 +392,13 @@ the core reset release into ``corr``) and +0.15 ns of hold at worst.
    scan_en timing       each change 10 ns after an edge, edges 50 ns apart (45.07    pass
                         ns needed), in the shift and capture benches
    ==================== ============================================================ ======
+
+On the layouts of run r19 (release 1.1's flow, chip not signed off) every
+own check passes but flat timing, which fails on hold into ``corr``'s inputs
+at the fast corner (-0.115 ns, 23 endpoints; sign-off with ``corr``'s fast
+view reads +0.031 ns on the same path) and on one setup path in frame
+buffer 1 (-0.021 ns); the run record gives the figures and the open
+questions.
 
 The SDC limits no clock-path slew, so there is no clock slew script of our
 own. The sign-off command's own clock slew figure stands.

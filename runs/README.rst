@@ -47,6 +47,9 @@ fill. A record of each row is in the file that the first column names.
    r17-corr-trees (build b)       corr     sign-off   +0.903   0.00      +0.191    0          0           569,014
    r17-corr-trees (build c)       corr     sign-off   +0.903   0.00      +0.194    0          0           569,201
    r18-chip-trees (build b)       rangiroa global rt. +0.003   0.00      +0.060    0          not run     not recorded
+   r19-release-1.1-build          corr     sign-off   +0.898   0.00      +0.195    0          0           569,206
+   r19-release-1.1-build (margin) corr     sign-off   +1.037   0.00      +0.195    0          0           569,206
+   r19-release-1.1-build          rangiroa sign-off   +0.015   0.00      +0.031    0          0           711,713
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has

@@ -120,39 +120,65 @@ clock-power` measures the clock network on sign-off's power run, and the
 clock report gives tree slews per mode and corner and the skew across the
 partition boundary.
 
+Run r19 is the first `make signoff SIGNOFF_ARGS=--record` of these changes
+from an empty build folder, in a clean clone at commit a749d49. It built
+and signed off `corr` (recorded), and stopped in the chip's last routed
+repair round (GRT-0116 in its incremental global route). That round was
+finished by hand with the fix of commit 115264e, and the chip was taken to
+GDS by `make` and signed off in the same folder; so it is not a clean make
+result, and release 1.1 is not stated. Three faults found by the run are
+fixed since, none of them built through yet in one make run:
+
+- `corr`'s functional setup read +0.898 ns against release 1.1's floor of
+  +0.90 ns; its routed repair now sizes to a 1.0 ns margin (commit
+  a2bf149), and the same routed database repaired so reads +1.037 ns with
+  SIGNOFF PASS (r19, margin build).
+- The chip's routed repair stopped on a congested incremental global route
+  after a hold round; the route and the antenna repair now leave such
+  gcells to the detailed router (commit 115264e), and the round then
+  routed with 0 violations.
+- The chip's clock-slew round judged the 150 ps register clock slew at the
+  slow and fast corners, where release 1.1's `buf_2` leaves exceed it
+  widely, instead of the typical corner where the limit applies. It
+  buffered 239 registers and rerouted 1,141 nets, and in that round the
+  path through the net behind the worst electrical misses (frame buffer 1,
+  1,787 um between cells at most 295 um apart) went from at least +0.445
+  ns to -0.994 ns of setup. It now loads the typical corner alone (commit
+  d7018ca), where 4 registers read over the limit.
+
 | figure | release 1.0 (r16) | release 1.1 target | now | run |
 |---|---|---|---|---|
-| `corr` sign-off | PASS | PASS, `--record`, `--release` | PASS, recorded, and PASS with `--release` | r17 build c |
-| `corr` power | 87.67 mW | | 72.11 mW | r17 build c |
-| `corr` clock network | 23.22 mW, 913 cells | at most 11.61 mW | 8.19 mW, 645 cells | r17 build c |
-| `corr` registers' clock pins | 17.25 mW | reported | 16.86 mW | r17 build c |
-| `corr` hold cells | 2,297, 1.27 mW | reported | 2,082, 1.09 mW | r17 build c |
-| `corr` functional setup | about +0.96 ns | at least +0.90 ns | +0.903 ns | r17 build c |
-| `corr` reset recovery | +0.513 ns | at least +0.90 ns | +3.094 ns | r17 build c |
-| `corr` hold | +0.183 ns | at least +0.183 ns | +0.194 ns | r17 build c |
-| `corr` decaps | none | placed, DRC clean | 39,947 cells, 1.164 nF, DRC 0 | r17 build c |
-| chip sign-off | PASS | PASS, `--record`, `--release` | not run; power, slack and electrical checks alone after two of the six routed repair rounds: electrical fails on 7 pins | r18 |
-| chip power (with `corr`) | 166.06 mW | at most 140 mW | 125.69 mW after two repair rounds | r18 |
-| chip clock network | 35.75 mW, 2,222 cells | at most 17.87 mW | 11.20 mW, 1,398 cells after two repair rounds | r18 |
-| chip setup, hold (slow, sign-off) | +0.279, +0.083 ns | at least those | +0.463, +0.064 ns after two repair rounds | r18 |
-| `make signoff` from a clean checkout | passes | passes | not run | |
+| `corr` sign-off | PASS | PASS, `--record`, `--release` | PASS, recorded (r17 build c also with `--release`) | r19 |
+| `corr` power | 87.67 mW | | 72.11 mW | r19 |
+| `corr` clock network | 23.22 mW, 913 cells | at most 11.61 mW | 8.20 mW, 645 cells | r19 |
+| `corr` functional setup | +0.963 ns | at least +0.90 ns | +0.898 ns; +1.037 ns with the 1.0 ns repair margin | r19, r19 margin build |
+| `corr` reset recovery | +0.513 ns | at least +0.90 ns | +3.094 ns | r19 |
+| `corr` hold | +0.183 ns | at least +0.183 ns | +0.195 ns | r19 |
+| `corr` decaps | none | placed, DRC clean | 39,947 cells, 1.164 nF, DRC 0 | r19 |
+| chip sign-off | PASS | PASS, `--record`, `--release` | FAIL on electrical only (DRC 0, LVS, gate simulation, mutants, IR pass); not signed off | r19 |
+| chip power (with `corr`) | 166.06 mW | at most 140 mW | 126.41 mW (chip's own 54.30 mW) | r19 |
+| chip clock network | 35.75 mW, 2,222 cells | at most 17.87 mW | 11.86 mW, 1,613 cells (239 of them from the faulty clock round) | r19 |
+| chip setup, hold | +0.279, +0.083 ns | at least those | +0.015 ns (frame buffer 1, on that net), +0.031 ns (fast, at `corr`'s inputs); output port setup below release 1.0's at every corner (slow +2.868 against +3.310 ns), hold above | r19 |
+| chip decaps, SRAM diodes | none | placed, DRC clean | 54,853 cells (1.636 nF), 1,116 SRAM and 145 partition diodes, DRC 0; strict antenna reading: no gate over the limit (release 1.0: 9 inputs at 200.2 to 236.3) | r19 |
+| `make signoff` from a clean checkout | passes | passes | r19 stopped in the chip's last repair round; not run since the fixes | r19 |
 
-The chip is not yet built through with these changes. Both chip builds of
-run r18 passed the clock tree stage (+0.552 ns setup, +0.065 ns hold),
-global routing (+0.003 / +0.060 ns) and detailed routing (0 violations),
-and stopped in the first round of the routed repair, in the incremental
-global route (GRT-0183), after the router gave up a clock trunk's double
-spacing for congestion. The routed repair now drops every net's
-non-default rule first. With that, two of its six rounds went through by
-hand on the second build's routed database, and sign-off's power, slack
-and electrical checks alone on that layout give the figures in the table
-(not a sign-off). Open for release 1.1: the chip's full build with the
-committed flow and its sign-off, the chip's electrical misses and hold
-floor, the flat slack floors, output port slack, the antenna probes on the
-new GDS, the views, and `make signoff` from a clean checkout. The hand-off documents
-(integration notes, BIST and scan description) describe release 1.0.1's
-layouts; the specification already describes the release 1.1 trees,
-decoupling and antenna protection.
+Also open, with no fix yet: the chip's hold at `corr`'s inputs (+0.031 ns
+at sign-off where the hold round read +0.081 ns, and -0.115 ns on 23
+endpoints in flat timing at the fast corner, 0.146 ns under sign-off's
+figure on the same path; release 1.0's flat hold was +0.072 ns), flat
+setup -0.021 ns on the frame buffer 1 detour, output port setup below
+release 1.0's at every corner (the window is as wide as before but has
+moved towards hold with `out_clk`'s divider on `out_div`'s leaf), and the
+four latest `clk` sinks (9.2 ns at the slow corner), not yet traced.
+
+Open for release 1.1: one `make signoff` from an empty build folder at a
+commit with the three fixes, both sign-offs with `--record` and
+`--release`, the own checks and antenna probes on its layouts, the views,
+the integration notes (decoupling against the charge drawn per cycle, the
+new insertion delays and port slack), release notes 1.1 and the README
+table against release 1.0. The hand-off documents describe release
+1.0.1's layouts; the specification already describes the release 1.1
+trees, decoupling and antenna protection.
 
 ## Tools
 
