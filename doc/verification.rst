@@ -346,7 +346,7 @@ their finding is a listed weakness of release 1.0.
 
 On the chip of run r19, built with release 1.1's diodes at SRAM inputs and
 the router's antenna margin (not signed off: its electrical check fails),
-the stricter reading finds no gate over the limit; the kit's deck as it is had not finished when this was written.
+both readings find no gate over the limit.
 
 Flat timing reads the kit's standard-cell Liberty; sign-off reads the flow
 platform's copy, an earlier revision (up to 29% apart in eleven cells).

@@ -224,10 +224,16 @@ chip's sign-off with ``corr``'s fast view on the same path (+0.031 ns), and
 0.10 to 0.19 ns worse on the other inputs; in release 1.0 flat hold was
 +0.072 ns against sign-off's +0.083 ns. The views are written one
 corner a session (fast view: 0.154 ns of hold at ``bist_cmd[8]``, typical
-0.201, slow 0.252), so the cause lies elsewhere, and it is not yet found:
-the kit's newer Liberty, which differs from sign-off's in eleven cells, and
-the clock slew at ``corr``'s clock pin, now from a ``buf_2`` leaf, against
-the slew at which the view was characterized, are the candidates.
+0.201, slow 0.252). Flat timing at the fast corner in the func mode with
+sign-off's Liberty in place of the kit's reads -0.076 ns on 15 endpoints
+(``--liberty fast`` with the flow platform's files, ``--corners fast
+--modes func``): the kit's Liberty accounts for 0.039 ns of the gap, and
+every one of the chip's own endpoints matches sign-off within 2 ps. The
+rest, 0.06 to 0.14 ns a pin, lies between ``corr``'s fast view and
+``corr``'s netlist and parasitics in the chip's context, across the
+boundary only. Its cause is not yet found; the clock slew at ``corr``'s
+clock pin, now from a ``buf_2`` leaf, against the slew at which the view
+was characterized, is the first candidate.
 
 Antenna probes on the r19 chip GDS
 ----------------------------------
@@ -240,7 +246,11 @@ Antenna probes on the r19 chip GDS
 Release 1.0 had 18 gates on 9 inputs over the limit of 200 in this reading
 (run r16), six of them SRAM inputs. The chip's global route stage placed
 1,116 diodes at SRAM inputs by the specification's rule and 145 at
-``corr``'s partition pins, and ``corr``'s 613. The kit's deck as it is (``make antenna-kit``) was still running when this record was written.
+``corr``'s partition pins, and ``corr``'s 613. The kit's deck as it is (``make antenna-kit``, 2,765 s)
+finds no gate over a limit either::
+
+   rules read: 29; gates over a limit: 0, on 0 inputs (gates that share every figure)
+   PASS antenna_strict: no gate over a limit
 
 Not a release
 -------------

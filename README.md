@@ -165,7 +165,9 @@ fixed since, none of them built through yet in one make run:
 Also open, with no fix yet: the chip's hold at `corr`'s inputs (+0.031 ns
 at sign-off where the hold round read +0.081 ns, and -0.115 ns on 23
 endpoints in flat timing at the fast corner, 0.146 ns under sign-off's
-figure on the same path; release 1.0's flat hold was +0.072 ns), flat
+figure on the same path, 0.039 ns of it from the kit's newer Liberty and
+the rest between `corr`'s fast view and its netlist in the chip's context;
+release 1.0's flat hold was +0.072 ns), flat
 setup -0.021 ns on the frame buffer 1 detour, output port setup below
 release 1.0's at every corner (the window is as wide as before but has
 moved towards hold with `out_clk`'s divider on `out_div`'s leaf), and the
