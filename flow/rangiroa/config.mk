@@ -152,6 +152,11 @@ export ECO_SETUP_SEQUENCE := sizeup,swap
 export ECO_BUFFER_CELL := sg13g2_buf_4
 export ECO_ROUNDS := 3
 export ECO_ELECTRICAL_MARGIN := 0.05        # of a pin's slew or capacitance limit
+# Hold is repaired to 0.12 ns on sign-off's Liberty. Flat timing reads the
+# kit's newer Liberty, which gave the worst path into corr 0.039 ns less hold
+# in run r19, against a flat floor of +0.072 ns; 0.08 left the chip's worst
+# hold path at +0.031 ns at sign-off (floor +0.083).
+export ECO_HOLD_MARGIN := 0.12
 
 # Three last rounds follow. Registers whose clock pin is over the clock slew
 # limit at the typical corner, where the limit applies, get a clock buffer of

@@ -83,6 +83,29 @@ proc eco_buffer {} {
 # buf_2 leaves of release 1.1, 1,736 of 7,105 clock pins read over 150 ps at
 # the slow or fast corner after the first repair round and 4 at the typical
 # corner (run r19), and the round run with both outer corners buffered 239.
+# A register's clock buffer goes to the register's origin. corr's clock pin
+# lies on its east edge, 1,650 um from its origin: in run r19 the round put
+# corr's clock buffer (a buf_4) at the origin, and its 430 fF wire gave the
+# pin 0.78 ns of slew at the fast corner, far outside corr's timing view, and
+# the paths into corr read 0.115 ns of hold less flat than with the view. A
+# block's clock buffer therefore goes outside its edge, level with the pin,
+# beyond the block's placement halo.
+proc beside_clock_pin {iterm} {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    return [$inst getLocation]
+  }
+  lassign [$iterm getAvgXY] found x y
+  set box [$inst getBBox]
+  set gap [expr {round(($::env(CORR_HALO) + 5) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set edges [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+  return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
+
 proc eco_clock {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(ECO_BUFFER_CELL)]
@@ -107,9 +130,9 @@ proc eco_clock {} {
     $clock_pin connect $buffered_net
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffered_net
-    $buffer setLocation {*}[$inst getLocation]
+    $buffer setLocation {*}[beside_clock_pin $clock_pin]
     $buffer setPlacementStatus PLACED
-    puts "eco: $name clock pin at [format %.3f $slew] ns, buffered"
+    puts "eco: $name clock pin at [format %.3f $slew] ns, buffered at [$buffer getLocation]"
     incr buffered
   }
   global_connect
