@@ -793,6 +793,20 @@ sink. Release 1.1 sizes each tree from its sinks and the floorplan.
   ``out_div`` divider drives its clock pin and the inverter in front of the
   ``out_clk`` divider's clock mux. In release 1.0 the inverter hung on the
   macro tree and its divider took its clock 1.6 ns after the other.
+- The latest ``clk`` sink in the clock report, 9.2 ns at the slow corner in
+  release 1.0 (9.243 ns, run r16) and run r19 (9.197 ns), is the
+  ``out_clk`` divider ``u_clk_rst.out_clk_q_reg``, the one register that
+  ``clk``'s falling edge clocks (through the inverter and its clock mux).
+  The report counts every arrival from the rising edge, so 3.756 ns of it
+  is the half period. The clock pad passes the falling edge in 1.448 ns at
+  the slow corner against 0.242 ns for the rising edge, and the rest, 3.99
+  ns, is the tree that the ``out_div`` divider shares (4.214 ns with its
+  own leaf buffer, run r19). The tree does not reach it late.
+- The routed repair's clock-slew round gives a register whose clock pin is
+  over 150 ps at the typical corner a buffer of its own. A block's buffer
+  stands outside the block's edge level with its clock pin: ``corr``'s
+  clock pin is on its east edge, and in run r19 a buffer put at ``corr``'s
+  origin drove 1,650 um of wire to it (0.78 ns of slew at the fast corner).
 
 Each reset gets a planned buffer tree on its existing net, built by the
 clock tree stage with no RTL change. The repair buffers below the reset's
