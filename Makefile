@@ -412,7 +412,7 @@ $(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/cts.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/grt.tcl flow/common/sram_diodes.tcl $(GRT_HOOK) --vars $(GRT_VARS) SRAM_DIODE_DISTANCE SRAM_DIODE_MASTERS ANTENNA_CUM_RATIO
 
 $(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/grt.inputs FORCE
-	@$(STAMP) $@ --files $< flow/common/drt.tcl flow/common/decap.tcl $(ECO_SCRIPT) $(ECO_EXTRACT) $(if $(ECO_SCRIPT),$(PLATFORM_LIBS_SLOW) $(PLATFORM_LIBS_TYP) $(PLATFORM_LIBS_FAST)) \
+	@$(STAMP) $@ --files $< flow/common/drt.tcl flow/common/decap.tcl $(DRT_SCRIPTS) $(ECO_SCRIPT) $(ECO_EXTRACT) $(if $(ECO_SCRIPT),$(PLATFORM_LIBS_SLOW) $(PLATFORM_LIBS_TYP) $(PLATFORM_LIBS_FAST)) \
 	  --vars $(DRT_VARS) ANTENNA_CUM_RATIO DECAP_CELLS DECAP_SHARE ECO_ROUNDS ROUTED_ECO ECO_HOLD_MARGIN ECO_STEPS ECO_SETUP_SEQUENCE ECO_SETUP_MARGIN ECO_ELECTRICAL_MARGIN
 
 $(BUILD_DIR)/fill.inputs: $(BUILD_DIR)/drt.inputs FORCE

@@ -137,7 +137,8 @@ GRT_HOOK := flow/rangiroa/grt_repair.tcl
 GRT_VARS := GRT_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN \
   CAP_MARGIN NUM_THREADS \
   PARTITION_INSTANCES STATIC_PORTS
-DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS ECO_BUFFER_CELL ECO_ROUNDS ECO_CLOCK_SLEW ECO_LAST_SETUP_MARGIN
+DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS ECO_BUFFER_CELL ECO_ROUNDS ECO_CLOCK_SLEW ECO_LAST_SETUP_MARGIN \
+  PORT_CELLS PORT_DRIVER_CELLS PORT_FLOORS
 
 # ROUTED REPAIR
 # The routed database is repaired once more on its extracted wires, and only
@@ -182,7 +183,29 @@ cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	CORNERS=fast ECO_STEPS=hold LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
 	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_hold.log
+	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
+	$(OR_TCL) $(ECO_EXTRACT) 2>&1 | tee $(BUILD_DIR)/port_extract.log
+	CORNERS=slow LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" \
+	  $(OR_TCL) flow/rangiroa/port_window.tcl 2>&1 | tee $(BUILD_DIR)/port_window_slow.log
+	CORNERS=typ LIB_TYP="$(PLATFORM_LIBS_TYP) $(LEVEL_LIBS_TYP)" \
+	  $(OR_TCL) flow/rangiroa/port_window.tcl 2>&1 | tee $(BUILD_DIR)/port_window_typ.log
+	CORNERS=fast LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
+	  $(OR_TCL) flow/rangiroa/port_window.tcl 2>&1 | tee $(BUILD_DIR)/port_window_fast.log
+	CORNERS=fast ECO_STEPS=port LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
+	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_port.log
 endef
+
+# OUTPUT PORT WINDOW
+# A last round sizes the output ports' hold delay cells on the routed wires
+# (step "port" in hooks.tcl): each takes the candidate whose worst margin
+# over release 1.0's output port slack per corner (setup and hold, the floors
+# of release 1.1) is largest, together with the buffer in front of it where
+# that buffer drives the delay cell alone. The flow's timing reads these ports 0.015 to
+# 0.026 ns below sign-off (run r19).
+export PORT_CELLS := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+export PORT_DRIVER_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+export PORT_FLOORS := slow 3.310 1.134 typ 3.953 1.006 fast 4.213 1.064
+DRT_SCRIPTS := flow/rangiroa/port_window.tcl
 
 # LAYOUT
 # The kit's seal ring script takes the die's height as its width.

@@ -138,3 +138,76 @@ proc eco_clock {} {
   global_connect
   puts "eco: $buffered registers over the clock slew limit buffered"
 }
+
+# OUTPUT PORT WINDOW
+# Called by the routed repair as its step "port", after port_window.tcl has
+# timed each output port's hold delay cell with each candidate cell at the
+# slow, typical and fast corner, one session a corner. The placement-stage
+# hold repair at the slow corner reads the long net from the out_clk divider
+# to its pad with 0.6 ns of wire delay and 1.5 ns of slew, which routing
+# does not bear out (run r19: hold -0.4 ns at placement, +1.64 ns at
+# sign-off), and gives every output a dlygate4sd3_1 that costs 0.7 to 0.8 ns
+# of setup at the slow corner. Each delay cell, with the buffer in front of
+# it where that buffer drives it alone, takes the pair of candidates whose
+# worst margin over the floors PORT_FLOORS (setup and hold per corner) is
+# largest. On run r19's routed database this put all 18 outputs over
+# release 1.0's output port slack at each corner, in the flow's timing on
+# the rerouted wires (slow +3.315/+1.422, typical +4.002/+1.160, fast
+# +4.340/+1.086 ns; floors +3.310/+1.134, +3.953/+1.006, +4.213/+1.064).
+proc eco_port {} {
+  set floors [dict create]
+  foreach {corner setup hold} $::env(PORT_FLOORS) {
+    dict set floors $corner [list $setup $hold]
+  }
+  set margins [dict create]
+  foreach corner [dict keys $floors] {
+    lassign [dict get $floors $corner] setup_floor hold_floor
+    set file [open $::env(BUILD_DIR)/port_window_$corner.tsv]
+    foreach line [split [string trim [read $file]] "\n"] {
+      if {$line eq ""} {
+        continue
+      }
+      if {[llength [split $line "\t"]] != 7} {
+        error "port: unparsed line in port_window_$corner.tsv: $line"
+      }
+      lassign [split $line "\t"] cell port master driver driver_master setup hold
+      set margin [expr {min($setup - $setup_floor, $hold - $hold_floor)}]
+      set key [list $cell $master $driver $driver_master]
+      if {[dict exists $margins $key]} {
+        lassign [dict get $margins $key] worst seen
+        dict set margins $key [list [expr {min($worst, $margin)}] [concat $seen $corner]]
+      } else {
+        dict set margins $key [list $margin $corner]
+      }
+    }
+    close $file
+  }
+  set best [dict create]
+  dict for {key value} $margins {
+    lassign $key cell master driver driver_master
+    lassign $value margin seen
+    if {[llength $seen] != [dict size $floors]} {
+      error "port: $cell with $master timed at [join $seen {, }] only"
+    }
+    if {![dict exists $best $cell] || $margin > [lindex [dict get $best $cell] 1]} {
+      dict set best $cell [list $master $margin $driver $driver_master]
+    }
+  }
+  set swapped 0
+  dict for {cell choice} $best {
+    lassign $choice master margin driver driver_master
+    set current [get_property [get_lib_cells -of_objects [get_cells $cell]] name]
+    set driver_current [get_property [get_lib_cells -of_objects [get_cells $driver]] name]
+    puts "port: $cell $current -> $master, $driver $driver_current -> $driver_master,\
+      worst margin over the floors [format %+.3f $margin] ns"
+    if {$master ne $current} {
+      replace_cell [get_cells $cell] $master
+      incr swapped
+    }
+    if {$driver_master ne $driver_current} {
+      replace_cell [get_cells $driver] $driver_master
+      incr swapped
+    }
+  }
+  puts "port: [dict size $best] delay cells, $swapped cells changed"
+}
