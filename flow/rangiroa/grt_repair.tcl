@@ -19,6 +19,32 @@ if {[info commands ::channel_repair_timing] eq ""} {
   }
 }
 
+# CONGESTED REPAIR ROUTES
+# The repairs' own buffers are routed incrementally over the finished global
+# route. In the build from an empty folder at ba8c0b1 the 121 hold buffers of
+# the first repair left the chip's incremental route with congestion, and
+# OpenROAD stops there (GRT-0116), where run r19 with corr's earlier views
+# had routed. As in the routed repair, the incremental route and the antenna
+# repair's reroute here finish with congestion and leave those gcells to the
+# detailed router, whose violations still stop the flow; the congestion
+# report of the incremental route is kept.
+if {[info commands ::congested_global_route] eq ""} {
+  rename global_route ::congested_global_route
+  proc global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::congested_global_route {*}$args]
+  }
+  rename repair_antennas ::congested_repair_antennas
+  proc repair_antennas {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::congested_repair_antennas {*}$args]
+  }
+}
+
 source $::env(FLOW_DIR)/common/grt.tcl
 
 # SECOND ELECTRICAL REPAIR
