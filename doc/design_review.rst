@@ -188,7 +188,10 @@ review of its own, which gave P1 to P5.
        then the chip's tree against them, with boundary skew per corner and
        flat timing in every mode at both corners as a floor.
      - run r17 (``corr`` with all its changes, views per corner), run r18
-       (the chip against those views)
+       (the chip against those views); run r19's flat hold into ``corr``
+       (-0.115 ns against +0.031 ns with the view) came from a clock buffer
+       that the chip's repair put 1,650 um from ``corr``'s clock pin, fixed
+       in run r20; the chip with the fix has not reached sign-off yet
    * - P3
      - ``corr``'s worst path was the reset recovery, so its functional paths
        could lose 0.4 ns and still pass a floor of +0.513 ns.

@@ -136,9 +136,46 @@ worst VSS point in frame buffer 6, just above the keep-out.
 
 The analysis is static, with ideal sources at the six pads of each rail of
 the chip and at ``corr``'s TopMetal1 supply pins, and without the pads' own
-current. IOVDD and IOVSS feed no logic cell and are not analysed. Neither
-the chip's core nor ``corr`` holds decoupling cells, and dynamic drop has
-not been analysed.
+current. IOVDD and IOVSS feed no logic cell and are not analysed. Release
+1.0's cores hold no decoupling cells, and dynamic drop has not been
+analysed.
+
+Decoupling (release 1.1)
+------------------------
+
+Release 1.1's flow places the kit's decap cells in half of each run of free
+sites of both cores before detailed routing (the specification, section
+Power grid). The table sets their capacitance against the charge that each
+core draws from its supply in one ``clk`` cycle on the sustained workload,
+Q = P / (V x f) with the sign-off power P at the typical corner, V = 1.2 V
+and f = 133.125 MHz. The capacitance of a cell is its MOS gate capacitance
+from the kit's device models at 1.2 V, 35.5 fF for ``sg13g2_decap_8`` and
+17.9 fF for ``sg13g2_decap_4``.
+
+.. table:: Decoupling against the charge per cycle
+
+   ================================ ==================== ======================
+   figure                           ``corr`` (run r20)   chip core outside
+                                                         ``corr`` (run r19)
+   ================================ ==================== ======================
+   power on the workload            72.11 mW             43.06 mW
+   charge per cycle                 451 pC               270 pC
+   decap cells                      39,947               54,853
+   decap capacitance                1.164 nF             1.636 nF
+   droop, a whole cycle from decaps 0.39 V               0.16 V
+   share of a cycle within 60 mV    15.5%                36.4%
+   ================================ ==================== ======================
+
+The chip's power is sign-off's in run r19, whose chip layout is not signed
+off (electrical misses in frame buffer 1); its own part is the total
+(126.41 mW) less ``corr`` (72.11 mW) and the pad cells (11.24 mW). The
+decaps in each core carry the part of each cycle's charge that the edge of
+the clock draws faster than the grid and the pads refill it, up to the
+share in the table for a 5% droop. The estimate leaves out the capacitance
+of the cells that do not switch in a cycle, of the wells and of the grid,
+which add to the decaps, and the package's inductance, which the pads' own
+decoupling and the board must cover. Sign-off's drop is static; dynamic
+drop is not analysed.
 
 Clocks
 ======

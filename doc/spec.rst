@@ -807,6 +807,16 @@ sink. Release 1.1 sizes each tree from its sinks and the floorplan.
   stands outside the block's edge level with its clock pin: ``corr``'s
   clock pin is on its east edge, and in run r19 a buffer put at ``corr``'s
   origin drove 1,650 um of wire to it (0.78 ns of slew at the fast corner).
+- The output port's window: the placement-stage hold repair gives each
+  output whose hold it reads short a delay cell in front of its pad. At
+  the slow corner it reads the long net from the ``out_clk`` divider to its
+  pad with 0.6 ns of wire delay and 1.5 ns of slew, which routing does not
+  bear out, so in run r19 every output took a ``dlygate4sd3_1`` that cost
+  0.7 to 0.8 ns of setup. A last round of the routed repair times each such
+  cell, and the buffer in front of it where that buffer drives it alone,
+  with each candidate cell at each corner in a session of its own, and
+  keeps the pair whose worst margin over release 1.0's output port slack
+  (setup and hold per corner) is largest.
 
 Each reset gets a planned buffer tree on its existing net, built by the
 clock tree stage with no RTL change. The repair buffers below the reset's

@@ -397,8 +397,12 @@ On the layouts of run r19 (release 1.1's flow, chip not signed off) every
 own check passes but flat timing, which fails on hold into ``corr``'s inputs
 at the fast corner (-0.115 ns, 23 endpoints; sign-off with ``corr``'s fast
 view reads +0.031 ns on the same path) and on one setup path in frame
-buffer 1 (-0.021 ns); the run record gives the figures and the open
-questions.
+buffer 1 (-0.021 ns); the run record gives the figures. The cause of the
+hold gap was found in run r20: the chip's clock-slew round had put
+``corr``'s own clock buffer at ``corr``'s origin, 1,650 um from its clock
+pin, which then saw 0.78 ns of slew at the fast corner, far outside the
+slew at which ``corr``'s views are written. The round now places a block's
+buffer beside its clock pin.
 
 The SDC limits no clock-path slew, so there is no clock slew script of our
 own. The sign-off command's own clock slew figure stands.

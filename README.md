@@ -118,69 +118,66 @@ diodes at SRAM inputs with long nets and an antenna margin in the router
 Antenna protection). The frame buffer fence code is gone. `make
 clock-power` measures the clock network on sign-off's power run, and the
 clock report gives tree slews per mode and corner and the skew across the
-partition boundary.
+partition boundary. Release 1.1 is not stated: no `make signoff` has yet
+passed from an empty folder at one commit with these changes.
 
-Run r19 is the first `make signoff SIGNOFF_ARGS=--record` of these changes
-from an empty build folder, in a clean clone at commit a749d49. It built
-and signed off `corr` (recorded), and stopped in the chip's last routed
-repair round (GRT-0116 in its incremental global route). That round was
-finished by hand with the fix of commit 115264e, and the chip was taken to
-GDS by `make` and signed off in the same folder; so it is not a clean make
-result, and release 1.1 is not stated. Three faults found by the run are
-fixed since, none of them built through yet in one make run:
+Run r20 (commits b6a6d22 to e2357e0) fixed what run r19 found and what it
+found itself:
 
-- `corr`'s functional setup read +0.898 ns against release 1.1's floor of
-  +0.90 ns; its routed repair now sizes to a 1.0 ns margin (commit
-  a2bf149), and the same routed database repaired so reads +1.037 ns with
-  SIGNOFF PASS (r19, margin build).
-- The chip's routed repair stopped on a congested incremental global route
-  after a hold round; the route and the antenna repair now leave such
-  gcells to the detailed router (commit 115264e), and the round then
-  routed with 0 violations.
-- The chip's clock-slew round judged the 150 ps register clock slew at the
-  slow and fast corners, where release 1.1's `buf_2` leaves exceed it
-  widely, instead of the typical corner where the limit applies. It
-  buffered 239 registers and rerouted 1,141 nets, and in that round the
-  path through the net behind the worst electrical misses (frame buffer 1,
-  1,787 um between cells at most 295 um apart) went from at least +0.445
-  ns to -0.994 ns of setup. It now loads the typical corner alone (commit
-  d7018ca), where 4 registers read over the limit.
+- The chip's clock-slew round put `corr`'s own clock buffer at `corr`'s
+  origin, 1,650 um from its clock pin (0.78 ns of slew there at the fast
+  corner). That was the cause of r19's hold gap into `corr` between flat
+  timing and sign-off. A block's buffer now stands beside its clock pin.
+- The placement-stage hold repair gave all 18 outputs a delay cell from an
+  estimate of the `out_clk` pad net that routing does not bear out, which
+  cost the output port 0.7 to 0.8 ns of setup at the slow corner. A last
+  round of the routed repair now sizes each of these cells, and the buffer
+  in front of it, against release 1.0's output port slack at each corner.
+- The chip's global route stage now lets its incremental routes finish
+  with congestion, as the routed repair does, and the routed repair keeps
+  its hold margin at 0.08 ns (at 0.12 ns its first round did not converge).
+- The latest `clk` sink (9.2 ns at the slow corner in release 1.0 and r19)
+  is the `out_clk` divider, the one register on `clk`'s falling edge: the
+  half period (3.756 ns), the clock pad's falling edge (1.448 ns against
+  0.242 ns rising) and the same tree as the `out_div` divider.
+
+Run r20 was started three times in one folder as these fixes landed, so it
+is no clean make result. `corr` (built at b6a6d22, the same inputs as at
+e2357e0) is signed off, recorded and passes `--release`, with every
+release 1.1 floor of `corr` met. The chip's first routed repair round did
+not converge at the 0.12 ns margin; the chip was then finished by hand
+from the same routed database with the flow's scripts at 0.08 ns; its
+first two rounds routed clean, but its third did not converge either (565
+violations after ten iterations) and was stopped, so no chip of run r20
+reached sign-off. The chip figures below are still run r19's.
 
 | figure | release 1.0 (r16) | release 1.1 target | now | run |
 |---|---|---|---|---|
-| `corr` sign-off | PASS | PASS, `--record`, `--release` | PASS, recorded (r17 build c also with `--release`) | r19 |
-| `corr` power | 87.67 mW | | 72.11 mW | r19 |
-| `corr` clock network | 23.22 mW, 913 cells | at most 11.61 mW | 8.20 mW, 645 cells | r19 |
-| `corr` functional setup | +0.963 ns | at least +0.90 ns | +0.898 ns; +1.037 ns with the 1.0 ns repair margin | r19, r19 margin build |
-| `corr` reset recovery | +0.513 ns | at least +0.90 ns | +3.094 ns | r19 |
-| `corr` hold | +0.183 ns | at least +0.183 ns | +0.195 ns | r19 |
-| `corr` decaps | none | placed, DRC clean | 39,947 cells, 1.164 nF, DRC 0 | r19 |
-| chip sign-off | PASS | PASS, `--record`, `--release` | FAIL on electrical only (DRC 0, LVS, gate simulation, mutants, IR pass); not signed off | r19 |
+| `corr` sign-off | PASS | PASS, `--record`, `--release` | PASS, recorded, and PASS with `--release` | r20 |
+| `corr` power | 87.67 mW | | 72.11 mW | r20 |
+| `corr` clock network | 23.22 mW, 913 cells | at most 11.61 mW | 8.20 mW, 645 cells (registers' clock pins 16.86 mW, hold cells 2,082, 1.09 mW) | r20 |
+| `corr` functional setup | +0.963 ns | at least +0.90 ns | +1.037 ns | r20 |
+| `corr` reset recovery | +0.513 ns | at least +0.90 ns | +3.090 ns | r20 |
+| `corr` hold | +0.183 ns | at least +0.183 ns | +0.195 ns | r20 |
+| `corr` decaps | none | placed, DRC clean | 39,947 cells, 1.164 nF, DRC 0 | r20 |
+| chip sign-off | PASS | PASS, `--record`, `--release` | FAIL on electrical only (DRC 0, LVS, gate simulation, mutants, IR pass); not signed off; no chip of run r20 reached sign-off | r19 |
 | chip power (with `corr`) | 166.06 mW | at most 140 mW | 126.41 mW (chip's own 54.30 mW) | r19 |
 | chip clock network | 35.75 mW, 2,222 cells | at most 17.87 mW | 11.86 mW, 1,613 cells (239 of them from the faulty clock round) | r19 |
-| chip setup, hold | +0.279, +0.083 ns | at least those | +0.015 ns (frame buffer 1, on that net), +0.031 ns (fast, at `corr`'s inputs); output port setup below release 1.0's at every corner (slow +2.868 against +3.310 ns), hold above | r19 |
+| chip setup, hold | +0.279, +0.083 ns | at least those | +0.015 ns (frame buffer 1, on the detour of the clock round), +0.031 ns (fast, at `corr`'s inputs, behind the misplaced clock buffer); output port setup below release 1.0's at every corner (slow +2.868 against +3.310 ns), hold above; on r19's routed database the new output port round reads +3.315 / +1.422, +4.002 / +1.160, +4.340 / +1.086 ns in the flow's timing | r19 |
 | chip decaps, SRAM diodes | none | placed, DRC clean | 54,853 cells (1.636 nF), 1,116 SRAM and 145 partition diodes, DRC 0; strict antenna reading: no gate over the limit (release 1.0: 9 inputs at 200.2 to 236.3) | r19 |
-| `make signoff` from a clean checkout | passes | passes | r19 stopped in the chip's last repair round; not run since the fixes | r19 |
+| `make signoff` from a clean checkout | passes | passes | not yet run at e2357e0 or later (r19 and r20 were each finished or restarted by hand) | r20 |
 
-Also open, with no fix yet: the chip's hold at `corr`'s inputs (+0.031 ns
-at sign-off where the hold round read +0.081 ns, and -0.115 ns on 23
-endpoints in flat timing at the fast corner, 0.146 ns under sign-off's
-figure on the same path, 0.039 ns of it from the kit's newer Liberty and
-the rest between `corr`'s fast view and its netlist in the chip's context;
-release 1.0's flat hold was +0.072 ns), flat
-setup -0.021 ns on the frame buffer 1 detour, output port setup below
-release 1.0's at every corner (the window is as wide as before but has
-moved towards hold with `out_clk`'s divider on `out_div`'s leaf), and the
-four latest `clk` sinks (9.2 ns at the slow corner), not yet traced.
-
-Open for release 1.1: one `make signoff` from an empty build folder at a
-commit with the three fixes, both sign-offs with `--record` and
-`--release`, the own checks and antenna probes on its layouts, the views,
-the integration notes (decoupling against the charge drawn per cycle, the
-new insertion delays and port slack), release notes 1.1 and the README
-table against release 1.0. The hand-off documents describe release
-1.0.1's layouts; the specification already describes the release 1.1
-trees, decoupling and antenna protection.
+Open for release 1.1: the chip's routed repair rounds stall where their
+rerouted nets reach the SRAMs' Metal4 supply pins (frame buffers 4 and 5
+in the first round at 0.12 ns, 0 and 1 in the third at 0.08 ns; 548 of
+the 614 violations reported against VDD or VSS); the fix is not yet made
+(run record r20). Then one `make signoff SIGNOFF_ARGS=--record` from an
+empty build folder at one commit, and `--release` at both levels on its
+layouts; the chip's slack floors, output port window and flat timing on
+that layout; the own checks and antenna probes on it; the views; the
+integration notes' figures for the new layouts (the decoupling estimate
+is in, `corr` from run r20 and the chip from run r19); release notes 1.1.
+The hand-off documents describe release 1.0.1's layouts.
 
 ## Tools
 
