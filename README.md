@@ -49,8 +49,9 @@ longer in the flow (the specification's floorplan section gives why).
 `corr`: SIGNOFF PASS, recorded with `--record` (setup +0.513 ns, hold
 +0.183 ns, run r16), and a `--release` run on the same layout passes too
 (runs r15 and r16). `runs/signoff.csv` now holds `corr`'s release 1.1
-figures of run r17 (below); release 1.0's are in its history at commit
-6248c1a.
+figures of run r20 (below), written by that run's `--record` and read by
+its passing `--release` run; release 1.0's are in its history at commit
+6248c1a. Its chip rows are still release 1.0's.
 
 The chip `rangiroa`: SIGNOFF PASS, recorded with `--record` (setup +0.279
 ns, hold +0.083 ns, DRC 0, LVS pass, IR 1.620% on VDD, run r16), and a
