@@ -81,10 +81,16 @@ at x 1,800 to 2,100 um and y 400 to 700 um, over the SRAMs of frame
 buffers 0 and 1, on nets of those frame buffers and on new repair nets. In
 both stalled rounds the repair's rerouted nets were taken over an SRAM's
 Metal4 supply pins, which the router can only leave by detours through
-full channels. The fix, not yet made, is to keep the routed repair's nets
-off Metal4 over the SRAMs (a routing blockage there in the repair
-sessions, or repair buffers kept out of the SRAM pin channels), and to
-judge it on this database before the next make run.
+full channels. Those nets were rerouted because the legalization after
+the repair shifted neighbouring cells in the full SRAM pin channels, and
+every net on a moved cell loses its wires: 291 nets for 11 new cells.
+
+Fix (commit after 8fcb27e, ``eco.tcl``): the routed repair locks every cell
+that its steps left unchanged while it legalizes the new and resized ones.
+The same third-round input, rerouted with it (14 threads, a test folder):
+32,435 cells held, 51 nets rerouted in place of 291, violations 544, 19,
+12, 1, 1, 0 by the 5th iteration, one antenna round, 0 violations, about
+10 minutes. The fix is not yet built through a whole chip.
 
 Causes and fixes
 ----------------
@@ -179,7 +185,8 @@ Not a release
 -------------
 
 ``corr`` is signed off and passes ``--release`` with every release 1.1
-floor of its own met. The chip has no layout of this run's flow, and the
-routed repair's rounds stall over the SRAMs' Metal4 supply pins (above).
-Release 1.1 needs that fixed, then one ``make signoff`` from an empty
-folder at one commit.
+floor of its own met. The chip has no layout of this run's flow; the
+routed repair's stall over the SRAMs' Metal4 supply pins has a fix that
+routed the stalled round clean (above) but has not been built through.
+Release 1.1 needs one ``make signoff`` from an empty folder at one commit
+with it.

@@ -176,7 +176,27 @@ proc eco_hold {} {
 foreach step $::env(ECO_STEPS) {
   eco_$step
 }
+
+# LEGALIZATION
+# Only new and changed cells move. Every cell that the steps left as it was
+# is locked while the new ones are legalized, so that neighbours in a full
+# channel keep their places and their nets their wires: in run r20 the
+# chip's rounds rerouted 285 to 1,004 nets for 11 to 120 new cells, and two
+# of them stalled where those nets crossed the SRAMs' Metal4 supply pins.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $locked] unchanged cells held in place during legalization"
 set touched 0
 set changed [dict create]
 foreach inst [$block getInsts] {

@@ -168,11 +168,15 @@ reached sign-off. The chip figures below are still run r19's.
 | chip decaps, SRAM diodes | none | placed, DRC clean | 54,853 cells (1.636 nF), 1,116 SRAM and 145 partition diodes, DRC 0; strict antenna reading: no gate over the limit (release 1.0: 9 inputs at 200.2 to 236.3) | r19 |
 | `make signoff` from a clean checkout | passes | passes | not yet run at e2357e0 or later (r19 and r20 were each finished or restarted by hand) | r20 |
 
-Open for release 1.1: the chip's routed repair rounds stall where their
+Open for release 1.1: the chip's routed repair rounds stalled where their
 rerouted nets reach the SRAMs' Metal4 supply pins (frame buffers 4 and 5
 in the first round at 0.12 ns, 0 and 1 in the third at 0.08 ns; 548 of
-the 614 violations reported against VDD or VSS); the fix is not yet made
-(run record r20). Then one `make signoff SIGNOFF_ARGS=--record` from an
+the 614 violations reported against VDD or VSS), because legalization
+moved neighbouring cells and their nets lost their wires. The routed
+repair now holds unchanged cells in place; on the stalled third round's
+input that rerouted 51 nets in place of 291 and routed clean in 5
+iterations, but it has not been built through a chip (run record r20).
+Then one `make signoff SIGNOFF_ARGS=--record` from an
 empty build folder at one commit, and `--release` at both levels on its
 layouts; the chip's slack floors, output port window and flat timing on
 that layout; the own checks and antenna probes on it; the views; the
