@@ -85,12 +85,14 @@ full channels. Those nets were rerouted because the legalization after
 the repair shifted neighbouring cells in the full SRAM pin channels, and
 every net on a moved cell loses its wires: 291 nets for 11 new cells.
 
-Fix (commit after 8fcb27e, ``eco.tcl``): the routed repair locks every cell
+Fix (commit a49c75d, ``eco.tcl``): the routed repair locks every cell
 that its steps left unchanged while it legalizes the new and resized ones.
 The same third-round input, rerouted with it (14 threads, a test folder):
 32,435 cells held, 51 nets rerouted in place of 291, violations 544, 19,
 12, 1, 1, 0 by the 5th iteration, one antenna round, 0 violations, about
-10 minutes. The fix is not yet built through a whole chip.
+10 minutes. The fix is not yet built through a whole chip. It applies to
+``corr``'s routed repair as well, whose signed-off layout above was built
+without it.
 
 Causes and fixes
 ----------------

@@ -176,7 +176,8 @@ moved neighbouring cells and their nets lost their wires. The routed
 repair now holds unchanged cells in place; on the stalled third round's
 input that rerouted 51 nets in place of 291 and routed clean in 5
 iterations, but it has not been built through a chip (run record r20).
-Then one `make signoff SIGNOFF_ARGS=--record` from an
+It changes `corr`'s routed repair too, so `corr` is built again by the next
+run and needs its sign-off again. Then one `make signoff SIGNOFF_ARGS=--record` from an
 empty build folder at one commit, and `--release` at both levels on its
 layouts; the chip's slack floors, output port window and flat timing on
 that layout; the own checks and antenna probes on it; the views; the
