@@ -183,11 +183,56 @@ foreach step $::env(ECO_STEPS) {
 # channel keep their places and their nets their wires: in run r20 the
 # chip's rounds rerouted 285 to 1,004 nets for 11 to 120 new cells, and two
 # of them stalled where those nets crossed the SRAMs' Metal4 supply pins.
+#
+# A changed cell that the floorplan fixed (an SRAM pin register) keeps its
+# place, so an unchanged neighbour that it now overlaps stays free to move:
+# in run r21's first chip round ten port registers took sdfrbpq_2 and,
+# fixed beside held neighbours, legalization left them overlapping (DPL-0033).
+# A changed fixed cell that overlaps another fixed cell moves itself.
+proc overlaps {a b} {
+  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+set fixed_changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]
+      && !([dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst])} {
+    dict lappend fixed_changed [[$inst getBBox] yMin] $inst
+  }
+}
+set freed 0
+set released 0
+set refix {}
+foreach inst [$block getInsts] {
+  set status [$inst getPlacementStatus]
+  if {$status ne "PLACED" && $status ne "FIRM"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![dict exists $fixed_changed [$box yMin]]} {
+    continue
+  }
+  foreach other [dict get $fixed_changed [$box yMin]] {
+    if {$other eq $inst || ![overlaps $box [$other getBBox]]} {
+      continue
+    }
+    if {$status eq "PLACED"} {
+      dict set free_cells [$inst getName] 1
+      incr freed
+    } elseif {[$other getPlacementStatus] eq "FIRM"} {
+      $other setPlacementStatus PLACED
+      lappend refix $other
+      incr released
+    }
+  }
+}
+puts "eco: [dict size $fixed_changed] rows with changed fixed cells, $freed overlapping neighbours left free, $released fixed cells released"
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [cell_state $inst]} {
+      && [dict get $cells_before $name] eq [cell_state $inst]
+      && !([info exists free_cells] && [dict exists $free_cells $name])} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -195,6 +240,9 @@ foreach inst [$block getInsts] {
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $refix {
+  $inst setPlacementStatus FIRM
 }
 puts "eco: [llength $locked] unchanged cells held in place during legalization"
 set touched 0
