@@ -137,7 +137,7 @@ GRT_HOOK := flow/rangiroa/grt_repair.tcl
 GRT_VARS := GRT_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN \
   CAP_MARGIN NUM_THREADS \
   PARTITION_INSTANCES STATIC_PORTS
-DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS ECO_BUFFER_CELL ECO_ROUNDS ECO_CLOCK_SLEW ECO_LAST_SETUP_MARGIN \
+DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS ECO_BUFFER_CELL ECO_ROUNDS ECO_CLOCK_SLEW ECO_LAST_SETUP_MARGIN ECO_SETUP_BUFFER_DELAY \
   PORT_CELLS PORT_DRIVER_CELLS PORT_FLOORS
 
 # ROUTED REPAIR
@@ -165,7 +165,9 @@ export ECO_ELECTRICAL_MARGIN := 0.05        # of a pin's slew or capacitance lim
 # Three last rounds follow. Registers whose clock pin is over the clock slew
 # limit at the typical corner, where the limit applies, get a clock buffer of
 # their own (step "clock").
-# Setup is then sized to 0.25 ns of margin on sign-off's Liberty, because the
+# Setup is then sized to 0.25 ns of margin on sign-off's Liberty, after a
+# buffer behind each single-size gate that is slow on a path under it (step
+# "setup_buffer", from run r22's worst path), because the
 # kit's newer Liberty, which flat timing and the SRAM slack check read, gave
 # frame buffer 0's BIST compare path 0.09 ns less in run r13 (-0.058 ns).
 # Last, hold is repaired with the fast corner alone, because the paths into
@@ -174,13 +176,14 @@ export ECO_ELECTRICAL_MARGIN := 0.05        # of a pin's slew or capacitance lim
 # three rounds that loaded both corners.
 export ECO_CLOCK_SLEW := 0.15               # ns, the clock slew limit
 export ECO_LAST_SETUP_MARGIN := 0.25
+export ECO_SETUP_BUFFER_DELAY := 0.8        # ns, a single-size gate's stage on a path under the margin
 define ECO_FINISH
 cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	CORNERS=typ ECO_STEPS=clock LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" \
 	  LIB_TYP="$(PLATFORM_LIBS_TYP) $(LEVEL_LIBS_TYP)" LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
 	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_clock.log
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
-	CORNERS="$(REPAIR_CORNERS)" ECO_STEPS=setup ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN) \
+	CORNERS="$(REPAIR_CORNERS)" ECO_STEPS="setup_buffer setup" ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN) \
 	  LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" LIB_TYP="$(PLATFORM_LIBS_TYP) $(LEVEL_LIBS_TYP)" \
 	  LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_setup.log
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb

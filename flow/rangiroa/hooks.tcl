@@ -24,10 +24,82 @@ if {[info commands ::legalize_detailed_placement] eq ""} {
 # still over or near a slew or capacitance limit on the extracted wires, mostly a
 # frame buffer's a22oi_1 read mux, which the kit has in one size only, gets
 # a buffer beside it that takes all its loads.
+#
+# A buffer beside a driver as strong as the repair buffer gains nothing: the
+# slew that remains is the wire's. In run r22 a buf_16 drove three of frame
+# buffer 0's SRAM data inputs along 630 um of the macro's edge, and they read
+# 0.79 to 0.87 ns against 0.595 ns at the slow corner (frame buffer 5's
+# A_DIN[52] 0.92 ns, 420 um from its buf_16). Such a driver's load pins that
+# are over or near the slew limit each get a buffer of their own beside the
+# pin, driven from the long net.
+proc slew_pins {} {
+  set margin [expr {[info exists ::env(ECO_ELECTRICAL_MARGIN)] ? $::env(ECO_ELECTRICAL_MARGIN) : 0}]
+  set pins [dict create]
+  sta::with_output_to_variable text "report_check_types -max_slew -max_count 20000 -digits 4"
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+/\S+)\s+(\S+)\s+(\S+)\s+(\S+) \((VIOLATED|MET)\)} $line -> name limit value slack]
+        && $slack < $margin * $limit} {
+      dict set pins $name 1
+    }
+  }
+  return $pins
+}
+
+proc buffer_load {block master iterm index_var} {
+  upvar 1 $index_var index
+  while {[$block findInst eco_buffer_$index] ne "NULL" || [$block findNet eco_buffer_net_$index] ne "NULL"} {
+    incr index
+  }
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master eco_buffer_$index]
+  set buffered_net [odb::dbNet_create $block eco_buffer_net_$index]
+  $iterm disconnect
+  $iterm connect $buffered_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered_net
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# insert_buffer stops in its naming inside the frame buffers' modules
+# (signal 11), so the buffer and its net are made in the database. The
+# buffer stands beside the driver and takes all its loads.
+proc buffer_driver {block master inst output index_var} {
+  upvar 1 $index_var index
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    return 0
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $loads]} {
+    return 0
+  }
+  while {[$block findInst eco_buffer_$index] ne "NULL" || [$block findNet eco_buffer_net_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $master eco_buffer_$index]
+  set buffered_net [odb::dbNet_create $block eco_buffer_net_$index]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered_net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
 proc eco_buffer {} {
   set block [ord::get_db_block]
   set drivers [electrical_drivers]
+  set over [slew_pins]
   set buffered 0
+  set pin_buffers 0
   set index 0
   set master [[ord::get_db] findMaster $::env(ECO_BUFFER_CELL)]
   foreach name $drivers {
@@ -38,39 +110,71 @@ proc eco_buffer {} {
       continue
     }
 
-    # A buffer or inverter as strong as the repair buffer gains nothing
     if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind drive] && $drive >= 4} {
+      set net [[$inst findITerm [get_property $driver lib_pin_name]] getNet]
+      if {[$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin_name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[dict exists $over $pin_name]} {
+          buffer_load $block $master $iterm index
+          incr pin_buffers
+        }
+      }
       continue
     }
-    set output [$inst findITerm [get_property $driver lib_pin_name]]
-    set net [$output getNet]
-    if {[$net getSigType] eq "CLOCK"} {
-      continue
+    if {[buffer_driver $block $master $inst [$inst findITerm [get_property $driver lib_pin_name]] index]} {
+      incr buffered
     }
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {![llength $loads]} {
-      continue
-    }
-
-    # insert_buffer stops in its naming inside the frame buffers' modules
-    # (signal 11), so the buffer and its net are made in the database.
-    while {[$block findInst eco_buffer_$index] ne "NULL" || [$block findNet eco_buffer_net_$index] ne "NULL"} {
-      incr index
-    }
-    set buffer [odb::dbInst_create $block $master eco_buffer_$index]
-    set buffered_net [odb::dbNet_create $block eco_buffer_net_$index]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $buffered_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $buffered_net
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    incr buffered
   }
   global_connect
-  puts "eco: [llength $drivers] drivers still over or near a slew or capacitance limit, $buffered buffered"
+  puts "eco: [llength $drivers] drivers still over or near a slew or capacitance limit, $buffered buffered, $pin_buffers load pins buffered"
+}
+
+# SETUP BUFFERS
+# Called by the routed repair as its step "setup_buffer". The setup repair
+# only sizes (ECO_SETUP_SEQUENCE), and the kit has some gates in one size
+# only. On each path under the setup margin, such a gate whose stage takes
+# more than ECO_SETUP_BUFFER_DELAY gets a buffer beside it that takes all
+# its loads. In run r22 the chip's worst path (+0.197 ns at sign-off
+# against the floor +0.279) ended in an a221oi_1 and an a22oi_1 driving 85
+# and 125 fF in 1.12 and 1.84 ns.
+proc eco_setup_buffer {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ECO_BUFFER_CELL)]
+  set margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne "" ? $::env(ECO_SETUP_MARGIN) : $::env(SETUP_MARGIN)}]
+  set buffered [dict create]
+  set index 0
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
+  foreach path_end $paths {
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"
+          && $arrival - $previous > $::env(ECO_SETUP_BUFFER_DELAY)} {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst ne "NULL" && ![dict exists $buffered $name]
+            && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]
+            && ![string match clkbuf* $name]
+            && [stronger_master [$inst getMaster]] eq ""
+            && ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+          if {[buffer_driver $block $master $inst [$inst findITerm [get_property $pin lib_pin_name]] index]} {
+            dict set buffered $name 1
+            puts "eco: [get_full_name $pin] ([[$inst getMaster] getName]) takes [format %.3f [expr {$arrival - $previous}]] ns on a path at [format %.3f [get_property $path_end slack]] ns, buffered"
+          }
+        }
+      }
+      set previous $arrival
+    }
+  }
+  global_connect
+  puts "eco: [llength $paths] paths under [format %.3f $margin] ns, [dict size $buffered] single-size gates buffered"
 }
 
 # CLOCK PIN SLEW
