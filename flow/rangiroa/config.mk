@@ -137,7 +137,7 @@ GRT_HOOK := flow/rangiroa/grt_repair.tcl
 GRT_VARS := GRT_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN \
   CAP_MARGIN NUM_THREADS \
   PARTITION_INSTANCES STATIC_PORTS
-DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS ECO_BUFFER_CELL ECO_ROUNDS ECO_CLOCK_SLEW ECO_LAST_SETUP_MARGIN ECO_SETUP_BUFFER_DELAY \
+DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS ECO_BUFFER_CELL ECO_ROUNDS ECO_CLOCK_SLEW ECO_LAST_SETUP_MARGIN ECO_SETUP_BUFFER_DELAY ECO_LAST_HOLD_MARGIN \
   PORT_CELLS PORT_DRIVER_CELLS PORT_FLOORS
 
 # ROUTED REPAIR
@@ -177,6 +177,10 @@ export ECO_ELECTRICAL_MARGIN := 0.05        # of a pin's slew or capacitance lim
 export ECO_CLOCK_SLEW := 0.15               # ns, the clock slew limit
 export ECO_LAST_SETUP_MARGIN := 0.25
 export ECO_SETUP_BUFFER_DELAY := 0.8        # ns, a single-size gate's stage on a path under the margin
+# The last hold round repairs to 0.09 ns. At the rounds' 0.08 ns, run r22's
+# chip read +0.081 ns at sign-off (removal at frame streamer out_data[10] at
+# the fast corner, the flow's figure to 0.1 ps), under the floor of +0.083.
+export ECO_LAST_HOLD_MARGIN := 0.09
 define ECO_FINISH
 cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	CORNERS=typ ECO_STEPS=clock LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" \
@@ -187,7 +191,7 @@ cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	  LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" LIB_TYP="$(PLATFORM_LIBS_TYP) $(LEVEL_LIBS_TYP)" \
 	  LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_setup.log
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
-	CORNERS=fast ECO_STEPS=hold LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
+	CORNERS=fast ECO_STEPS=hold ECO_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN) LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
 	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_hold.log
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	$(OR_TCL) $(ECO_EXTRACT) 2>&1 | tee $(BUILD_DIR)/port_extract.log
