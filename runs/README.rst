@@ -52,8 +52,10 @@ fill. A record of each row is in the file that the first column names.
    r19-release-1.1-build          rangiroa sign-off   +0.015   0.00      +0.031    0          0           711,713
    r20-release-1.1-build          corr     sign-off   +1.037   0.00      +0.195    0          0           569,206
    r20-release-1.1-build (chip)   rangiroa routed rp. stopped  n/a       n/a       0          614 router  not recorded
-   r21-clean-make                 corr     sign-off   +1.039   0.00      +0.195    0          0           569,160
+   r21-clean-make                 corr     sign-off   +1.039   0.00      +0.195    0          0           569,156
    r21-clean-make (chip)          rangiroa routed rp. stopped  n/a       n/a       0          DPL-0033    not recorded
+   r22-clean-make                 corr     sign-off   +1.039   0.00      +0.195    0          0           569,156
+   r22-clean-make                 rangiroa sign-off   +0.197   0.00      +0.081    0          0           708,681
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has

@@ -29,7 +29,7 @@ own output folder, passed::
    SIGNOFF PASS corr: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release)
 
 ``corr``'s figures: setup +1.039 ns, hold +0.195 ns (``hold_slack_ns``
-0.19526), recovery +3.088 ns, power 72.104 mW, cell area 569,160 um²,
+0.19526), recovery +3.088 ns, power 72.104 mW, cell area 569,156 um²,
 wire length 1,905,000 um, 39,578 timed endpoints. Worst slack per mode and
 corner (``scripts/slack_table.py``; bist gives func's figures)::
 

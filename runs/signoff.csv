@@ -1,18 +1,18 @@
 name,figure,value
 corr,bench_corr_cycles_per_period,200
 corr,bench_corr_latency_cycles,36
-corr,cell_area_um2,569206
+corr,cell_area_um2,569156
 corr,core_area_um2,1.93979e+06
 corr,die_area_um2,2.0012e+06
 corr,excepted_endpoints,0
 corr,exceptions,3
-corr,hold_slack_ns,0.194821
+corr,hold_slack_ns,0.195258
 corr,period_ns,7.5117
-corr,power_mw,72.1072
-corr,setup_slack_ns,1.0373
+corr,power_mw,72.1039
+corr,setup_slack_ns,1.03905
 corr,synth_cells,39225
 corr,timed_endpoints,39578
-corr,wire_length_um,1.90534e+06
+corr,wire_length_um,1.90495e+06
 rangiroa,bench_bist_cycles,10267
 rangiroa,bench_sample_period_cycles,213.01
 rangiroa,bench_workload_from_ns,78144

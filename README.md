@@ -49,7 +49,7 @@ longer in the flow (the specification's floorplan section gives why).
 `corr`: SIGNOFF PASS, recorded with `--record` (setup +0.513 ns, hold
 +0.183 ns, run r16), and a `--release` run on the same layout passes too
 (runs r15 and r16). `runs/signoff.csv` now holds `corr`'s release 1.1
-figures of run r20 (below), written by that run's `--record` and read by
+figures of run r22 (below), written by that run's `--record` and read by
 its passing `--release` run; release 1.0's are in its history at commit
 6248c1a. Its chip rows are still release 1.0's.
 
@@ -122,68 +122,57 @@ clock report gives tree slews per mode and corner and the skew across the
 partition boundary. Release 1.1 is not stated: no `make signoff` has yet
 passed from an empty folder at one commit with these changes.
 
-Run r20 (commits b6a6d22 to e2357e0) fixed what run r19 found and what it
-found itself:
+Run r22 is the latest `make signoff`: once, without restarts, from an empty
+build folder in a clean clone at commit 91a97c7 (4 h 07 min). `corr` is
+signed off, recorded and passes `--release`, with every release 1.1 floor
+of `corr` met. The chip went through every stage and every own check
+passed, but its sign-off failed on electrical: four SRAM data inputs in
+frame buffers 0 and 5 at 0.79 to 0.92 ns of slew against 0.595 ns (slow),
+at the ends of `buf_16` nets 420 to 630 um long, which the routed repair
+skipped as already strong. The chip also misses two floors: setup +0.197
+ns against +0.279 (one path, ending in two gates that the kit has in one
+size only) and hold +0.081 ns against +0.083 (a removal check at the fast
+corner; the last hold round repairs to 0.08 ns). Flat timing passes its
+check (no negative slack) but is under the flat floors: setup +0.101,
+hold +0.033 ns against +0.173 and +0.072, on the same two paths read with
+the kit's Liberty. Power, clock network power, output ports, IR, pad
+current and antenna targets are met on this layout.
 
-- The chip's clock-slew round put `corr`'s own clock buffer at `corr`'s
-  origin, 1,650 um from its clock pin (0.78 ns of slew there at the fast
-  corner). That was the cause of r19's hold gap into `corr` between flat
-  timing and sign-off. A block's buffer now stands beside its clock pin.
-- The placement-stage hold repair gave all 18 outputs a delay cell from an
-  estimate of the `out_clk` pad net that routing does not bear out, which
-  cost the output port 0.7 to 0.8 ns of setup at the slow corner. A last
-  round of the routed repair now sizes each of these cells, and the buffer
-  in front of it, against release 1.0's output port slack at each corner.
-- The chip's global route stage now lets its incremental routes finish
-  with congestion, as the routed repair does, and the routed repair keeps
-  its hold margin at 0.08 ns (at 0.12 ns its first round did not converge).
-- The latest `clk` sink (9.2 ns at the slow corner in release 1.0 and r19)
-  is the `out_clk` divider, the one register on `clk`'s falling edge: the
-  half period (3.756 ns), the clock pad's falling edge (1.448 ns against
-  0.242 ns rising) and the same tree as the `out_div` divider.
-
-Run r20 was started three times in one folder as these fixes landed, so it
-is no clean make result. `corr` (built at b6a6d22, the same inputs as at
-e2357e0) is signed off, recorded and passes `--release`, with every
-release 1.1 floor of `corr` met. The chip's first routed repair round did
-not converge at the 0.12 ns margin; the chip was then finished by hand
-from the same routed database with the flow's scripts at 0.08 ns; its
-first two rounds routed clean, but its third did not converge either (565
-violations after ten iterations) and was stopped, so no chip of run r20
-reached sign-off. The chip figures below are still run r19's.
+Commits 2612ed9 and ab45477 add the fixes: a buffer beside each load pin
+of a strong driver that is over the slew limit, a buffer behind each slow
+single-size gate on a path under the setup margin, and 0.09 ns for the
+last hold round. R23_RESULT
 
 | figure | release 1.0 (r16) | release 1.1 target | now | run |
 |---|---|---|---|---|
-| `corr` sign-off | PASS | PASS, `--record`, `--release` | PASS, recorded, and PASS with `--release` | r20 |
-| `corr` power | 87.67 mW | | 72.11 mW | r20 |
-| `corr` clock network | 23.22 mW, 913 cells | at most 11.61 mW | 8.20 mW, 645 cells (registers' clock pins 16.86 mW, hold cells 2,082, 1.09 mW) | r20 |
-| `corr` functional setup | +0.963 ns | at least +0.90 ns | +1.037 ns | r20 |
-| `corr` reset recovery | +0.513 ns | at least +0.90 ns | +3.090 ns | r20 |
-| `corr` hold | +0.183 ns | at least +0.183 ns | +0.195 ns | r20 |
-| `corr` decaps | none | placed, DRC clean | 39,947 cells, 1.164 nF, DRC 0 | r20 |
-| chip sign-off | PASS | PASS, `--record`, `--release` | FAIL on electrical only (DRC 0, LVS, gate simulation, mutants, IR pass); not signed off; no chip of run r20 reached sign-off | r19 |
-| chip power (with `corr`) | 166.06 mW | at most 140 mW | 126.41 mW (chip's own 54.30 mW) | r19 |
-| chip clock network | 35.75 mW, 2,222 cells | at most 17.87 mW | 11.86 mW, 1,613 cells (239 of them from the faulty clock round) | r19 |
-| chip setup, hold | +0.279, +0.083 ns | at least those | +0.015 ns (frame buffer 1, on the detour of the clock round), +0.031 ns (fast, at `corr`'s inputs, behind the misplaced clock buffer); output port setup below release 1.0's at every corner (slow +2.868 against +3.310 ns), hold above; on r19's routed database the new output port round reads +3.315 / +1.422, +4.002 / +1.160, +4.340 / +1.086 ns in the flow's timing | r19 |
-| chip decaps, SRAM diodes | none | placed, DRC clean | 54,853 cells (1.636 nF), 1,116 SRAM and 145 partition diodes, DRC 0; strict antenna reading: no gate over the limit (release 1.0: 9 inputs at 200.2 to 236.3) | r19 |
-| `make signoff` from a clean checkout | passes | passes | not yet run at e2357e0 or later (r19 and r20 were each finished or restarted by hand) | r20 |
+| `corr` sign-off | PASS | PASS, `--record`, `--release` | PASS, recorded, and PASS with `--release` | r22 |
+| `corr` power | 87.67 mW | | 72.10 mW | r22 |
+| `corr` clock network | 23.22 mW, 913 cells | at most 11.61 mW | 8.20 mW, 645 cells (registers' clock pins 16.86 mW, hold cells 2,079, 1.09 mW) | r22 |
+| `corr` functional setup | +0.963 ns | at least +0.90 ns | +1.039 ns | r22 |
+| `corr` reset recovery | +0.513 ns | at least +0.90 ns | +3.088 ns | r22 |
+| `corr` hold | +0.183 ns | at least +0.183 ns | +0.195 ns | r22 |
+| `corr` decaps, diodes | none | placed, DRC clean | 39,947 cells (1.164 nF), 613 SRAM diodes, DRC 0 | r22 |
+| chip sign-off | PASS | PASS, `--record`, `--release` | FAIL on electrical only (4 SRAM data pins' slew); DRC 0, LVS, gate simulation, mutants, IR pass | r22 |
+| chip power (with `corr`) | 166.06 mW | at most 140 mW | 125.59 mW (chip's own 53.49 mW) | r22 |
+| chip clock network | 35.75 mW, 2,222 cells | at most 17.87 mW | 11.09 mW, 1,396 cells (registers' clock pins 20.47 mW, hold cells 1,944, 0.47 mW) | r22 |
+| chip setup, hold | +0.279, +0.083 ns | at least those | +0.197 ns, +0.081 ns (missed; see above) | r22 |
+| output port setup / hold | slow +3.310 / +1.134, typ +3.953 / +1.006, fast +4.213 / +1.064 ns | at least those | slow +3.326 / +1.379, typ +4.010 / +1.134, fast +4.331 / +1.067 ns | r22 |
+| flat timing | +0.173, +0.072 ns | at least those | +0.101, +0.033 ns (missed; no negative slack) | r22 |
+| `clk` insertion delay, slow p1 to p99 | 3.266 to 4.367 ns | | 2.721 to 3.619 ns | r22 |
+| static IR, VDD (chip + `corr`) | 1.620% + 0.048% | 3% | 1.244% + 0.043% | r22 |
+| worst supply pad | 49.4% of its limit | within the limit | 37.0% | r22 |
+| chip decaps, SRAM diodes | none | placed, DRC clean | 54,847 cells (1.637 nF), 1,119 SRAM and 145 partition diodes, DRC 0 | r22 |
+| strict antenna reading | 9 inputs at 200.2 to 236.3 | none over 200 | none over the limit | r22 |
+| `make signoff` from a clean checkout | passes | passes | ran through at 91a97c7, failed on the chip's sign-off | r22 |
 
-Open for release 1.1: the chip's routed repair rounds stalled where their
-rerouted nets reach the SRAMs' Metal4 supply pins (frame buffers 4 and 5
-in the first round at 0.12 ns, 0 and 1 in the third at 0.08 ns; 548 of
-the 614 violations reported against VDD or VSS), because legalization
-moved neighbouring cells and their nets lost their wires. The routed
-repair now holds unchanged cells in place; on the stalled third round's
-input that rerouted 51 nets in place of 291 and routed clean in 5
-iterations, but it has not been built through a chip (run record r20).
-It changes `corr`'s routed repair too, so `corr` is built again by the next
-run and needs its sign-off again. Then one `make signoff SIGNOFF_ARGS=--record` from an
-empty build folder at one commit, and `--release` at both levels on its
-layouts; the chip's slack floors, output port window and flat timing on
-that layout; the own checks and antenna probes on it; the views; the
-integration notes' figures for the new layouts (the decoupling estimate
-is in, `corr` from run r20 and the chip from run r19); release notes 1.1.
-The hand-off documents describe release 1.0.1's layouts.
+Open for release 1.1: one `make signoff SIGNOFF_ARGS=--record` from an
+empty build folder at ab45477 or later (about 4 h 10 min), `--release` at
+both levels on its layouts, the views, the integration notes' figures for
+the new layouts and release notes 1.1. The flat floors are open: the two
+worst flat paths read 0.05 to 0.1 ns less with the kit's Liberty than
+with sign-off's, and the flow repairs against sign-off's. The run records
+r21 to r23 give the details. The hand-off documents describe release
+1.0.1's layouts.
 
 ## Tools
 
