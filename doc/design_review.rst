@@ -179,7 +179,10 @@ review of its own, which gave P1 to P5.
        registers' clock pin power are reported.
      - run r17: ``corr``'s clock network 23.22 to 8.19 mW, its registers'
        clock pins 17.25 to 16.86 mW, hold cells 2,297 to 2,072, total 87.67
-       to 72.10 mW. The chip's figures are in run r18.
+       to 72.10 mW. Run r22 (chip not yet signed off): chip clock network
+       35.75 to 11.09 mW, registers' clock pins 20.95 to 20.47 mW, hold
+       cells 1,791 to 1,944 (0.38 to 0.47 mW), total with ``corr`` 166.06
+       to 125.59 mW.
    * - P2
      - A new ``corr`` tree moves its insertion delay, and the chip's tree,
        balanced to the old figure, shifts the skew across the boundary.
@@ -191,7 +194,9 @@ review of its own, which gave P1 to P5.
        (the chip against those views); run r19's flat hold into ``corr``
        (-0.115 ns against +0.031 ns with the view) came from a clock buffer
        that the chip's repair put 1,650 um from ``corr``'s clock pin, fixed
-       in run r20; the chip with the fix has not reached sign-off yet
+       in run r20; run r22 with the fix: flat hold into ``corr`` +0.294 ns
+       at the fast corner, boundary skew per corner in its clock report;
+       the chip is not signed off yet
    * - P3
      - ``corr``'s worst path was the reset recovery, so its functional paths
        could lose 0.4 ns and still pass a floor of +0.513 ns.
@@ -216,4 +221,6 @@ review of its own, which gave P1 to P5.
      - The branches behind the test muxes are balanced to the register tree,
        both dividers share one leaf, and slack is compared per mode and
        corner.
-     - run r18 (divider leaf, shift-mode slack per corner)
+     - run r18 (divider leaf, shift-mode slack per corner); run r22: the
+       out_div tree reaches its 18 sinks within 0.05 ns at each corner, shift
+       hold +0.085 ns (fast) at sign-off

@@ -61,7 +61,9 @@ Chip sign-off
    SIGNOFF FAIL rangiroa (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
 
 Every other check passed: DRC 0, LVS, gate simulation 22 of 22, mutants,
-IR, power, routing. The electrical misses are four SRAM data inputs over
+IR, power, routing. The failing run still wrote the chip's figures into the clone's
+``runs/signoff.csv``; they are not taken into the repository, whose chip
+rows stay release 1.0's. The electrical misses are four SRAM data inputs over
 their slew limit at every corner and mode (slow: limit 0.595 ns)::
 
    gen_frame[5].u_frame_buffer/u_sram.u_macro/A_DIN[52]    0.595200    0.922415   -0.327215 (VIOLATED)
