@@ -155,20 +155,20 @@ from the kit's device models at 1.2 V, 35.5 fF for ``sg13g2_decap_8`` and
 .. table:: Decoupling against the charge per cycle
 
    ================================ ==================== ======================
-   figure                           ``corr`` (run r20)   chip core outside
-                                                         ``corr`` (run r19)
+   figure                           ``corr`` (run r22)   chip core outside
+                                                         ``corr`` (run r22)
    ================================ ==================== ======================
-   power on the workload            72.11 mW             43.06 mW
-   charge per cycle                 451 pC               270 pC
-   decap cells                      39,947               54,853
-   decap capacitance                1.164 nF             1.636 nF
+   power on the workload            72.10 mW             42.24 mW
+   charge per cycle                 451 pC               264 pC
+   decap cells                      39,947               54,847
+   decap capacitance                1.164 nF             1.637 nF
    droop, a whole cycle from decaps 0.39 V               0.16 V
-   share of a cycle within 60 mV    15.5%                36.4%
+   share of a cycle within 60 mV    15.5%                37.2%
    ================================ ==================== ======================
 
-The chip's power is sign-off's in run r19, whose chip layout is not signed
-off (electrical misses in frame buffer 1); its own part is the total
-(126.41 mW) less ``corr`` (72.11 mW) and the pad cells (11.24 mW). The
+The chip's power is sign-off's in run r22, whose chip layout is not signed
+off (four SRAM data pins over their slew limit); its own part is the total
+(125.59 mW) less ``corr`` (72.10 mW) and the pad cells (11.25 mW). The
 decaps in each core carry the part of each cycle's charge that the edge of
 the clock draws faster than the grid and the pads refill it, up to the
 share in the table for a 5% droop. The estimate leaves out the capacitance
