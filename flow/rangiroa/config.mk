@@ -137,7 +137,7 @@ GRT_HOOK := flow/rangiroa/grt_repair.tcl
 GRT_VARS := GRT_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN \
   CAP_MARGIN NUM_THREADS \
   PARTITION_INSTANCES STATIC_PORTS
-DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS ECO_BUFFER_CELL ECO_ROUNDS ECO_CLOCK_SLEW ECO_LAST_SETUP_MARGIN ECO_SETUP_BUFFER_DELAY ECO_LAST_HOLD_MARGIN \
+DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS ECO_BUFFER_CELL ECO_ROUNDS ECO_CLOCK_SLEW ECO_LAST_SETUP_MARGIN ECO_SETUP_BUFFER_DELAY ECO_LAST_HOLD_MARGIN ECO_FLAT_HOLD_MARGIN \
   PORT_CELLS PORT_DRIVER_CELLS PORT_FLOORS
 
 # ROUTED REPAIR
@@ -181,6 +181,14 @@ export ECO_SETUP_BUFFER_DELAY := 0.8        # ns, a single-size gate's stage on 
 # chip read +0.081 ns at sign-off (removal at frame streamer out_data[10] at
 # the fast corner, the flow's figure to 0.1 ps), under the floor of +0.083.
 export ECO_LAST_HOLD_MARGIN := 0.09
+# Flat timing reads the kit's Liberty, which gave run r22's worst hold paths
+# 0.018 to 0.048 ns less than sign-off's (flat +0.033 ns at the fast corner
+# against the flat floor of +0.072). A second fast hold round therefore
+# repairs on the kit's Liberty to 0.08 ns. On run r22's routed database after
+# the rounds above it added 3 hold buffers for 24 endpoints and routed clean;
+# the flow's timing then read +0.078 ns on the kit's Liberty and +0.092 ns on
+# sign-off's at the fast corner.
+export ECO_FLAT_HOLD_MARGIN := 0.08
 define ECO_FINISH
 cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	CORNERS=typ ECO_STEPS=clock LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" \
@@ -193,6 +201,9 @@ cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	CORNERS=fast ECO_STEPS=hold ECO_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN) LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
 	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_hold.log
+	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
+	CORNERS=fast ECO_STEPS=hold ECO_HOLD_MARGIN=$(ECO_FLAT_HOLD_MARGIN) LIB_FAST="$(KIT_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
+	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_flat_hold.log
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	$(OR_TCL) $(ECO_EXTRACT) 2>&1 | tee $(BUILD_DIR)/port_extract.log
 	CORNERS=slow LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" \
@@ -215,7 +226,7 @@ endef
 export PORT_CELLS := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export PORT_DRIVER_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export PORT_FLOORS := slow 3.310 1.134 typ 3.953 1.006 fast 4.213 1.064
-DRT_SCRIPTS := flow/rangiroa/port_window.tcl
+DRT_SCRIPTS := flow/rangiroa/port_window.tcl $(KIT_LIBS_FAST)
 
 # LAYOUT
 # The kit's seal ring script takes the die's height as its width.
