@@ -170,24 +170,29 @@ export ECO_ELECTRICAL_MARGIN := 0.05        # of a pin's slew or capacitance lim
 # "setup_buffer", from run r22's worst path), because the
 # kit's newer Liberty, which flat timing and the SRAM slack check read, gave
 # frame buffer 0's BIST compare path 0.09 ns less in run r13 (-0.058 ns).
-# Last, hold is repaired with the fast corner alone, because the paths into
+# One hold round (below) loads the fast corner alone, because the paths into
 # out_div and out_clk are only timed right with one corner loaded: in run r13
 # stage_frame_reg to out_frame_reg missed hold by 0.019 ns at sign-off after
 # three rounds that loaded both corners.
 export ECO_CLOCK_SLEW := 0.15               # ns, the clock slew limit
 export ECO_LAST_SETUP_MARGIN := 0.25
 export ECO_SETUP_BUFFER_DELAY := 0.8        # ns, a single-size gate's stage on a path under the margin
-# The last hold round repairs to 0.09 ns. At the rounds' 0.08 ns, run r22's
-# chip read +0.081 ns at sign-off (removal at frame streamer out_data[10] at
-# the fast corner, the flow's figure to 0.1 ps), under the floor of +0.083.
+# Hold is then repaired in three rounds. Run r22's chip read +0.081 ns at
+# sign-off after the rounds' 0.08 ns (removal into the frame streamer's
+# out_data[10] at the fast corner, the flow's figure to 0.1 ps), under the
+# floor of +0.083. Its fast-corner round at 0.09 ns (run r23) put a
+# dlygate4sd3_1 in front of the chip's reset tree trunk, 0.68 ns at the slow
+# corner, which it did not load, and reset recovery fell to -0.002 ns. So
+# the first round repairs to 0.09 ns with the slow and fast corners loaded,
+# the fast corner's round at 0.08 ns follows as before, and a last round
+# repairs to 0.08 ns on the kit's Liberty at both corners, which flat timing
+# reads: it gave run r22's worst hold paths 0.018 to 0.048 ns less than
+# sign-off's (flat +0.033 ns at the fast corner against the flat floor of
+# +0.072). On run r23's database before its hold round the three rounds
+# added 9, 0 and 17 hold buffers, each routed clean, and the flow's timing
+# read recovery +0.626 ns at the slow corner; the removal path above stayed
+# at +0.081 ns (+0.033 ns on the kit's Liberty), which no round repaired.
 export ECO_LAST_HOLD_MARGIN := 0.09
-# Flat timing reads the kit's Liberty, which gave run r22's worst hold paths
-# 0.018 to 0.048 ns less than sign-off's (flat +0.033 ns at the fast corner
-# against the flat floor of +0.072). A second fast hold round therefore
-# repairs on the kit's Liberty to 0.08 ns. On run r22's routed database after
-# the rounds above it added 3 hold buffers for 24 endpoints and routed clean;
-# the flow's timing then read +0.078 ns on the kit's Liberty and +0.092 ns on
-# sign-off's at the fast corner.
 export ECO_FLAT_HOLD_MARGIN := 0.08
 define ECO_FINISH
 cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
@@ -199,10 +204,15 @@ cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	  LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" LIB_TYP="$(PLATFORM_LIBS_TYP) $(LEVEL_LIBS_TYP)" \
 	  LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_setup.log
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
-	CORNERS=fast ECO_STEPS=hold ECO_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN) LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
+	CORNERS="$(REPAIR_CORNERS)" ECO_STEPS=hold ECO_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN) \
+	  LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
+	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_hold_both.log
+	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
+	CORNERS=fast ECO_STEPS=hold LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
 	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_hold.log
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
-	CORNERS=fast ECO_STEPS=hold ECO_HOLD_MARGIN=$(ECO_FLAT_HOLD_MARGIN) LIB_FAST="$(KIT_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
+	CORNERS="$(REPAIR_CORNERS)" ECO_STEPS=hold ECO_HOLD_MARGIN=$(ECO_FLAT_HOLD_MARGIN) \
+	  LIB_SLOW="$(KIT_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" LIB_FAST="$(KIT_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
 	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_flat_hold.log
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	$(OR_TCL) $(ECO_EXTRACT) 2>&1 | tee $(BUILD_DIR)/port_extract.log
@@ -226,7 +236,7 @@ endef
 export PORT_CELLS := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export PORT_DRIVER_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export PORT_FLOORS := slow 3.310 1.134 typ 3.953 1.006 fast 4.213 1.064
-DRT_SCRIPTS := flow/rangiroa/port_window.tcl $(KIT_LIBS_FAST)
+DRT_SCRIPTS := flow/rangiroa/port_window.tcl $(KIT_LIBS_SLOW) $(KIT_LIBS_FAST)
 
 # LAYOUT
 # The kit's seal ring script takes the die's height as its width.
