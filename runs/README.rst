@@ -56,6 +56,7 @@ fill. A record of each row is in the file that the first column names.
    r21-clean-make (chip)          rangiroa routed rp. stopped  n/a       n/a       0          DPL-0033    not recorded
    r22-clean-make                 corr     sign-off   +1.039   0.00      +0.195    0          0           569,156
    r22-clean-make                 rangiroa sign-off   +0.197   0.00      +0.081    0          0           708,681
+   r23-chip-finish                rangiroa sign-off   +0.455   -0.002    +0.091    0          not run     not recorded
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has
@@ -67,4 +68,6 @@ record.
 
 The DRC column is sign-off's deck; the r16 record also gives two antenna
 probes on the chip's GDS that sign-off does not run (the kit's antenna deck:
-no marker; a stricter reading of it: 9 inputs over the limit).
+no marker; a stricter reading of it: 9 inputs over the limit). On the r19
+and r22 chips both probes find no gate over the limit. Run r23's sign-off
+was stopped after its timing checks; its TNS is the reset recovery miss.

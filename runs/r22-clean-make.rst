@@ -150,7 +150,10 @@ Antenna probes on the r22 chip GDS
 The chip's global route stage placed 1,119 SRAM diodes by the
 specification's rule and 145 at ``corr``'s partition pins; ``corr`` has
 613. Release 1.0 had 9 inputs at 200.2 to 236.3 in this reading. The kit's
-deck as it is (``make antenna-kit``): see the run table's note.
+deck as it is (``make antenna-kit``, 4 threads, 2,227 s) finds none either::
+
+   rules read: 29; gates over a limit: 0, on 0 inputs (gates that share every figure)
+   PASS antenna_strict: no gate over a limit
 
 Release 1.1 against release 1.0
 -------------------------------

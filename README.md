@@ -140,8 +140,17 @@ current and antenna targets are met on this layout.
 
 Commits 2612ed9 and ab45477 add the fixes: a buffer beside each load pin
 of a strong driver that is over the slew limit, a buffer behind each slow
-single-size gate on a path under the setup margin, and 0.09 ns for the
-last hold round. R23_RESULT
+single-size gate on a path under the setup margin, and (a2f9f80) hold
+rounds at both corners to 0.09 ns and on the kit's Liberty to 0.08 ns.
+Run r23 tried them on run r22's routed database (a hand-run finish, not a
+make run): the electrical check passes (28 of 28 items) and setup rose to
++0.455 ns, but its first hold round loaded only the fast corner and put a
+delay cell in front of the reset tree trunk, so reset recovery fell to
+-0.002 ns; a2f9f80 replaces that round, and on the same database its
+rounds routed clean with recovery +0.626 ns in the flow's timing. The
+removal check into the frame streamer's `out_data[10]` stays at +0.081 ns
+(+0.033 ns flat), which no round repaired: 2 ps under the chip's hold
+floor and under the flat floor.
 
 | figure | release 1.0 (r16) | release 1.1 target | now | run |
 |---|---|---|---|---|
@@ -162,17 +171,17 @@ last hold round. R23_RESULT
 | static IR, VDD (chip + `corr`) | 1.620% + 0.048% | 3% | 1.244% + 0.043% | r22 |
 | worst supply pad | 49.4% of its limit | within the limit | 37.0% | r22 |
 | chip decaps, SRAM diodes | none | placed, DRC clean | 54,847 cells (1.637 nF), 1,119 SRAM and 145 partition diodes, DRC 0 | r22 |
-| strict antenna reading | 9 inputs at 200.2 to 236.3 | none over 200 | none over the limit | r22 |
+| antenna probes | strict reading: 9 inputs at 200.2 to 236.3 | none over 200 | none over the limit, strict reading and the kit's deck | r22 |
 | `make signoff` from a clean checkout | passes | passes | ran through at 91a97c7, failed on the chip's sign-off | r22 |
 
 Open for release 1.1: one `make signoff SIGNOFF_ARGS=--record` from an
-empty build folder at ab45477 or later (about 4 h 10 min), `--release` at
+empty build folder at a2f9f80 or later (about 4 h 15 min), `--release` at
 both levels on its layouts, the views, the integration notes' figures for
-the new layouts and release notes 1.1. The flat floors are open: the two
-worst flat paths read 0.05 to 0.1 ns less with the kit's Liberty than
-with sign-off's, and the flow repairs against sign-off's. The run records
-r21 to r23 give the details. The hand-off documents describe release
-1.0.1's layouts.
+the new layouts and release notes 1.1. The chip's hold floor and the flat
+hold floor are open on the removal path above (the frame streamer's
+output registers' reset, which the repair can only delay at the reset
+tree's trunk). The run records r21 to r23 give the details. The hand-off
+documents describe release 1.0.1's layouts.
 
 ## Tools
 
