@@ -404,6 +404,18 @@ pin, which then saw 0.78 ns of slew at the fast corner, far outside the
 slew at which ``corr``'s views are written. The round now places a block's
 buffer beside its clock pin.
 
+On the layouts of run r22 (``make signoff`` from an empty folder at
+91a97c7; ``corr`` signed off, the chip not: four SRAM data pins over their
+slew limit) every own check passes, flat timing included: setup +0.101 ns
+and hold +0.033 ns flat, into ``corr`` +0.294 ns of hold at the fast
+corner. The flat check passes on no negative slack; release 1.1's flat
+floors (+0.173 ns and +0.072 ns, release 1.0's figures) are not met, and
+both worst paths are the chip's own (the setup path that run r23's setup
+buffers raise to +0.455 ns at sign-off, and the removal check into the
+frame streamer's ``out_data[10]``, 0.048 ns lower on the kit's Liberty than
+on sign-off's). The antenna probes find no gate over the limit on run
+r22's GDS in either reading.
+
 The SDC limits no clock-path slew, so there is no clock slew script of our
 own. The sign-off command's own clock slew figure stands.
 
