@@ -108,6 +108,8 @@ Against release 1.1's floors for the chip:
   (slow +3.326 / +1.379 against +3.310 / +1.134, typical +4.010 / +1.134
   against +3.953 / +1.006, fast +4.331 / +1.067 against +4.213 / +1.064).
 
+The routed chip of this run is ``runs/img/r22-chip-final.png``.
+
 Own checks
 ----------
 
