@@ -77,3 +77,9 @@ round repaired that path: with the slow corner loaded the repair found no
 buffer for it, and with the fast corner alone it delayed the whole reset
 tree. It stays 2 ps under the chip's hold floor of +0.083 ns and under the
 flat floor. Not signed off; the next make run builds it.
+
+The first routed repair round of the flow at a2f9f80, run on the chip's
+routed database before any repair (runs r21 and r22, byte-identical up to
+it) at 6 threads in a folder of its own: the same 45 drivers upsized and
+10 buffered as in run r22, and the 4 SRAM data pins above buffered at
+once; 211 nets rerouted, 0 violations after one antenna round.
