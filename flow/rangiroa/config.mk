@@ -138,7 +138,7 @@ GRT_VARS := GRT_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS SETUP_MARGIN H
   CAP_MARGIN NUM_THREADS \
   PARTITION_INSTANCES STATIC_PORTS
 DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS ECO_BUFFER_CELL ECO_ROUNDS ECO_CLOCK_SLEW ECO_LAST_SETUP_MARGIN ECO_SETUP_BUFFER_DELAY ECO_LAST_HOLD_MARGIN ECO_FLAT_HOLD_MARGIN \
-  PORT_CELLS PORT_DRIVER_CELLS PORT_FLOORS
+  ECO_REMOVAL_CELL ECO_REMOVAL_PIN ECO_REMOVAL_MARGIN ECO_REMOVAL_RECOVERY PORT_CELLS PORT_DRIVER_CELLS PORT_FLOORS
 
 # ROUTED REPAIR
 # The routed database is repaired once more on its extracted wires, and only
@@ -192,8 +192,23 @@ export ECO_SETUP_BUFFER_DELAY := 0.8        # ns, a single-size gate's stage on 
 # added 9, 0 and 17 hold buffers, each routed clean, and the flow's timing
 # read recovery +0.626 ns at the slow corner; the removal path above stayed
 # at +0.081 ns (+0.033 ns on the kit's Liberty), which no round repaired.
+# The fast corner's round therefore ends with the step "removal": each reset
+# pin whose removal slack there is under 0.15 ns (the floor of +0.083 plus
+# the 0.048 ns that flat timing read below sign-off on that path, and some
+# margin) gets a dlygate4sd1_1 of its own, 0.08 to 0.12 ns at the fast
+# corner and 0.18 to 0.28 ns at the slow one, if its recovery slack at the
+# fast corner is over 2.0 ns. On run r22's routed database the step delayed
+# 11 pins (the frame streamer's out_data[7] to [15], out_frame and
+# out_valid), the round routed clean after one antenna round, and the
+# removal into out_data[10] read +0.166 ns at the fast corner on the flow's
+# Liberty (+0.081 before) and +0.116 ns on the kit's (+0.033 before), with
+# recovery at the slow corner over 5.8 ns on those pins.
 export ECO_LAST_HOLD_MARGIN := 0.09
 export ECO_FLAT_HOLD_MARGIN := 0.08
+export ECO_REMOVAL_CELL := sg13g2_dlygate4sd1_1
+export ECO_REMOVAL_PIN := RESET_B
+export ECO_REMOVAL_MARGIN := 0.15
+export ECO_REMOVAL_RECOVERY := 2.0
 define ECO_FINISH
 cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	CORNERS=typ ECO_STEPS=clock LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" \
@@ -208,7 +223,7 @@ cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	  LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
 	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_hold_both.log
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
-	CORNERS=fast ECO_STEPS=hold LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
+	CORNERS=fast ECO_STEPS="hold removal" LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
 	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_hold.log
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	CORNERS="$(REPAIR_CORNERS)" ECO_STEPS=hold ECO_HOLD_MARGIN=$(ECO_FLAT_HOLD_MARGIN) \

@@ -45,14 +45,14 @@ proc slew_pins {} {
   return $pins
 }
 
-proc buffer_load {block master iterm index_var} {
+proc buffer_load {block master iterm index_var {prefix eco_buffer}} {
   upvar 1 $index_var index
-  while {[$block findInst eco_buffer_$index] ne "NULL" || [$block findNet eco_buffer_net_$index] ne "NULL"} {
+  while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL"} {
     incr index
   }
   set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block $master eco_buffer_$index]
-  set buffered_net [odb::dbNet_create $block eco_buffer_net_$index]
+  set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+  set buffered_net [odb::dbNet_create $block ${prefix}_net_$index]
   $iterm disconnect
   $iterm connect $buffered_net
   [$buffer findITerm A] connect $net
@@ -175,6 +175,53 @@ proc eco_setup_buffer {} {
   }
   global_connect
   puts "eco: [llength $paths] paths under [format %.3f $margin] ns, [dict size $buffered] single-size gates buffered"
+}
+
+# REMOVAL DELAY CELLS
+# Called by the routed repair as its step "removal", after the hold repair.
+# The reset trees are shared, so the hold repair can only delay a removal
+# path at a buffer that feeds many reset pins: in run r23 it put a
+# dlygate4sd3_1 in front of the chip's reset tree trunk and recovery fell to
+# -0.002 ns at the slow corner, and with a margin that the trunk could not
+# take it left the removal into the frame streamer's out_data[10] at +0.081
+# ns at sign-off (floor +0.083) and +0.033 ns in flat timing (floor +0.072).
+# Each asynchronous reset pin (ECO_REMOVAL_PIN) whose removal slack is under
+# ECO_REMOVAL_MARGIN, and whose recovery slack in the same session is over
+# ECO_REMOVAL_RECOVERY, gets a delay cell of its own beside the pin, so that
+# no other reset pin is delayed. Those registers are the frame streamer's
+# output registers, clocked by out_div, whose recovery at the slow corner
+# had over 5.8 ns on run r22's layout.
+proc eco_removal {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ECO_REMOVAL_CELL)]
+  set index 0
+  set delayed 0
+  # The paths are read whole before any other timing query or edit, either
+  # of which frees them.
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(ECO_REMOVAL_MARGIN)]
+  set count [llength $paths]
+  set candidates {}
+  foreach path_end $paths {
+    lappend candidates [list [get_property $path_end endpoint] [get_property $path_end slack]]
+  }
+  foreach candidate $candidates {
+    lassign $candidate pin removal
+    set name [get_full_name $pin]
+    if {[get_property $pin lib_pin_name] ne $::env(ECO_REMOVAL_PIN)} {
+      continue
+    }
+    set recovery [get_property $pin slack_max]
+    if {$recovery < $::env(ECO_REMOVAL_RECOVERY)} {
+      puts "eco: $name removal [format %.3f $removal] ns, recovery [format %.3f $recovery] ns under [format %.3f $::env(ECO_REMOVAL_RECOVERY)], left"
+      continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
+    buffer_load $block $master [$inst findITerm $::env(ECO_REMOVAL_PIN)] index eco_removal
+    puts "eco: $name removal [format %.3f $removal] ns, recovery [format %.3f $recovery] ns, delayed"
+    incr delayed
+  }
+  global_connect
+  puts "eco: $count hold and removal paths under [format %.3f $::env(ECO_REMOVAL_MARGIN)] ns, $delayed reset pins delayed"
 }
 
 # CLOCK PIN SLEW
