@@ -829,6 +829,22 @@ buffer. In ``corr`` that gives 528 buffers in three levels and a trunk for
 and ``buf_2``. A hardened block's reset pin, and the ``out_clk`` divider's,
 whose recovery is checked on a half period, take the root directly.
 
+A reset tree's buffers feed many reset pins, so the routed hold repair can
+mend a removal check only at a buffer that delays all of them: in run r23
+it put a delay cell in front of the chip's trunk, and recovery fell to
+-0.002 ns at the slow corner. The frame streamer's output registers are
+clocked by ``out_div``, which comes from its divider's clock-to-output
+after ``clk``, while their reset is released from ``clk``; their removal
+check was the chip's worst hold figure in run r22 (+0.081 ns at sign-off,
++0.033 ns flat with the kit's Liberty). The fast corner's last hold round
+therefore ends with a step of its own: each reset pin whose removal slack
+is under 0.15 ns, and whose recovery slack is over 2.0 ns, gets a delay
+cell (``sg13g2_dlygate4sd1_1``, 0.08 ns at the fast corner and 0.18 ns at
+the slow one into one pin) beside the pin, and no other reset pin is
+delayed. On run r22's routed database it took the 11 output registers
+of ``out_data[7]`` to ``[15]``, ``out_frame`` and ``out_valid``; their
+recovery at the slow corner is over 5.8 ns.
+
 Verification
 ============
 
