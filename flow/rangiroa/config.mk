@@ -203,6 +203,15 @@ export ECO_SETUP_BUFFER_DELAY := 0.8        # ns, a single-size gate's stage on 
 # removal into out_data[10] read +0.166 ns at the fast corner on the flow's
 # Liberty (+0.081 before) and +0.116 ns on the kit's (+0.033 before), with
 # recovery at the slow corner over 5.8 ns on those pins.
+# The kit's Liberty round loads the slow and fast corners together, and a
+# session with more than one corner times no path into out_div (see the
+# fast corner's round above). Run r24 met every other floor, but flat
+# timing read the scan input of the frame streamer's out_data[14], launched
+# by clk and captured by out_div, at +0.068 ns at the fast corner and
+# +0.067 ns at the typical one (flat floor +0.072): the flow's timing read
+# the same +0.068 ns with the fast corner alone and found no path into the
+# pin with both loaded. So the kit's Liberty round is followed by one at the
+# fast corner alone and one at the typical corner alone, each to 0.08 ns.
 export ECO_LAST_HOLD_MARGIN := 0.09
 export ECO_FLAT_HOLD_MARGIN := 0.08
 export ECO_REMOVAL_CELL := sg13g2_dlygate4sd1_1
@@ -229,6 +238,12 @@ cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	CORNERS="$(REPAIR_CORNERS)" ECO_STEPS=hold ECO_HOLD_MARGIN=$(ECO_FLAT_HOLD_MARGIN) \
 	  LIB_SLOW="$(KIT_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" LIB_FAST="$(KIT_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
 	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_flat_hold.log
+	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
+	CORNERS=fast ECO_STEPS=hold ECO_HOLD_MARGIN=$(ECO_FLAT_HOLD_MARGIN) LIB_FAST="$(KIT_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
+	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_flat_hold_fast.log
+	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
+	CORNERS=typ ECO_STEPS=hold ECO_HOLD_MARGIN=$(ECO_FLAT_HOLD_MARGIN) LIB_TYP="$(KIT_LIBS_TYP) $(LEVEL_LIBS_TYP)" \
+	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_flat_hold_typ.log
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	$(OR_TCL) $(ECO_EXTRACT) 2>&1 | tee $(BUILD_DIR)/port_extract.log
 	CORNERS=slow LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" \
