@@ -57,6 +57,8 @@ fill. A record of each row is in the file that the first column names.
    r22-clean-make                 corr     sign-off   +1.039   0.00      +0.195    0          0           569,156
    r22-clean-make                 rangiroa sign-off   +0.197   0.00      +0.081    0          0           708,681
    r23-chip-finish                rangiroa sign-off   +0.455   -0.002    +0.091    0          not run     not recorded
+   r24-clean-make                 corr     sign-off   +1.039   0.00      +0.195    0          0           569,156
+   r24-clean-make                 rangiroa sign-off   +0.417   0.00      +0.092    0          0           709,371
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has
@@ -69,5 +71,6 @@ record.
 The DRC column is sign-off's deck; the r16 record also gives two antenna
 probes on the chip's GDS that sign-off does not run (the kit's antenna deck:
 no marker; a stricter reading of it: 9 inputs over the limit). On the r19
-and r22 chips both probes find no gate over the limit. Run r23's sign-off
+and r22 chips both probes find no gate over the limit, and on the r24 chip
+as well. Run r23's sign-off
 was stopped after its timing checks; its TNS is the reset recovery miss.

@@ -17,16 +17,16 @@ rangiroa,bench_bist_cycles,10267
 rangiroa,bench_sample_period_cycles,213.01
 rangiroa,bench_workload_from_ns,78144
 rangiroa,bench_workload_to_ns,849737
-rangiroa,cell_area_um2,765414
+rangiroa,cell_area_um2,709371
 rangiroa,core_area_um2,5.56243e+06
 rangiroa,die_area_um2,9.4715e+06
-rangiroa,excepted_endpoints,1092
+rangiroa,excepted_endpoints,1048
 rangiroa,exceptions,15
-rangiroa,hold_slack_ns,0.083439
+rangiroa,hold_slack_ns,0.092409
 rangiroa,max_delays_ns,48.0234
 rangiroa,period_ns,7.5117
-rangiroa,power_mw,166.059
-rangiroa,setup_slack_ns,0.278773
+rangiroa,power_mw,125.591
+rangiroa,setup_slack_ns,0.416869
 rangiroa,synth_cells,23768
-rangiroa,timed_endpoints,76511
-rangiroa,wire_length_um,2.53193e+06
+rangiroa,timed_endpoints,76513
+rangiroa,wire_length_um,2.59188e+06
