@@ -179,9 +179,9 @@ review of its own, which gave P1 to P5.
        registers' clock pin power are reported.
      - run r17: ``corr``'s clock network 23.22 to 8.19 mW, its registers'
        clock pins 17.25 to 16.86 mW, hold cells 2,297 to 2,072, total 87.67
-       to 72.10 mW. Run r22 (chip not yet signed off): chip clock network
+       to 72.10 mW. Run r24 (both levels signed off): chip clock network
        35.75 to 11.09 mW, registers' clock pins 20.95 to 20.47 mW, hold
-       cells 1,791 to 1,944 (0.38 to 0.47 mW), total with ``corr`` 166.06
+       cells 1,791 to 1,967 (0.38 to 0.47 mW), total with ``corr`` 166.06
        to 125.59 mW.
    * - P2
      - A new ``corr`` tree moves its insertion delay, and the chip's tree,
@@ -194,9 +194,12 @@ review of its own, which gave P1 to P5.
        (the chip against those views); run r19's flat hold into ``corr``
        (-0.115 ns against +0.031 ns with the view) came from a clock buffer
        that the chip's repair put 1,650 um from ``corr``'s clock pin, fixed
-       in run r20; run r22 with the fix: flat hold into ``corr`` +0.294 ns
-       at the fast corner, boundary skew per corner in its clock report;
-       the chip is not signed off yet
+       in run r20; run r24 with the fix, signed off: flat hold across the
+       boundary +0.293 ns at the fast corner, boundary skew per corner in
+       its clock report (slow: -0.66 to -0.50 ns on setup paths, -0.02 to
+       +0.14 ns on hold paths into ``corr``). Flat hold elsewhere stays
+       under its floor on one ``out_div`` path (+0.067 ns against +0.072),
+       which the single-corner rounds of ea4ef97 target
    * - P3
      - ``corr``'s worst path was the reset recovery, so its functional paths
        could lose 0.4 ns and still pass a floor of +0.513 ns.
@@ -221,6 +224,6 @@ review of its own, which gave P1 to P5.
      - The branches behind the test muxes are balanced to the register tree,
        both dividers share one leaf, and slack is compared per mode and
        corner.
-     - run r18 (divider leaf, shift-mode slack per corner); run r22: the
+     - run r18 (divider leaf, shift-mode slack per corner); run r24: the
        out_div tree reaches its 18 sinks within 0.05 ns at each corner, shift
-       hold +0.085 ns (fast) at sign-off
+       hold +0.092 ns (fast) at sign-off

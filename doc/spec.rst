@@ -843,7 +843,24 @@ cell (``sg13g2_dlygate4sd1_1``, 0.08 ns at the fast corner and 0.18 ns at
 the slow one into one pin) beside the pin, and no other reset pin is
 delayed. On run r22's routed database it took the 11 output registers
 of ``out_data[7]`` to ``[15]``, ``out_frame`` and ``out_valid``; their
-recovery at the slow corner is over 5.8 ns.
+recovery at the slow corner is over 5.8 ns. Run r24, ``make signoff``
+from an empty folder, delayed the same 11 pins, and the removal check into
+``out_data[10]`` reads +0.166 ns at sign-off and +0.116 ns flat.
+
+The same registers bound the last hold rounds in another way. With more
+than one corner loaded in a session, the flow's timer times no path that
+``out_div`` captures (a query to such a register's data pin finds no path,
+and there is no ``out_div`` path group), which is why the fast corner's
+hold round has always loaded that corner alone. The round on the kit's
+Liberty, which flat timing reads, loaded the slow and fast corners
+together, so in run r24 flat hold stayed at +0.068 ns (fast) and +0.067
+ns (typical) on the scan input of ``out_data[14]``, launched by ``clk``
+through a clock gate and captured by ``out_div``, under the flat floor of
++0.072 ns. That round is now followed by one on the kit's Liberty at the
+fast corner alone and one at the typical corner alone, each to 0.08 ns.
+On run r24's database before its output port round, at 4 threads, they
+added one hold buffer each, routed clean, and the flow's timing on the
+kit's Liberty then read +0.081 ns (fast) and +0.106 ns (typical) at worst.
 
 Verification
 ============

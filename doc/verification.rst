@@ -416,6 +416,21 @@ frame streamer's ``out_data[10]``, 0.048 ns lower on the kit's Liberty than
 on sign-off's). The antenna probes find no gate over the limit on run
 r22's GDS in either reading.
 
+On the layouts of run r24 (``make signoff`` from an empty folder at
+71bf337, both levels signed off) every own check passes: flat setup +0.328
+ns, over its floor of +0.173 ns, and the removal check into
+``out_data[10]`` at +0.116 ns flat, after the removal step gave those reset
+pins a delay cell each. Flat hold reads +0.067 ns (typical) and +0.068 ns
+(fast) on one other path, the scan input of ``out_data[14]``, captured by
+``out_div``, under the flat floor of +0.072 ns. A probe found why no
+repair round had seen it: with two corners loaded in one session, the
+flow's timer times no path that ``out_div`` captures (``report_checks
+-to`` the pin finds no path, and the session has no ``out_div`` path
+group), while the fast corner alone reads the same +0.068 ns as flat
+timing, on the flow's extraction and on sign-off's. The kit's Liberty
+round loaded two corners. Both antenna probes find no gate over the limit
+on run r24's GDS.
+
 The SDC limits no clock-path slew, so there is no clock slew script of our
 own. The sign-off command's own clock slew figure stands.
 
