@@ -6,11 +6,12 @@ Rangiroa-SYNC is an 80-lead QFN part with a 1.2 V core and 3.3 V pads. The
 correlator partition ``corr`` is placed in the chip as a hardened block. Pin
 timing and registers are in the interface specification, and test pins and
 sequences in the BIST and scan description. Every figure names the run that
-made it. The released layouts are those of runs r13 (``corr``) and r14
-(chip). Run r16 builds them again by ``make signoff`` from an empty build
-folder at commit 7053cd9, with the same final databases, and runs sign-off
-and every own check on them, so most figures below come from run r16. The
-hand-off views are those of runs r14 and r13.
+made it. Release 1.1's layouts, both levels, are those of run r24, which
+builds them by ``make signoff`` from an empty build folder at commit
+71bf337 and runs sign-off and every own check on them, so most figures
+below come from run r24. Release 1.0's figures (run r16) are in the
+history of this file at the release 1.0.1 commit. The hand-off views are
+those of run r24.
 
 Pad ring
 ========
@@ -74,24 +75,24 @@ middle of that edge and an IOVDD and IOVSS pair at each end of it, on the
 north and south edges.
 
 The chip's sign-off counts ``corr`` with the figure of ``corr``'s own
-sign-off in the same run, so the chip's own part (78.39 mW) is its total
+sign-off in the same run, so the chip's own part (53.49 mW) is its total
 less ``corr``, pads included.
 
-.. table:: Power on the sustained workload, typical corner (run r16)
+.. table:: Power on the sustained workload, typical corner (run r24)
 
    ============================== ========= ==========================================
    part                           power     from
    ============================== ========= ==========================================
-   ``corr``                       87.67 mW  ``corr``'s own sign-off
-   chip core outside ``corr``     67.13 mW  chip sign-off, less ``corr`` and the pads
-   pads                           11.26 mW  chip sign-off, pad cells
-   whole chip                     166.06 mW chip sign-off
+   ``corr``                       72.10 mW  ``corr``'s own sign-off
+   chip core outside ``corr``     42.24 mW  chip sign-off, less ``corr`` and the pads
+   pads                           11.25 mW  chip sign-off, pad cells
+   whole chip                     125.59 mW chip sign-off
    ============================== ========= ==========================================
 
 Each core supply pad carries the current that the static IR run draws from
 its feed point on that pad. The run takes the chip's power less the pads
-(154.80 mW), and its feed points carry 129.14 mA on VDD and 129.00 mA on
-VSS of the 129.17 mA that this power needs at 1.2 V. The pad current check
+(114.34 mW), and its feed points carry 95.36 mA on VDD and 95.26 mA on
+VSS of the 95.00 mA that this power needs at 1.2 V. The pad current check
 scales these currents to the 1.08 V of the slow corner. IOVDD and IOVSS
 feed no core cell and are not part of the IR run, so each of their pads
 is given an even share of the pad power, all of it drawn at the 3.0 V of
@@ -100,45 +101,45 @@ the pad's supply path. The core ground pad joins its bond pad on Metal2
 only, so it takes the smallest limit, and the west ground pad
 ``u_pad_vss_w0`` is the worst pad against it.
 
-.. table:: Supply pad currents at 1.08 V and 3.0 V (pad current check, run r16)
+.. table:: Supply pad currents at 1.08 V and 3.0 V (pad current check, run r24)
 
    ================== ========= ========
    pad                current   of limit
    ================== ========= ========
-   ``u_pad_vdd_w0``   27.07 mA  3.1%
-   ``u_pad_vdd_w1``   22.02 mA  2.5%
-   ``u_pad_vdd_s0``   29.89 mA  3.4%
-   ``u_pad_vdd_s1``   35.48 mA  4.0%
-   ``u_pad_vdd_n0``   17.66 mA  2.0%
-   ``u_pad_vdd_n1``   11.38 mA  1.3%
-   ``u_pad_vss_w0``   54.76 mA  49.4%
-   ``u_pad_vss_w1``   39.23 mA  35.4%
-   ``u_pad_vss_s0``   18.43 mA  16.6%
-   ``u_pad_vss_s1``   19.15 mA  17.3%
-   ``u_pad_vss_n0``   5.14 mA   4.6%
-   ``u_pad_vss_n1``   6.64 mA   6.0%
+   ``u_pad_vdd_w0``   20.14 mA  2.3%
+   ``u_pad_vdd_w1``   16.77 mA  1.9%
+   ``u_pad_vdd_s0``   21.44 mA  2.4%
+   ``u_pad_vdd_s1``   25.51 mA  2.9%
+   ``u_pad_vdd_n0``   13.52 mA  1.5%
+   ``u_pad_vdd_n1``   8.57 mA   1.0%
+   ``u_pad_vss_w0``   40.99 mA  37.0%
+   ``u_pad_vss_w1``   29.85 mA  26.9%
+   ``u_pad_vss_s0``   12.87 mA  11.6%
+   ``u_pad_vss_s1``   13.36 mA  12.1%
+   ``u_pad_vss_n0``   3.89 mA   3.5%
+   ``u_pad_vss_n1``   4.89 mA   4.4%
    each IOVDD pad     0.94 mA   0.1%
    each IOVSS pad     0.94 mA   0.8%
    ================== ========= ========
 
 The static drop of each grid stays within its share, and the sum of both
-levels within the 3% budget. The worst VDD point lies at ``corr`` and the
-worst VSS point in frame buffer 6, just above the keep-out.
+levels within the 3% budget. The worst VDD point lies at ``corr``'s
+supply pins and the worst VSS point among the frame streamer's registers
+east of ``corr``.
 
-.. table:: Static IR drop (run r16)
+.. table:: Static IR drop (run r24)
 
    ===== ================== ================== ========
    rail  chip grid (2%)     ``corr`` grid (1%) sum (3%)
    ===== ================== ================== ========
-   VDD   1.620% (19.4 mV)   0.048% (0.58 mV)   1.668%
-   VSS   1.027% (12.3 mV)   0.041% (0.49 mV)   1.068%
+   VDD   1.244% (14.9 mV)   0.043% (0.52 mV)   1.287%
+   VSS   0.641% (7.7 mV)    0.041% (0.49 mV)   0.682%
    ===== ================== ================== ========
 
 The analysis is static, with ideal sources at the six pads of each rail of
 the chip and at ``corr``'s TopMetal1 supply pins, and without the pads' own
 current. IOVDD and IOVSS feed no logic cell and are not analysed. Release
-1.0's cores hold no decoupling cells, and dynamic drop has not been
-analysed.
+1.1's cores hold decap cells (below); dynamic drop has not been analysed.
 
 Decoupling (release 1.1)
 ------------------------
@@ -155,8 +156,8 @@ from the kit's device models at 1.2 V, 35.5 fF for ``sg13g2_decap_8`` and
 .. table:: Decoupling against the charge per cycle
 
    ================================ ==================== ======================
-   figure                           ``corr`` (run r22)   chip core outside
-                                                         ``corr`` (run r22)
+   figure                           ``corr`` (run r24)   chip core outside
+                                                         ``corr`` (run r24)
    ================================ ==================== ======================
    power on the workload            72.10 mW             42.24 mW
    charge per cycle                 451 pC               264 pC
@@ -166,9 +167,10 @@ from the kit's device models at 1.2 V, 35.5 fF for ``sg13g2_decap_8`` and
    share of a cycle within 60 mV    15.5%                37.2%
    ================================ ==================== ======================
 
-The chip's power is sign-off's in run r22, whose chip layout is not signed
-off (four SRAM data pins over their slew limit); its own part is the total
+The chip's power is sign-off's in run r24; its own part is the total
 (125.59 mW) less ``corr`` (72.10 mW) and the pad cells (11.25 mW). The
+decap counts are those of the global route stage, whose database run r24
+shares byte for byte with run r22. The
 decaps in each core carry the part of each cycle's charge that the edge of
 the clock draws faster than the grid and the pads refill it, up to the
 share in the table for a 5% droop. The estimate leaves out the capacitance
@@ -184,28 +186,28 @@ Clocks
 
    ============ ========== ====================== ==================== ===========================
    clock        lead       source                 frequency            insertion delay, p1 to p99
-                                                                       (run r16)
+                                                                       (run r24)
    ============ ========== ====================== ==================== ===========================
-   ``clk``      64 (N)     board                  133.125 MHz, scan    slow 3.266 to 4.367 ns,
-                                                  20 MHz               typical 2.141 to 2.832 ns,
-                                                                       fast 1.511 to 1.999 ns
-   ``adc_clk``  20 (W)     ADC, forwarded with    10 MHz               slow 1.405 to 1.704 ns,
-                           its data                                    typical 0.882 to 1.075 ns,
-                                                                       fast 0.582 to 0.707 ns
-   ``spi_sclk`` 71 (N)     SPI host               up to 25 MHz, only   slow 1.217 to 1.245 ns,
-                                                  inside a frame       typical 0.757 to 0.785 ns,
-                                                                       fast 0.494 to 0.522 ns
+   ``clk``      64 (N)     board                  133.125 MHz, scan    slow 2.721 to 3.610 ns,
+                                                  20 MHz               typical 1.713 to 2.317 ns,
+                                                                       fast 1.135 to 1.589 ns
+   ``adc_clk``  20 (W)     ADC, forwarded with    10 MHz               slow 1.281 to 1.797 ns,
+                           its data                                    typical 0.792 to 1.119 ns,
+                                                                       fast 0.509 to 0.728 ns
+   ``spi_sclk`` 71 (N)     SPI host               up to 25 MHz, only   slow 1.144 to 1.161 ns,
+                                                  inside a frame       typical 0.706 to 0.722 ns,
+                                                                       fast 0.454 to 0.470 ns
    ``out_clk``  60 (E)     ``clk`` / 2 on its     66.5625 MHz          forwarded clock
                            falling edge
    ============ ========== ====================== ==================== ===========================
 
 The insertion delay is taken at every sink of a clock from its edge at the
-pin, flat across both levels. The clock report of run r16 covers the slow
-and fast corners. The typical corner comes from the same script on the
-same run's sign-off netlists and parasitics, run after it. The output
-registers are clocked by ``out_div``, the internal ``clk`` / 2 half a
-period after ``out_clk``, which reaches its 18 sinks at 5.662 to 5.695 ns
-(slow), 3.627 to 3.649 ns (typical) and 2.507 to 2.522 ns (fast).
+pin, flat across both levels, by the clock report of run r24 at each
+corner. The output registers are clocked by ``out_div``, the internal
+``clk`` / 2 half a period after ``out_clk``, which reaches its 18 sinks at
+5.238 to 5.286 ns (slow), 3.249 to 3.283 ns (typical) and 2.128 to 2.154
+ns (fast). The clock report gives the tree's structure, the slew at every
+tree pin per mode and corner, and the skew across ``corr``'s boundary.
 
 ``adc_clk`` and ``spi_sclk`` are asynchronous to ``clk``, and every crossing
 goes through a synchronizer. Every clock is constrained with 0.22 ns of
@@ -222,15 +224,19 @@ edge. The output port meets its window at every corner. The table gives the
 worst slack of these 18 outputs against ``out_clk`` in the func mode, and
 the bist mode gives the same figures.
 
-.. table:: Output port slack (sign-off, run r16)
+.. table:: Output port slack (sign-off, run r24)
 
    ======== ========== =========
    corner   setup      hold
    ======== ========== =========
-   slow     +3.310 ns  +1.134 ns
-   typical  +3.953 ns  +1.006 ns
-   fast     +4.213 ns  +1.064 ns
+   slow     +3.326 ns  +1.369 ns
+   typical  +4.008 ns  +1.126 ns
+   fast     +4.333 ns  +1.068 ns
    ======== ========== =========
+
+Release 1.0 (run r16) had +3.310 / +1.134 ns (slow), +3.953 / +1.006 ns
+(typical) and +4.213 / +1.064 ns (fast); release 1.1's are at least as
+large at every corner.
 
 Resets
 ======
@@ -255,7 +261,7 @@ through the core reset synchronizer, and every release starts BIST.
 frame may start 8 ``clk`` cycles (60 ns) after the release of ``rst_n``.
 The datapath starts when BIST ends, 10,267 ``clk`` cycles (77.1 us) after
 the release, in the gate-level simulation of the chip's and ``corr``'s
-final netlists in run r16. The reasons for each length are in the
+final netlists in run r24. The reasons for each length are in the
 specification, section Resets.
 
 Board loads
@@ -268,23 +274,28 @@ for normal operation.
 
 The output pads (``sg13g2_IOPadOut30mA``) are rated in the kit's Liberty
 for 2.63 pF at the slow corner, and their edge into 10 pF is 2.55 ns
-falling and 2.44 ns rising against the Liberty's 1.2 ns limit (sign-off,
-run r16). Their delay tables reach 30 pF, so the timing at 10 pF is taken
-from them, and the sign-off's electrical check excepts the output pads'
-board pins for this reason. The chip's timing model gives these delays
-into 10 pF at the slow corner, each for the rising edge, which is the
-slower one. The windows that they must meet are in the interface
-specification.
+falling and 2.44 ns rising against the Liberty's 1.2 ns limit (run r24's
+final database at the slow corner, as in run r16). Their delay tables reach
+30 pF, so the timing at 10 pF is taken from them, and the sign-off's
+electrical check excepts the output pads' board pins for this reason. The
+table gives the delay from the clock pin to each output into 10 pF at the
+slow corner for the rising edge, which is the slower one, as the flow's
+timer reads it on the final database and its extraction (the engine that
+writes the chip's timing model). The windows that they must meet are in
+the interface specification.
 
-.. table:: Output delays into 10 pF, slow corner (chip timing model, run r14)
+.. table:: Output delays into 10 pF, slow corner (run r24, final database)
 
    ================================ ================ ==================
    output                           from             delay
    ================================ ================ ==================
-   ``irq``                          ``clk`` pin      9.17 ns
-   ``bist_done``, ``bist_fail``     ``clk`` pin      9.30 ns, 8.99 ns
+   ``irq``                          ``clk`` pin      8.99 ns
+   ``bist_done``, ``bist_fail``     ``clk`` pin      8.93 ns, 8.63 ns
    ``spi_miso``                     ``spi_sclk`` pin 6.95 ns
    ================================ ================ ==================
+
+Release 1.0's chip timing model (run r14) gave 9.17, 9.30, 8.99 and 6.95
+ns; the shorter ``clk`` tree of release 1.1 takes 0.2 to 0.4 ns off.
 
 ADC keep-out
 ============
@@ -295,9 +306,9 @@ revision. The keep-out (the notch of the L-shaped core) spans x 360.00 to
 800.16 x 801.36 um. It is a placement blockage and a routing obstruction on
 every metal and via layer from Metal1 to TopMetal2, and the power grid
 leaves it out. The core ring runs along its west and south sides, and the
-ADC pads flank it on the west and south edges. In the layout of run r14, as
-run r16 builds it again, the keep-out holds no cell, no row and no signal
-or supply wire. Its GDS holds there the active, poly and metal density
+ADC pads flank it on the west and south edges. In the layout of run r24
+the keep-out holds no cell, no row and no signal or supply wire (the
+floorplan check on the final database). Its GDS holds there the active, poly and metal density
 fill, which must be removed when the ADC is placed, and, within 0.24 um of
 its north and east edges, the edges of the rails, wells and implants of
 the cells beside it.
@@ -340,9 +351,9 @@ What the views leave out:
 
 - The Liberty holds only the boundary arcs, so the chip's own timing never
   sees a path inside ``corr``. The project's flat timing reads both final
-  netlists and SPEFs for them. In run r16 it finds +0.151 ns of hold inside
+  netlists and SPEFs for them. In run r24 it finds +0.158 ns of hold inside
   ``corr`` at the fast corner, where ``corr``'s own sign-off in the same
-  run has +0.183 ns.
+  run has +0.195 ns.
 - The Liberty is written with ``test_mode`` held at 0, so ``test_mode`` has
   no arc and the chip's ``test_mode`` net into ``corr`` is not timed.
   ``scan_en`` is left free and keeps its arcs.
@@ -378,17 +389,17 @@ driving cell.
    ======== ======== =========================================== =========================================
    level    view     file under ``build/handoff/``               made by
    ======== ======== =========================================== =========================================
-   ``corr`` GDS      ``corr/corr.gds``                           run r13, flow views stage
-   ``corr`` LEF      ``corr/corr.lef``                           run r13, flow views stage
-   ``corr`` Liberty  ``corr/corr_{slow,typ,fast}.lib``           run r13, flow views stage
-   ``corr`` netlist  ``corr/corr.v``                             run r13, final stage
-   ``corr`` SPEF     ``corr/corr_{slow,typ,fast}.spef``          run r13, final stage, scaled
+   ``corr`` GDS      ``corr/corr.gds``                           run r24, flow views stage
+   ``corr`` LEF      ``corr/corr.lef``                           run r24, flow views stage
+   ``corr`` Liberty  ``corr/corr_{slow,typ,fast}.lib``           run r24, flow views stage
+   ``corr`` netlist  ``corr/corr.v``                             run r24, final stage
+   ``corr`` SPEF     ``corr/corr_{slow,typ,fast}.spef``          run r24, final stage, scaled
    ``corr`` SDC      ``corr/corr_{func,shift,bist}.sdc``         checkout, commit in the manifest
-   chip     GDS      ``rangiroa/rangiroa.gds``                   run r14, with seal ring and fill
-   chip     LEF      ``rangiroa/rangiroa.lef``                   run r14 database, ``make views``
-   chip     Liberty  ``rangiroa/rangiroa_{slow,typ,fast}.lib``   run r14 database and SPEF, ``make views``
-   chip     netlist  ``rangiroa/rangiroa.v``                     run r14, final stage
-   chip     SPEF     ``rangiroa/rangiroa_{slow,typ,fast}.spef``  run r14, final stage, scaled
+   chip     GDS      ``rangiroa/rangiroa.gds``                   run r24, with seal ring and fill
+   chip     LEF      ``rangiroa/rangiroa.lef``                   run r24 database, ``make views``
+   chip     Liberty  ``rangiroa/rangiroa_{slow,typ,fast}.lib``   run r24 database and SPEF, ``make views``
+   chip     netlist  ``rangiroa/rangiroa.v``                     run r24, final stage
+   chip     SPEF     ``rangiroa/rangiroa_{slow,typ,fast}.spef``  run r24, final stage, scaled
    chip     SDC      ``rangiroa/rangiroa_{func,shift,bist}.sdc`` checkout, commit in the manifest
    both     manifest ``manifest.tsv``                            ``make views``
    ======== ======== =========================================== =========================================

@@ -1,15 +1,160 @@
-=================================
-Rangiroa-SYNC release 1.0.1 notes
-=================================
+===========================
+Rangiroa-SYNC release notes
+===========================
 
 Rangiroa-SYNC finds LDACS frames on eight channels at once and measures the
-occupancy of the DME band. Release 1.0 is the first full chip, an 80-lead
+occupancy of the DME band. Release 1.0 was the first full chip, an 80-lead
 QFN part on IHP SG13G2 with a die of 3078.24 x 3076.92 um, a 1.2 V core
 clocked at 133.125 MHz and 3.3 V pads. It holds the chip ``rangiroa`` with
 its pad ring and eight frame buffer SRAMs, and the hardened correlator
 partition ``corr`` with its four history bank SRAMs. All twelve SRAMs are
 tested by BIST after every reset, and eight scan chains run through both
 levels.
+
+Release 1.1 is the current release. It changes the layouts of both levels
+for power: clock trees, reset distribution, decoupling and antenna
+protection. Release 1.0 and its document update 1.0.1 follow it.
+
+Release 1.1
+===========
+
+Release 1.1 is the layout that the flow of commit 71bf337 builds: run
+r24, ``make signoff SIGNOFF_ARGS=--record`` once, without restarts, from
+an empty build folder in a clean clone at 71bf337, which passed every step
+(13,384 s, exit status 0). The commit that adds this section states the
+release. Of the commits between, ea4ef97 adds two hold rounds to the
+chip's routed repair, which this release does not contain (Open items),
+and the others change only documents and run records, which no stage
+reads. Both levels are signed off and recorded in
+``runs/signoff.csv``, and a ``--release`` run of each on the same layouts,
+with its own output folder, passes. The documents are those of the commit
+that the README names.
+
+.. table:: Release 1.1 identity
+
+   ============================ ==============================================
+   item                         value
+   ============================ ==============================================
+   flow commit                  71bf337
+   chip and ``corr`` run        r24, ``make signoff`` from an empty folder
+   sign-off verdict, chip       SIGNOFF PASS (recorded), and PASS with
+                                ``--release``
+   sign-off verdict, ``corr``   SIGNOFF PASS (recorded), and PASS with
+                                ``--release``
+   ``signoff`` command version  1.6d
+   RTL, benches, constraints    unchanged since release 1.0
+   ============================ ==============================================
+
+The hand-off views are written by ``make views`` from the run's build
+folder, as listed under Contents for release 1.0; the integration notes,
+section Hand-off views, name the runs.
+
+What changed since release 1.0
+------------------------------
+
+Only the flow and the project's checks changed; the RTL, the benches, the
+constraints and the sign-off limits are release 1.0's. The specification's
+sections Power grid, Antenna protection and Clock and reset trees give the
+reasons.
+
+- Clock trees at both levels are sized from their sinks and the
+  floorplan: ``buf_2`` leaves of at most 8 clock pins within 100 um,
+  ``buf_4`` and ``buf_8`` trunks, no dummy loads, buffers that reach no
+  sink removed, clock gates and test clock muxes hung where their branch
+  meets the flops' mean arrival, and both output clock dividers on one
+  leaf. ``corr`` is built first and its timing views are written one
+  corner a session; the chip's tree is built against them.
+- Each reset has a planned buffer tree on its existing net (``corr``'s
+  ``rst_n``, and each reset root of the chip), built by the clock tree
+  stage, in place of the repair's buffer chains.
+- Decap cells fill half of each run of free sites in both cores before
+  detailed routing (``tests/cases/decap`` shows why not after it).
+- Each SRAM input whose net can pass the antenna limit gets a diode before
+  global routing, by a rule from the macro's own antenna metal, and the
+  router repairs to a ratio of 196 against the limit of 200.
+- The frame buffer fence code is removed (run r08 keeps its history).
+- The routed repair at the chip: a buffer beside each over-slew load pin of
+  a strong driver, a buffer behind a slow single-size gate on a path under
+  the setup margin, a clock-slew round at the typical corner with a
+  block's buffer beside its clock pin, hold rounds at both corners, at the
+  fast corner alone with a delay cell at each reset pin short of removal
+  slack, and on the kit's Liberty, and a last round that sizes each output
+  port's delay cell against release 1.0's output port slack. The repair
+  holds unchanged cells in place while it legalizes, and lets its
+  incremental routes finish with congestion.
+- New own checks and reports: ``make clock-power`` (clock network power on
+  sign-off's power run, hold cells and the registers' clock pin power),
+  the clock report's slew at every tree pin per mode and corner and skew
+  across the partition boundary, and ``scripts/slack_table.py``.
+
+Figures
+-------
+
+.. table:: Release 1.1 against release 1.0
+
+   ================================== ===================== ===================== =====================
+   figure                             target or floor       release 1.0 (r16)     release 1.1 (r24)
+   ================================== ===================== ===================== =====================
+   power with ``corr``                at most 140 mW        166.06 mW             125.59 mW
+   ``corr``'s power                                         87.67 mW              72.10 mW
+   clock network, ``corr``            at most 11.61 mW      23.22 mW, 913 cells   8.20 mW, 645 cells
+   clock network, chip                at most 17.87 mW      35.75 mW, 2,222 cells 11.09 mW, 1,396 cells
+   registers' clock pins, ``corr``                          17.25 mW              16.86 mW
+   registers' clock pins, chip                              20.95 mW              20.47 mW
+   hold cells, ``corr``                                     2,297, 1.27 mW        2,079, 1.09 mW
+   hold cells, chip                                         1,791, 0.38 mW        1,967, 0.47 mW
+   ``corr`` functional setup          at least +0.90 ns     +0.963 ns             +1.039 ns
+   ``corr`` reset recovery            at least +0.90 ns     +0.513 ns             +3.088 ns
+   ``corr`` hold                      at least +0.183 ns    +0.183 ns             +0.195 ns
+   chip setup                         at least +0.279 ns    +0.279 ns             +0.417 ns
+   chip hold                          at least +0.083 ns    +0.083 ns             +0.092 ns
+   flat setup                         at least +0.173 ns    +0.173 ns             +0.328 ns
+   flat hold                          at least +0.072 ns    +0.072 ns             +0.067 ns typ, +0.068 ns fast (missed)
+   output port setup / hold, slow     release 1.0's         +3.310 / +1.134 ns    +3.326 / +1.369 ns
+   output port setup / hold, typical  release 1.0's         +3.953 / +1.006 ns    +4.008 / +1.126 ns
+   output port setup / hold, fast     release 1.0's         +4.213 / +1.064 ns    +4.333 / +1.068 ns
+   ``clk`` insertion, slow p1..p99                          3.266..4.367 ns       2.721..3.610 ns
+   utilization without fill and decap 46%, within 3 points  ``corr`` 49.82%,      ``corr`` 48.56%,
+                                                            chip L 48.76%         chip L 47.62%
+   static IR, VDD (chip + ``corr``)   2% + 1%               1.620% + 0.048%       1.244% + 0.043%
+   worst supply pad                   within its limit      49.4%                 37.0%
+   wire length, chip                                        2.532 m               2.592 m
+   decaps                             placed, DRC clean     none                  ``corr`` 39,947
+                                                                                  (1.164 nF), chip
+                                                                                  54,847 (1.637 nF)
+   strict antenna reading             none over 200         9 inputs, 200.2 to    none
+                                                            236.3
+   ================================== ===================== ===================== =====================
+
+Every figure is from run r24's sign-off runs and own checks; the run record
+gives each with its report, and slack per mode and corner. The targets and
+floors are those of the release 1.1 plan; release 1.0's figures are from
+run r16.
+
+Open items
+----------
+
+- Flat hold across both levels is +0.067 ns at the typical corner and
+  +0.068 ns at the fast one, under its floor of +0.072 ns (release 1.0's
+  figure), on one path: the scan input of the frame streamer's
+  ``out_data[14]``, launched by ``clk`` and captured by ``out_div``.
+  Sign-off reads it at +0.108 ns on its own Liberty, and no check fails.
+  Three attempts raised flat hold on the paths that held it before (run
+  r19's -0.115 ns into ``corr``, run r22's +0.033 ns removal check); this
+  path was never timed by the repair, since the flow's timer times no
+  path into ``out_div`` with two corners loaded. Commit ea4ef97, after
+  this release, adds single-corner rounds on the kit's Liberty for it;
+  run r25 builds it and is not part of this release. The row stands in
+  ``signoff/pending``.
+
+These stay as in release 1.0: dynamic supply drop is not analysed (the
+integration notes, section Decoupling, set the decaps against the charge
+per cycle); the chip's Liberty leaves out the output port; the density
+fill covers the lower-left keep-out; mutant survivors and what the benches
+do not cover are in the verification notes.
+
+Release 1.0 and 1.0.1
+=====================
 
 Release 1.0 is the layout of run r14, which runs r15 and r16 build again
 from an empty build folder by ``make signoff``. Its flow is that of commit
@@ -23,8 +168,8 @@ views and sign-off results are release 1.0's, and the documents now give
 the figures of the released layouts, each with its run (see Release 1.0.1
 below).
 
-Release
-=======
+Identity
+--------
 
 .. table:: Release identity
 
@@ -43,7 +188,7 @@ Release
    ============================ ==========================
 
 Contents
-========
+--------
 
 .. table:: Contents
 
@@ -72,7 +217,7 @@ integration notes, sections The ``corr`` partition and Hand-off views. The
 bonding diagram is in the integration notes, section Package.
 
 Changes since RTL freeze
-========================
+------------------------
 
 The RTL was frozen at commit 65062e6. Release 1.0 contains these changes
 since, each with its reason in the specification, section RTL freeze and
@@ -89,7 +234,7 @@ The interface specification, section Output port, gives the effect on a
 stream's first sample.
 
 Figures
-=======
+-------
 
 .. table:: Figures at release
 
@@ -119,7 +264,7 @@ figure is the least write or read slack (BIST compares need 0 and have
 0.173 ns at least). The IR figure is the chip's drop and ``corr``'s added.
 
 Open items
-==========
+----------
 
 ``make signoff`` from a clean checkout is no longer open. Run r15 ran it
 from an empty build folder at commit 053c185,
@@ -156,7 +301,7 @@ release 1.0:
   listed in the verification notes.
 
 Release 1.0.1
-=============
+-------------
 
 Release 1.0.1 is stated at commit 6248c1a, which adds this section, and the
 README names it. It changes documents and one document generator, and no

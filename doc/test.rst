@@ -7,10 +7,11 @@ SRAMs on the functional clock after every release of ``rst_n``, and needs no
 pin of its own. Eight scan chains run through every flop of both levels and
 are shifted from the ADC input pins to the output port pins.
 
-The figures below are from the released layouts, ``corr`` of run r13 and
-the chip of run r14. Run r16, the clean ``make signoff`` at commit 7053cd9,
-built both again to byte-identical databases and netlists and ran every
-check on them. Each figure names the run that gave it.
+The figures below are from release 1.1's layouts, both levels of run r24,
+the ``make signoff`` from an empty build folder at commit 71bf337 that
+built them and ran every check on them. Each figure names the run that
+gave it; release 1.0's (runs r13, r14 and r16) are in the history of this
+file at the release 1.0.1 commit.
 
 Pins and straps
 ===============
@@ -49,13 +50,13 @@ check gives them random ones. ``adc_clk`` and ``spi_sclk`` stay at 0.
 edge of a test and must not change during one. Every mode of the constraints
 holds it constant (0 in func and bist, 1 in shift), so sign-off never times
 its net as a signal. Since run r08 the flow buffers it in a step of its own
-after the clock tree. In the released chip the pad drives a tree of 26
+after the clock tree. In the released chip the pad drives a tree of 23
 buffers to 89 pins: the test enables of 48 clock gates, the selects of 12
 clock and reset muxes, 22 other gates, ``corr``'s ``test_mode`` pin and 6
-antenna diodes. We read its slew in OpenSTA from the r16 sign-off database
-and slow-corner extraction, with ``test_mode`` left free and a 1 ns edge at
-the pin. It is 1.47 ns at worst (at frame buffer 1's SRAM clock gate),
-against the library's limit of 2.51 ns.
+antenna diodes. Its slew, read in OpenSTA on run r24's final database and
+slow-corner extraction with ``test_mode`` left free and a 1 ns edge at the
+pin, is 1.70 ns at worst (at frame buffer 0's SRAM clock gate), against
+the library's limit of 2.51 ns (run r16: 26 buffers, 1.47 ns).
 
 BIST
 ====
@@ -81,7 +82,7 @@ at zero, which the datapath relies on when it starts.
    ============================== ========
 
 The total is 10,267 ``clk`` cycles (77.1 us at 133.125 MHz) against a limit
-of 12,000 cycles (90.1 us). The gate-level BIST check of run r16 measured
+of 12,000 cycles (90.1 us). The gate-level BIST check of run r24 measured
 exactly 10,267 cycles on both final netlists, with and without a planted
 memory fault. It counts the rising ``clk`` edges after the release of
 ``rst_n``, and ``bist_done`` rises with the 10,267th.
@@ -90,21 +91,22 @@ memory fault. It counts the rising ``clk`` edges after the release of
 are set by the same clock edge at the end of the count and hold until the
 next reset. ``bist_fail`` is the OR of the twelve macros' fail bits and is
 valid once ``bist_done`` is 1. A reset during BIST clears both and starts
-BIST again from the beginning. The r16 check asserts ``rst_n`` 6,000 cycles
+BIST again from the beginning. The r24 check asserts ``rst_n`` 6,000 cycles
 into BIST and counts the 10,267 cycles from the second release.
 
 Both pins are driven from registers. The functional constraints bound them
-to 15 ns from the ``clk`` pin, and sign-off of run r16 gives them the delays
-below into the 10 pF board load. They include the clock tree (3.87 ns) and
-the 5% late derate.
+to 15 ns from the ``clk`` pin, and sign-off of run r24 gives them the delays
+below into the 10 pF board load, with the 5% late derate. They include the
+clock tree, 3.05 ns to these registers in the flow's timing of the same
+database (release 1.0: 3.87 ns).
 
-.. table:: BIST result pins at the slow corner (sign-off, run r16)
+.. table:: BIST result pins at the slow corner (sign-off, run r24)
 
    ============== ================== ============= ==========
    pin            delay from ``clk`` bound         slack
    ============== ================== ============= ==========
-   ``bist_done``  9.722 ns           15 ns         +5.278 ns
-   ``bist_fail``  9.402 ns           15 ns         +5.598 ns
+   ``bist_done``  8.896 ns           15 ns         +6.104 ns
+   ``bist_fail``  8.598 ns           15 ns         +6.402 ns
    ============== ================== ============= ==========
 
 A tester runs BIST as follows:
@@ -114,7 +116,7 @@ A tester runs BIST as follows:
 #. Wait at least 12,000 ``clk`` cycles, or until ``bist_done`` is 1.
 #. Read ``bist_fail``, or ``STATUS`` and ``BIST_MAP`` over SPI. With bit 2
    of IRQ_MASK set, ``irq`` rises 2 cycles after ``bist_done`` when BIST
-   fails (run r16).
+   fails (run r24).
 
 SPI accesses are allowed during BIST. The datapath stays idle until
 ``bist_done`` rises. Until then the ADC domain is held in reset, ``corr``
@@ -149,7 +151,7 @@ levels split their flops evenly over the eight segments and order each
 segment by location. No segment ends on the first stage of a synchronizer.
 The SRAMs are not in the chains, since BIST tests them.
 
-The tables below are generated from the final netlists of run r16 by
+The tables below are generated from the final netlists of run r24 by
 ``make scan-chain-doc`` (``scripts/scan_chains.py``). It traces each chain
 from ``adc_i[k]`` through the chip's netlist into ``corr``'s ``scan_in[k]``,
 through ``corr``'s netlist to ``scan_out[k]`` and on to ``out_data[k]``, and
@@ -159,9 +161,9 @@ inverts the data. The first flop of a segment is the one next to its input.
 .. include:: generated/scan_chains.rst
 
 The chains are 1,347 to 1,348 flops long, 0.07% apart, and hold all 10,779
-flops. The scan shift check of run r16 shifted a separate pseudo-random
+flops. The scan shift check of run r24 shifted a separate pseudo-random
 pattern through each chain of both final netlists and measured every length
-as listed. The floorplan check of run r16 finds the same lengths at
+as listed. The floorplan check of run r24 finds the same lengths at
 placement, and the segment ends equal the scan definition that each level's
 placement writes.
 
@@ -204,37 +206,37 @@ overlaps the next load.
 Timing in shift mode
 --------------------
 
-The chip's own sign-off of run r16 and the flat timing check of run r16
+The chip's own sign-off of run r24 and the flat timing check of run r24
 (both levels together, each with its own extracted wires) give these slacks
 in shift mode:
 
-.. table:: Shift mode slack (run r16)
+.. table:: Shift mode slack (run r24)
 
    ====== ========= ======== ========== ========= ================================================
    corner setup ns  hold ns  flat setup flat hold worst paths at sign-off
    ====== ========= ======== ========== ========= ================================================
-   slow   +17.196   +0.264   +16.666    +0.228    setup: ``scan_en`` into ``corr``; hold: frame
-                                                  buffer 6's data register into its SRAM
-   typ    +22.265   +0.151   +21.953    +0.124    as at the slow corner
-   fast   +24.887   +0.083   +24.682    +0.072    setup: ``scan_en`` into ``corr``; hold: ADC
+   slow   +17.144   +0.316   +16.640    +0.283    setup: ``scan_en`` into ``corr``; hold: frame
+                                                  buffer 2's data register into its SRAM
+   typ    +22.188   +0.175   +21.876    +0.161    setup: ``scan_en`` into ``corr``; hold: ADC
                                                   capture register into the ADC FIFO
+   fast   +24.790   +0.092   +24.577    +0.073    as at the typical corner
    ====== ========= ======== ========== ========= ================================================
 
 Every figure is positive, so shift and capture at 20 MHz meet timing at
 every corner. The worst setup path in the flat check is also ``scan_en``
-into ``corr``'s scan enables, 0.530 ns below the chip's own run at the slow
+into ``corr``'s scan enables, 0.504 ns below the chip's own run at the slow
 corner.
 
 Not covered on the released layouts
 ===================================
 
-Both scan phases and BIST are simulated on the final netlists of run r16,
+Both scan phases and BIST are simulated on the final netlists of run r24,
 with ``corr``'s final netlist inside the chip's:
 
 - Scan capture loads 8 random states into all chains at 20 MHz, captures
   once with random data inputs and unloads. Every unloaded bit equals the
-  capture of the pre-scan netlists, none is unknown, and 4,276 to 4,549
-  flops toggle a capture (9,298 of 10,779 at least once). With the slow and
+  capture of the pre-scan netlists, none is unknown, and 4,371 to 4,471
+  flops toggle a capture (9,287 of 10,779 at least once). With the slow and
   fast SDF of the layouts, 2 patterns each give the same result.
 - The gate-level BIST check plants a stuck cell in frame buffer 3 and in
   history bank 1. BIST flags each on ``bist_fail``, in ``BIST_MAP`` (0x0008

@@ -59,6 +59,8 @@ fill. A record of each row is in the file that the first column names.
    r23-chip-finish                rangiroa sign-off   +0.455   -0.002    +0.091    0          not run     not recorded
    r24-clean-make                 corr     sign-off   +1.039   0.00      +0.195    0          0           569,156
    r24-clean-make                 rangiroa sign-off   +0.417   0.00      +0.092    0          0           709,371
+   r25-clean-make                 corr     sign-off   +1.039   0.00      +0.195    0          0           569,156
+   r25-clean-make (chip)          rangiroa routed rp. not read n/a       n/a       0          0 router    not recorded
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has
