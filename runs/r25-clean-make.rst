@@ -34,6 +34,8 @@ against +0.068 and +0.067 ns on run r24's layout.
    4:52    Fill and GDS; the chip's sign-off started.
    ======= ==================================================================
 
-The chip's sign-off, its ``--release`` run and the flat check had not
-ended when the session landed, so run r25 decides nothing about release
-1.1, whose layouts stay run r24's. Its figures are not in the README.
+The run was stopped during the chip's sign-off, so that the session
+landed between runs; the chip's sign-off, its ``--release`` run and the
+flat check were not read, so run r25 decides nothing about release 1.1,
+whose layouts stay run r24's. The next make run at ea4ef97 or later
+repeats it from an empty folder. Its figures are not in the README.

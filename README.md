@@ -85,10 +85,10 @@ Open in release 1.1:
   with two corners loaded in one session the flow's timer times no path
   that `out_div` captures. Commit ea4ef97, after the release, adds repair rounds on the kit's
   Liberty at the fast and typical corners alone. Run r25, `make signoff`
-  from an empty folder at ea4ef97, was still running when this README was
-  written: `corr` signed off (recorded) and PASS with `--release`, the
-  chip through GDS, each new round one hold buffer and routed clean; its
-  chip sign-off and flat check are not yet read. The row stands in
+  from an empty folder at ea4ef97, took `corr` through sign-off (recorded)
+  and `--release` (both PASS) and the chip through GDS, each new round one
+  hold buffer and routed clean; it was stopped during the chip's sign-off
+  at landing, so HEAD's `make signoff` is not yet shown passing. The row stands in
   `signoff/pending`.
 - Dynamic supply drop is not analysed; sign-off's drop is static.
 - Mutant survivors and what the benches do not cover are listed in the
