@@ -104,6 +104,22 @@ module corr_detect (
   logic [2:0]  decide_chan;
   logic [15:0] decide_index;
   logic        decide_full;
+  logic [11:0] decide_thresh;
+
+  // SLOT CONFIGURATION
+  // K and the channel's enable are taken once, in the slot's transfer cycle,
+  // as one value: K, or 0 for a disabled channel, which starts no track. It
+  // goes on with the slot to the product and the decision, which fall after
+  // the next slot's transfer.
+  logic [11:0] slot_thresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_thresh <= '0;
+    end else if (slot_start) begin
+      slot_thresh <= chan_en[slot_chan] ? thresh : '0;
+    end
+  end
 
   assign power_update = square_done[1];
   assign power_next   = energy[0] - (slot_subtract ? energy[1] : 24'd0);
@@ -122,15 +138,17 @@ module corr_detect (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_power   <= '0;
-      decide_chan  <= '0;
-      decide_index <= '0;
-      decide_full  <= 1'b0;
+      slot_power    <= '0;
+      decide_chan   <= '0;
+      decide_index  <= '0;
+      decide_full   <= 1'b0;
+      decide_thresh <= '0;
     end else if (power_update) begin
-      slot_power   <= power_next;
-      decide_chan  <= slot_chan;
-      decide_index <= slot_index;
-      decide_full  <= slot_full;
+      slot_power    <= power_next;
+      decide_chan   <= slot_chan;
+      decide_index  <= slot_index;
+      decide_full   <= slot_full;
+      decide_thresh <= slot_thresh;
     end
   end
 
@@ -178,7 +196,7 @@ module corr_detect (
           root_count <= root_count - 4'd1;
         end
         if (product_step) begin
-          product <= (product << 1) + (product_bit ? 24'(thresh) : 24'd0);
+          product <= (product << 1) + (product_bit ? 24'(decide_thresh) : 24'd0);
         end
       end
     end
@@ -268,7 +286,7 @@ module corr_detect (
   logic raise;
   logic report;
 
-  assign above  = (magnitude >= 22'(product[23:4])) && decide_full && chan_en[decide_chan] && (thresh != '0);
+  assign above  = (magnitude >= 22'(product[23:4])) && decide_full && (decide_thresh != '0);
   assign raise  = magnitude > cur_peak;
   assign report = cur_tracking && !raise && (cur_age == 4'(HOLDOFF - 1));
 

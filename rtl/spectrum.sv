@@ -34,9 +34,12 @@ module spectrum (
   assign window_last = &(period_count | ~window_mask);
 
   // SAMPLE POWER
+  // The shift that ends a window is taken with its end flag and travels with
+  // it to the result, so a window is divided by the size that ended it.
   logic        power_valid;
   logic [2:0]  power_chan;
   logic        power_last;
+  logic [3:0]  power_shift;
   logic [15:0] power;
 
   logic signed [7:0] sample_i;
@@ -50,11 +53,13 @@ module spectrum (
       power_valid <= 1'b0;
       power_chan  <= '0;
       power_last  <= 1'b0;
+      power_shift <= '0;
       power       <= '0;
     end else begin
       power_valid <= in_valid;
       power_chan  <= in_chan;
       power_last  <= window_last;
+      power_shift <= spec_window;
       power       <= 16'(sample_i * sample_i) + 16'(sample_q * sample_q);
     end
   end
@@ -100,6 +105,7 @@ module spectrum (
   logic [2:0]  total_chan;
   logic [30:0] total_sum;
   logic [15:0] total_count;
+  logic [3:0]  total_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,11 +113,13 @@ module spectrum (
       total_chan  <= '0;
       total_sum   <= '0;
       total_count <= '0;
+      total_shift <= '0;
     end else begin
       total_valid <= power_valid & power_last;
       total_chan  <= power_chan;
       total_sum   <= sum_next;
       total_count <= count_next;
+      total_shift <= power_shift;
     end
   end
 
@@ -133,7 +141,7 @@ module spectrum (
         power_result <= '0;
         pulse_result <= '0;
       end else begin
-        power_result <= 16'(total_sum >> spec_window);
+        power_result <= 16'(total_sum >> total_shift);
         pulse_result <= total_count;
       end
     end
