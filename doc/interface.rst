@@ -26,7 +26,8 @@ clock at the board.
    ``rst_n``          in  IOPadIn               asynchronous, low at least 400 ns
    ``test_mode``      in  IOPadIn               static, 1 = scan test
    ``scan_en``        in  IOPadIn               shift enable, 50 ns clock
-   ``adc_clk``        in  IOPadIn               100 ns, asynchronous to ``clk``
+   ``adc_clk``        in  IOPadIn               100 ns, asynchronous to ``clk``, may
+                                                pause and restart, no sample is lost
    ``adc_i[11:0]``    in  IOPadIn               5 to 45 ns from ``adc_clk``
    ``adc_q[11:0]``    in  IOPadIn               5 to 45 ns from ``adc_clk``
    ``spi_sclk``       in  IOPadIn               40 ns, only inside a frame
@@ -133,13 +134,18 @@ unmapped writes are ignored. Reserved bits read 0.
    ====== ================= ====== ========= ================================================
    0x00   ID                RO     0x5259
    0x01   CONTROL           RW     0x0001    [0] run: after BIST, ``corr`` takes samples.
-                                             At 0 the router drops whole periods.
+                                             At 0 the router keeps the two oldest
+                                             waiting periods and drops later ones.
                                              [1] adc_reset: holds the ADC domain in reset
    0x02   STATUS            RO     0x0000    [0] bist_done, [1] bist_fail,
                                              [2] fifo_overflow (sticky),
                                              [3] report_overflow (sticky),
                                              [7:4] reports not yet popped (0 to 8),
-                                             [8] stream busy
+                                             [8] stream busy, set when a stream takes
+                                             its queue entry, cleared when its last
+                                             sample leaves the streamer for the output
+                                             register, a few ``clk`` cycles before that
+                                             sample's ``out_valid``
    0x03   IRQ_STATUS        RW1C   0x0000    [0] report pushed, [1] FIFO overflow,
                                              [2] BIST fail, [3] report overflow
    0x04   IRQ_MASK          RW     0x0000    [3:0] enables for IRQ_STATUS
@@ -147,9 +153,11 @@ unmapped writes are ignored. Reserved bits read 0.
                                              buffers, 8 to 11 history banks
    0x06   SCALE             RW     0x000E    [4:0] channelizer shift
    0x07   THRESH            RW     0x00C0    [11:0] K (12.0)
-   0x08   STREAM_LEN        RW     0x03C0    [9:0] L, a write of 0 gives 1, above
-                                             960 gives 960
-   0x09   SPEC_WINDOW       RW     0x000A    [3:0] log2 of the window, clamped 4 to 15
+   0x08   STREAM_LEN        RW     0x03C0    [9:0] L, clamped on the field: 0 gives 1,
+                                             above 960 gives 960. Bits [15:10] are
+                                             ignored
+   0x09   SPEC_WINDOW       RW     0x000A    [3:0] log2 of the window, field clamped
+                                             4 to 15. Bits [15:4] are ignored
    0x0A   PULSE_THRESH      RW     0x4000    [15:0] pulse threshold on i^2 + q^2
    0x0B   CHAN_EN           RW     0x00FF    [7:0] detection enable per channel
    0x10   REPORT_CHAN       RO     0x0000    [2:0] channel of the head report,

@@ -133,15 +133,20 @@ Sample router
 
 The router holds up to 16 samples (two periods) in order and hands each to
 ``corr`` (one per grant, ``smp_valid`` held until granted), to its
-channel's frame buffer and to the spectrum sensor. It keeps a 16-bit sample
+channel's frame buffer and to the spectrum sensor. The frame buffer and the
+spectrum sensor take the sample in the cycle after the channelizer delivers
+it, whether or not ``corr`` has taken it. It keeps a 16-bit sample
 index that the eight channels of one period share, 0 for the first period
 after the datapath starts, wrapping freely and only reported. Every ring
 keeps its own position counter (modulo 384 in ``corr``, modulo 1,024 in the
 frame buffers), because 384 divides no power of two.
 
-With ``CONTROL.run`` = 0 the correlator grants nothing, the router drops
-whole periods once two are waiting, and the frame buffers, the spectrum
-sensor and the index carry on. The correlator never sees part of a period.
+With ``CONTROL.run`` = 0 the correlator grants nothing, the router keeps
+the two oldest waiting periods and drops later ones, and the frame buffers,
+the spectrum sensor and the index carry on. When ``run`` returns to 1,
+``corr`` takes the kept periods first, and a period that starts while more
+than 8 samples still wait is dropped. The correlator never sees part of a
+period.
 
 Correlator
 ----------
@@ -432,7 +437,9 @@ Every sample adds e = i^2 + q^2 to the channel's sum (at most 2^15 x 2^15,
 the count, saturated at 65,535. Windows end where the low SPEC_WINDOW bits
 of the period count are all ones, so they are aligned to multiples of W
 since the datapath started, and a new ``SPEC_WINDOW`` ends the window in
-progress at the next boundary of the new size.
+progress at the next boundary of the new size. The window that a
+``SPEC_WINDOW`` write ends is not of the new size. Its ``SPEC_POWER`` is no
+mean power and keeps the low 16 bits of sum >> SPEC_WINDOW.
 
 SPI and registers
 =================
