@@ -5,6 +5,10 @@ export SYNTH_BLACKBOXES ?=
 export CORE_UTILIZATION ?= 46
 export AREA_GROWTH ?= 1.08                  # placement's own cells over the floorplan's
 export CORE_MARGIN ?= 10
+# The chip's fixed core holds corr's height with 0.42 um to spare, so the
+# partition keeps the outline of release 1.1 rather than grow a row with
+# its cell area.
+export CORE_HEIGHT ?= 1190.70
 export BANK_PATTERN ?= g_bank\W*(\d+)
 export BANK_GAP ?= 60                        # between the two banks of a row
 export TOP_BANK_ORIENT ?= R0
@@ -13,7 +17,7 @@ export MACRO_HALO ?= 10
 export MACRO_PIN_HALO ?= 6
 export PIN_LAYER ?= Metal3
 FLOORPLAN_SCRIPTS := flow/corr/floorplan.py
-FLOORPLAN_VARS := CORE_UTILIZATION AREA_GROWTH CORE_MARGIN BANK_PATTERN BANK_GAP TOP_BANK_ORIENT \
+FLOORPLAN_VARS := CORE_UTILIZATION AREA_GROWTH CORE_MARGIN CORE_HEIGHT BANK_PATTERN BANK_GAP TOP_BANK_ORIENT \
   BOTTOM_BANK_ORIENT MACRO_HALO MACRO_PIN_HALO PIN_LAYER
 
 # POWER GRID

@@ -28,6 +28,9 @@ def plan(fp):
     contents = cell_area * growth + 4 * sram_w * sram_h
     core_w = fp.snap(2 * sram_w + gap, 0.48)
     core_h = fp.snap(contents / utilization / core_w, 3.78)
+    fixed_height = setting("CORE_HEIGHT", default="")
+    if fixed_height:
+        core_h = fp.snap(float(fixed_height), 3.78)
     core_x0 = fp.snap(margin, 0.48)
     core_y0 = fp.snap(margin, 3.78)
     core = (core_x0, core_y0, core_x0 + core_w, core_y0 + core_h)
