@@ -25,7 +25,7 @@
     "seconds": 3,
     "timescale": "1ns/1ps",
     "defines": ["FUNCTIONAL"],
-    "plusargs": ["+test=align", "+test=wrap", "+test=power", "+test=levels", "+test=thresh", "+test=bist", "+test=workload"]
+    "plusargs": ["+test=align", "+test=wrap", "+test=power", "+test=levels", "+test=thresh", "+test=bist", "+test=workload", "+test=flip"]
   },
   "spec": "doc/spec.rst",
   "model": "model/corr.py",
