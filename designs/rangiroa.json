@@ -56,6 +56,7 @@
       "+test=workload",
       "+test=collide",
       "+test=window",
+      "+test=specwindow",
       "+test=fault +fault_macro=3 +stuck_bit=21",
       "+test=fault +fault_macro=10 +stuck_bit=50 +stuck_value=0 +fault_until_ns=140000",
       "+test=fault +fault_macro=2 +stuck_bit=1 +bridge_bit=3"
