@@ -166,7 +166,9 @@ proc eco_setup {} {
 }
 
 proc eco_hold {} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  set setup_margin [expr {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] ? $::env(ECO_HOLD_SETUP_MARGIN) : ""}]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+    {*}[expr {$setup_margin ne "" ? [list -setup_margin $setup_margin] : {}}]
 }
 
 # The steps run in the order that the level gives. Setup repair that buffers

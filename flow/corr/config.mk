@@ -65,7 +65,7 @@ CTS_VARS := CTS_BUFFERS CTS_DUMMY_LOADS REPAIR_CORNERS CTS_CLUSTER_SIZE CTS_CLUS
 # ROUTING
 GRT_VARS := GRT_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN \
   CAP_MARGIN NUM_THREADS
-DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS
+DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS ECO_KIT_HOLD_MARGIN ECO_HOLD_SETUP_MARGIN_KIT
 
 # LAYOUT
 GDS_SCRIPTS :=
@@ -97,3 +97,20 @@ export ECO_STEPS := upsize hold setup
 export ECO_SETUP_SEQUENCE := sizeup,swap
 export ECO_SETUP_MARGIN := 1.0
 export ECO_ELECTRICAL_MARGIN := 0.05        # of a pin's slew or capacitance limit
+# The rounds above hold to 0.2 ns on the flow's Liberty, where run r26 read
+# bist_cmd_q[8]'s scan input at over 0.2 ns and sign-off, on the kit's, at
+# +0.171 ns (floor +0.183). A last round repairs hold on the kit's Liberty
+# with the slow corner loaded, and keeps 1.0 ns of setup, since with the
+# fast corner alone it stacked five delay cells on a path to bank 0's
+# address (-1.019 ns) and without the setup margin left +0.432 ns. On run
+# r26's routed database it added 74 hold buffers, routed clean, and sign-off
+# read setup +0.929 ns and hold +0.188 ns.
+export ECO_KIT_HOLD_MARGIN := 0.2
+export ECO_HOLD_SETUP_MARGIN_KIT := 1.0
+define ECO_FINISH
+cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
+	CORNERS="slow fast" ECO_STEPS=hold ECO_HOLD_MARGIN=$(ECO_KIT_HOLD_MARGIN) \
+	  ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN_KIT) \
+	  LIB_SLOW="$(KIT_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" LIB_FAST="$(KIT_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
+	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_kit_hold.log
+endef
