@@ -6,12 +6,12 @@ Rangiroa-SYNC is an 80-lead QFN part with a 1.2 V core and 3.3 V pads. The
 correlator partition ``corr`` is placed in the chip as a hardened block. Pin
 timing and registers are in the interface specification, and test pins and
 sequences in the BIST and scan description. Every figure names the run that
-made it. Release 1.1's layouts, both levels, are those of run r24, which
-builds them by ``make signoff`` from an empty build folder at commit
-71bf337 and runs sign-off and every own check on them, so most figures
-below come from run r24. Release 1.0's figures (run r16) are in the
-history of this file at the release 1.0.1 commit. The hand-off views are
-those of run r24.
+made it. The figures are those of run r26, which builds both levels for
+the RTL mends of commit d5985d6 and runs sign-off and every own check on
+them; these layouts miss some of release 1.1's floors and are not a
+stated release (release notes). Release 1.1's figures (run r24) and
+release 1.0's (run r16) are in the history of this file. The hand-off
+views are those of run r26.
 
 Pad ring
 ========
@@ -75,24 +75,23 @@ middle of that edge and an IOVDD and IOVSS pair at each end of it, on the
 north and south edges.
 
 The chip's sign-off counts ``corr`` with the figure of ``corr``'s own
-sign-off in the same run, so the chip's own part (53.49 mW) is its total
+sign-off in the same run, so the chip's own part (52.64 mW) is its total
 less ``corr``, pads included.
 
-.. table:: Power on the sustained workload, typical corner (run r24)
+.. table:: Power on the sustained workload, typical corner (run r26)
 
    ============================== ========= ==========================================
    part                           power     from
    ============================== ========= ==========================================
-   ``corr``                       72.10 mW  ``corr``'s own sign-off
-   chip core outside ``corr``     42.24 mW  chip sign-off, less ``corr`` and the pads
+   ``corr``                       72.36 mW  ``corr``'s own sign-off
+   chip core outside ``corr``     41.39 mW  chip sign-off, less ``corr`` and the pads
    pads                           11.25 mW  chip sign-off, pad cells
-   whole chip                     125.59 mW chip sign-off
+   whole chip                     125.00 mW chip sign-off
    ============================== ========= ==========================================
 
 Each core supply pad carries the current that the static IR run draws from
 its feed point on that pad. The run takes the chip's power less the pads
-(114.34 mW), and its feed points carry 95.36 mA on VDD and 95.26 mA on
-VSS of the 95.00 mA that this power needs at 1.2 V. The pad current check
+(113.75 mW, 94.8 mA at 1.2 V). The pad current check
 scales these currents to the 1.08 V of the slow corner. IOVDD and IOVSS
 feed no core cell and are not part of the IR run, so each of their pads
 is given an even share of the pad power, all of it drawn at the 3.0 V of
@@ -101,23 +100,23 @@ the pad's supply path. The core ground pad joins its bond pad on Metal2
 only, so it takes the smallest limit, and the west ground pad
 ``u_pad_vss_w0`` is the worst pad against it.
 
-.. table:: Supply pad currents at 1.08 V and 3.0 V (pad current check, run r24)
+.. table:: Supply pad currents at 1.08 V and 3.0 V (pad current check, run r26)
 
    ================== ========= ========
    pad                current   of limit
    ================== ========= ========
-   ``u_pad_vdd_w0``   20.14 mA  2.3%
-   ``u_pad_vdd_w1``   16.77 mA  1.9%
-   ``u_pad_vdd_s0``   21.44 mA  2.4%
-   ``u_pad_vdd_s1``   25.51 mA  2.9%
-   ``u_pad_vdd_n0``   13.52 mA  1.5%
-   ``u_pad_vdd_n1``   8.57 mA   1.0%
-   ``u_pad_vss_w0``   40.99 mA  37.0%
-   ``u_pad_vss_w1``   29.85 mA  26.9%
-   ``u_pad_vss_s0``   12.87 mA  11.6%
-   ``u_pad_vss_s1``   13.36 mA  12.1%
-   ``u_pad_vss_n0``   3.89 mA   3.5%
-   ``u_pad_vss_n1``   4.89 mA   4.4%
+   ``u_pad_vdd_w0``   20.06 mA  2.3%
+   ``u_pad_vdd_w1``   16.72 mA  1.9%
+   ``u_pad_vdd_s0``   21.27 mA  2.4%
+   ``u_pad_vdd_s1``   25.31 mA  2.9%
+   ``u_pad_vdd_n0``   13.50 mA  1.5%
+   ``u_pad_vdd_n1``   8.54 mA   1.0%
+   ``u_pad_vss_w0``   40.83 mA  36.8%
+   ``u_pad_vss_w1``   29.77 mA  26.9%
+   ``u_pad_vss_s0``   12.73 mA  11.5%
+   ``u_pad_vss_s1``   13.22 mA  11.9%
+   ``u_pad_vss_n0``   3.88 mA   3.5%
+   ``u_pad_vss_n1``   4.86 mA   4.4%
    each IOVDD pad     0.94 mA   0.1%
    each IOVSS pad     0.94 mA   0.8%
    ================== ========= ========
@@ -127,13 +126,13 @@ levels within the 3% budget. The worst VDD point lies at ``corr``'s
 supply pins and the worst VSS point among the frame streamer's registers
 east of ``corr``.
 
-.. table:: Static IR drop (run r24)
+.. table:: Static IR drop (run r26)
 
    ===== ================== ================== ========
    rail  chip grid (2%)     ``corr`` grid (1%) sum (3%)
    ===== ================== ================== ========
-   VDD   1.244% (14.9 mV)   0.043% (0.52 mV)   1.287%
-   VSS   0.641% (7.7 mV)    0.041% (0.49 mV)   0.682%
+   VDD   1.242% (14.9 mV)   0.037% (0.44 mV)   1.278%
+   VSS   0.640% (7.7 mV)    0.041% (0.49 mV)   0.681%
    ===== ================== ================== ========
 
 The analysis is static, with ideal sources at the six pads of each rail of
@@ -156,21 +155,20 @@ from the kit's device models at 1.2 V, 35.5 fF for ``sg13g2_decap_8`` and
 .. table:: Decoupling against the charge per cycle
 
    ================================ ==================== ======================
-   figure                           ``corr`` (run r24)   chip core outside
-                                                         ``corr`` (run r24)
+   figure                           ``corr`` (run r26)   chip core outside
+                                                         ``corr`` (run r26)
    ================================ ==================== ======================
-   power on the workload            72.10 mW             42.24 mW
-   charge per cycle                 451 pC               264 pC
-   decap cells                      39,947               54,847
-   decap capacitance                1.164 nF             1.637 nF
+   power on the workload            72.36 mW             41.39 mW
+   charge per cycle                 453 pC               259 pC
+   decap cells                      39,915               54,815
+   decap capacitance                1.158 nF             1.645 nF
    droop, a whole cycle from decaps 0.39 V               0.16 V
-   share of a cycle within 60 mV    15.5%                37.2%
+   share of a cycle within 60 mV    15.3%                38.1%
    ================================ ==================== ======================
 
-The chip's power is sign-off's in run r24; its own part is the total
-(125.59 mW) less ``corr`` (72.10 mW) and the pad cells (11.25 mW). The
-decap counts are those of the global route stage, whose database run r24
-shares byte for byte with run r22. The
+The chip's power is sign-off's in run r26; its own part is the total
+(125.00 mW) less ``corr`` (72.36 mW) and the pad cells (11.25 mW). The
+decap counts are those of the final databases. The
 decaps in each core carry the part of each cycle's charge that the edge of
 the clock draws faster than the grid and the pads refill it, up to the
 share in the table for a 5% droop. The estimate leaves out the capacitance
@@ -186,26 +184,26 @@ Clocks
 
    ============ ========== ====================== ==================== ===========================
    clock        lead       source                 frequency            insertion delay, p1 to p99
-                                                                       (run r24)
+                                                                       (run r26)
    ============ ========== ====================== ==================== ===========================
-   ``clk``      64 (N)     board                  133.125 MHz, scan    slow 2.721 to 3.610 ns,
-                                                  20 MHz               typical 1.713 to 2.317 ns,
-                                                                       fast 1.135 to 1.589 ns
-   ``adc_clk``  20 (W)     ADC, forwarded with    10 MHz               slow 1.281 to 1.797 ns,
-                           its data                                    typical 0.792 to 1.119 ns,
-                                                                       fast 0.509 to 0.728 ns
-   ``spi_sclk`` 71 (N)     SPI host               up to 25 MHz, only   slow 1.144 to 1.161 ns,
-                                                  inside a frame       typical 0.706 to 0.722 ns,
-                                                                       fast 0.454 to 0.470 ns
+   ``clk``      64 (N)     board                  133.125 MHz, scan    slow 2.741 to 3.585 ns,
+                                                  20 MHz               typical 1.713 to 2.268 ns,
+                                                                       fast 1.128 to 1.541 ns
+   ``adc_clk``  20 (W)     ADC, forwarded with    10 MHz               slow 1.293 to 1.829 ns,
+                           its data                                    typical 0.801 to 1.136 ns,
+                                                                       fast 0.516 to 0.738 ns
+   ``spi_sclk`` 71 (N)     SPI host               up to 25 MHz, only   slow 1.166 to 1.179 ns,
+                                                  inside a frame       typical 0.726 to 0.738 ns,
+                                                                       fast 0.470 to 0.482 ns
    ``out_clk``  60 (E)     ``clk`` / 2 on its     66.5625 MHz          forwarded clock
                            falling edge
    ============ ========== ====================== ==================== ===========================
 
 The insertion delay is taken at every sink of a clock from its edge at the
-pin, flat across both levels, by the clock report of run r24 at each
+pin, flat across both levels, by the clock report of run r26 at each
 corner. The output registers are clocked by ``out_div``, the internal
 ``clk`` / 2 half a period after ``out_clk``, which reaches its 18 sinks at
-5.238 to 5.286 ns (slow), 3.249 to 3.283 ns (typical) and 2.128 to 2.154
+5.782 to 5.810 ns (slow), 3.523 to 3.544 ns (typical) and 2.259 to 2.275
 ns (fast). The clock report gives the tree's structure, the slew at every
 tree pin per mode and corner, and the skew across ``corr``'s boundary.
 
@@ -224,19 +222,19 @@ edge. The output port meets its window at every corner. The table gives the
 worst slack of these 18 outputs against ``out_clk`` in the func mode, and
 the bist mode gives the same figures.
 
-.. table:: Output port slack (sign-off, run r24)
+.. table:: Output port slack (sign-off, run r26)
 
    ======== ========== =========
    corner   setup      hold
    ======== ========== =========
-   slow     +3.326 ns  +1.369 ns
-   typical  +4.008 ns  +1.126 ns
-   fast     +4.333 ns  +1.068 ns
+   slow     +3.183 ns  +1.505 ns
+   typical  +3.944 ns  +1.195 ns
+   fast     +4.320 ns  +1.086 ns
    ======== ========== =========
 
 Release 1.0 (run r16) had +3.310 / +1.134 ns (slow), +3.953 / +1.006 ns
-(typical) and +4.213 / +1.064 ns (fast); release 1.1's are at least as
-large at every corner.
+(typical) and +4.213 / +1.064 ns (fast). Run r26's setup is under those at
+the slow and typical corners and its hold over them at every corner.
 
 Resets
 ======
@@ -261,7 +259,7 @@ through the core reset synchronizer, and every release starts BIST.
 frame may start 8 ``clk`` cycles (60 ns) after the release of ``rst_n``.
 The datapath starts when BIST ends, 10,267 ``clk`` cycles (77.1 us) after
 the release, in the gate-level simulation of the chip's and ``corr``'s
-final netlists in run r24. The reasons for each length are in the
+final netlists in run r26. The reasons for each length are in the
 specification, section Resets.
 
 Board loads
@@ -295,7 +293,8 @@ the interface specification.
    ================================ ================ ==================
 
 Release 1.0's chip timing model (run r14) gave 9.17, 9.30, 8.99 and 6.95
-ns; the shorter ``clk`` tree of release 1.1 takes 0.2 to 0.4 ns off.
+ns; the shorter ``clk`` tree of release 1.1 takes 0.2 to 0.4 ns off. These delays and edges were not measured again on run r26's
+database.
 
 ADC keep-out
 ============
@@ -306,7 +305,7 @@ revision. The keep-out (the notch of the L-shaped core) spans x 360.00 to
 800.16 x 801.36 um. It is a placement blockage and a routing obstruction on
 every metal and via layer from Metal1 to TopMetal2, and the power grid
 leaves it out. The core ring runs along its west and south sides, and the
-ADC pads flank it on the west and south edges. In the layout of run r24
+ADC pads flank it on the west and south edges. In the layout of run r26
 the keep-out holds no cell, no row and no signal or supply wire (the
 floorplan check on the final database). Its GDS holds there the active, poly and metal density
 fill, which must be removed when the ADC is placed, and, within 0.24 um of
@@ -351,9 +350,9 @@ What the views leave out:
 
 - The Liberty holds only the boundary arcs, so the chip's own timing never
   sees a path inside ``corr``. The project's flat timing reads both final
-  netlists and SPEFs for them. In run r24 it finds +0.158 ns of hold inside
+  netlists and SPEFs for them. In run r24 it found +0.158 ns of hold inside
   ``corr`` at the fast corner, where ``corr``'s own sign-off in the same
-  run has +0.195 ns.
+  run had +0.195 ns; this figure was not read again for run r26.
 - The Liberty is written with ``test_mode`` held at 0, so ``test_mode`` has
   no arc and the chip's ``test_mode`` net into ``corr`` is not timed.
   ``scan_en`` is left free and keeps its arcs.
@@ -389,17 +388,17 @@ driving cell.
    ======== ======== =========================================== =========================================
    level    view     file under ``build/handoff/``               made by
    ======== ======== =========================================== =========================================
-   ``corr`` GDS      ``corr/corr.gds``                           run r24, flow views stage
-   ``corr`` LEF      ``corr/corr.lef``                           run r24, flow views stage
-   ``corr`` Liberty  ``corr/corr_{slow,typ,fast}.lib``           run r24, flow views stage
-   ``corr`` netlist  ``corr/corr.v``                             run r24, final stage
-   ``corr`` SPEF     ``corr/corr_{slow,typ,fast}.spef``          run r24, final stage, scaled
+   ``corr`` GDS      ``corr/corr.gds``                           run r26, flow views stage
+   ``corr`` LEF      ``corr/corr.lef``                           run r26, flow views stage
+   ``corr`` Liberty  ``corr/corr_{slow,typ,fast}.lib``           run r26, flow views stage
+   ``corr`` netlist  ``corr/corr.v``                             run r26, final stage
+   ``corr`` SPEF     ``corr/corr_{slow,typ,fast}.spef``          run r26, final stage, scaled
    ``corr`` SDC      ``corr/corr_{func,shift,bist}.sdc``         checkout, commit in the manifest
-   chip     GDS      ``rangiroa/rangiroa.gds``                   run r24, with seal ring and fill
-   chip     LEF      ``rangiroa/rangiroa.lef``                   run r24 database, ``make views``
-   chip     Liberty  ``rangiroa/rangiroa_{slow,typ,fast}.lib``   run r24 database and SPEF, ``make views``
-   chip     netlist  ``rangiroa/rangiroa.v``                     run r24, final stage
-   chip     SPEF     ``rangiroa/rangiroa_{slow,typ,fast}.spef``  run r24, final stage, scaled
+   chip     GDS      ``rangiroa/rangiroa.gds``                   run r26, with seal ring and fill
+   chip     LEF      ``rangiroa/rangiroa.lef``                   run r26 database, ``make views``
+   chip     Liberty  ``rangiroa/rangiroa_{slow,typ,fast}.lib``   run r26 database and SPEF, ``make views``
+   chip     netlist  ``rangiroa/rangiroa.v``                     run r26, final stage
+   chip     SPEF     ``rangiroa/rangiroa_{slow,typ,fast}.spef``  run r26, final stage, scaled
    chip     SDC      ``rangiroa/rangiroa_{func,shift,bist}.sdc`` checkout, commit in the manifest
    both     manifest ``manifest.tsv``                            ``make views``
    ======== ======== =========================================== =========================================

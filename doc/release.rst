@@ -13,7 +13,60 @@ levels.
 
 Release 1.1 is the current release. It changes the layouts of both levels
 for power: clock trees, reset distribution, decoupling and antenna
-protection. Release 1.0 and its document update 1.0.1 follow it.
+protection. Its RTL has two faults that the layouts of run r26 mend, which
+are signed off but miss four of release 1.1's floors and are not stated as
+a release (next section). Release 1.0 and its document update 1.0.1
+follow.
+
+Layouts after release 1.1: run r26
+==================================
+
+Run r26 lays out both levels for two RTL mends of commit d5985d6, with the
+flow of release 1.1 and ``corr`` held at its release 1.1 outline (commit
+4d76c03), and signs them off with the benches of commit 3bbe27b. The run
+record ``runs/r26-rtl-mend.rst`` tells how the run went.
+
+- ``corr_detect`` takes K, zeroed for a disabled channel, once per slot in
+  the slot's transfer cycle and carries it to the product and the
+  decision. In release 1.1 the product and the K != 0 and ``CHAN_EN``
+  tests read the live register at different cycles of the slot, so a
+  ``THRESH`` write from 0 to a nonzero K inside a slot gave T = 0 with
+  K != 0, and noise started a false track, report and stream.
+- The spectrum sensor carries the window's shift with its end flag to the
+  result. In release 1.1 a ``SPEC_WINDOW`` write one or two cycles after a
+  window-ending sample divided that window by the new size.
+- The ``corr`` bench has the run flip and the chip bench the run
+  specwindow. Each fails on release 1.1's RTL and passes on run r26's.
+- ``corr``'s floorplan holds the release 1.1 core height (1190.70 um),
+  since the new registers would have added a row and the chip's fixed
+  core has 0.42 um to spare for ``corr``'s stack.
+- The specification and the interface specification now state the
+  register clamps, a window that a ``SPEC_WINDOW`` write ends, the router
+  with ``run`` = 0, when a sample reaches its frame buffer, when stream
+  busy rises and falls, and that ``adc_clk`` may pause.
+
+The decision latency stays at 36 cycles (limit 38) and ``corr`` takes a
+sample period in 200 of its 213 cycles. The README's table sets every
+figure of run r26 against release 1.1.
+
+Both levels are SIGNOFF PASS in run r26 and recorded, ``corr`` is PASS
+with ``--release``, and every own check passes. The chip's ``--release``
+run compared its figures with release 1.1's record, since it ran beside
+the recording run, and failed on that comparison alone. These release 1.1
+floors are missed, so the layouts are not stated as a release:
+
+- ``corr`` hold +0.171 ns (floor +0.183), the scan input of
+  ``bist_cmd_q[8]`` at the fast corner. Commit ba802b6 adds a ``corr``
+  hold round on the kit's Liberty that keeps 1.0 ns of setup; a trial on
+  r26's routed database read +0.929 / +0.188 ns at sign-off.
+- Chip setup +0.242 ns (floor +0.279) in frame buffer 0's BIST collar,
+  and chip hold +0.082 ns (floor +0.083).
+- Flat setup +0.160 ns (floor +0.173) on the same collar path, and flat
+  hold +0.064 ns at the fast corner (floor +0.072).
+- Output port setup +3.183 ns at the slow corner and +3.944 ns at the
+  typical one, under release 1.0's +3.310 and +3.953 ns.
+
+The antenna probes were not run on r26's GDS.
 
 Release 1.1
 ===========

@@ -250,12 +250,14 @@ With K = ``THRESH`` (12 bits unsigned, 4 fractional bits)::
    T = (K x R) >> 4                       (at most 20 bits)
    A = (M >= T) and (f_c = 375 after this sample) and CHAN_EN[c] and (K != 0)
 
-The product is formed by shift and add within the slot. The test M >= K R /
-16 is M / sqrt(P) >= K / 16, and both sides of the ratio scale linearly with
-the signal amplitude g (M is proportional to g, P to g^2, so R to g). One K
-therefore holds at every level, as long as the 8-bit samples are neither
-saturated nor dominated by rounding. A threshold against P itself (the first
-form of the plan) moved by a factor of 10 for every 20 dB of level.
+The slot takes K and CHAN_EN[c] once, in its transfer cycle, and keeps them
+through the product and the decision. The product is formed by shift and add
+within the slot. The test M >= K R / 16 is M / sqrt(P) >= K / 16, and both
+sides of the ratio scale linearly with the signal amplitude g (M is
+proportional to g, P to g^2, so R to g). One K therefore holds at every
+level, as long as the 8-bit samples are neither saturated nor dominated by
+rounding. A threshold against P itself (the first form of the plan) moved by
+a factor of 10 for every 20 dB of level.
 
 For a reference, in white noise M / R has a Rayleigh distribution with
 sigma^2 = E_c / 750, and a clean frame at the peak gives M / R = sqrt(E_c
@@ -545,8 +547,8 @@ segment, into ``corr`` at ``scan_in[k]``, through a ``corr`` segment, out of
 ``scan_out[k]`` to ``out_data[k]``. Both levels split their flops evenly over
 the eight segments and stitch them by location, so the chains are within 5%
 of each other. No chain ends on the first stage of a synchronizer. In the
-released layouts the chains hold 1,347 to 1,348 flops, 0.07% apart (run
-r16).
+released layouts the chains hold 1,351 to 1,352 flops, 0.07% apart (run
+r26).
 
 Shift runs at 20 MHz. The shift mode leaves ``scan_en`` free, so the capture
 paths between flops of the former ``adc_clk``, ``spi_sclk``, ``out_div`` and
@@ -666,6 +668,14 @@ report, a review or a failing test. The outline below is fixed from here on.
    ``corr``'s ``one_transfer_per_slot``          run r07 gatesim: from the all-ones and
    assertion waits for the first reset           seeded starts the assertion fired before
                                                  any reset had acted
+   ``corr_detect`` takes K and the channel's     ``corr`` bench run flip: a ``THRESH``
+   enable once per slot, in its transfer cycle,  write from 0 to a nonzero K inside a slot
+   and carries them to the product and the       gave T = 0 with K != 0 at the decision,
+   decision                                      and noise started a false track
+   the spectrum sensor carries the window's      chip bench run specwindow: a
+   shift with its end flag to the result         ``SPEC_WINDOW`` write one or two cycles
+                                                 after a window-ending sample divided that
+                                                 window by the new size
    ============================================= ==========================================
 
 The floorplan script sizes the core square from both constraints and takes

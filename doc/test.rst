@@ -7,11 +7,11 @@ SRAMs on the functional clock after every release of ``rst_n``, and needs no
 pin of its own. Eight scan chains run through every flop of both levels and
 are shifted from the ADC input pins to the output port pins.
 
-The figures below are from release 1.1's layouts, both levels of run r24,
-the ``make signoff`` from an empty build folder at commit 71bf337 that
-built them and ran every check on them. Each figure names the run that
-gave it; release 1.0's (runs r13, r14 and r16) are in the history of this
-file at the release 1.0.1 commit.
+The figures below are from the layouts of run r26, both levels, built for
+the RTL mends of commit d5985d6 (release notes), where the ``make
+signoff`` of that run ran every check on them. Each figure names the run
+that gave it; those of release 1.1 (run r24) and release 1.0 (runs r13,
+r14 and r16) are in the history of this file.
 
 Pins and straps
 ===============
@@ -56,7 +56,8 @@ clock and reset muxes, 22 other gates, ``corr``'s ``test_mode`` pin and 6
 antenna diodes. Its slew, read in OpenSTA on run r24's final database and
 slow-corner extraction with ``test_mode`` left free and a 1 ns edge at the
 pin, is 1.70 ns at worst (at frame buffer 0's SRAM clock gate), against
-the library's limit of 2.51 ns (run r16: 26 buffers, 1.47 ns).
+the library's limit of 2.51 ns (run r16: 26 buffers, 1.47 ns). It was not
+read again on run r26's database.
 
 BIST
 ====
@@ -82,7 +83,7 @@ at zero, which the datapath relies on when it starts.
    ============================== ========
 
 The total is 10,267 ``clk`` cycles (77.1 us at 133.125 MHz) against a limit
-of 12,000 cycles (90.1 us). The gate-level BIST check of run r24 measured
+of 12,000 cycles (90.1 us). The gate-level BIST check of run r26 measured
 exactly 10,267 cycles on both final netlists, with and without a planted
 memory fault. It counts the rising ``clk`` edges after the release of
 ``rst_n``, and ``bist_done`` rises with the 10,267th.
@@ -91,7 +92,7 @@ memory fault. It counts the rising ``clk`` edges after the release of
 are set by the same clock edge at the end of the count and hold until the
 next reset. ``bist_fail`` is the OR of the twelve macros' fail bits and is
 valid once ``bist_done`` is 1. A reset during BIST clears both and starts
-BIST again from the beginning. The r24 check asserts ``rst_n`` 6,000 cycles
+BIST again from the beginning. The r26 check asserts ``rst_n`` 6,000 cycles
 into BIST and counts the 10,267 cycles from the second release.
 
 Both pins are driven from registers. The functional constraints bound them
@@ -109,6 +110,8 @@ database (release 1.0: 3.87 ns).
    ``bist_fail``  8.598 ns           15 ns         +6.402 ns
    ============== ================== ============= ==========
 
+These two delays were not read again for run r26.
+
 A tester runs BIST as follows:
 
 #. Hold ``test_mode`` and ``scan_en`` at 0 and run ``clk`` at 133.125 MHz.
@@ -116,7 +119,7 @@ A tester runs BIST as follows:
 #. Wait at least 12,000 ``clk`` cycles, or until ``bist_done`` is 1.
 #. Read ``bist_fail``, or ``STATUS`` and ``BIST_MAP`` over SPI. With bit 2
    of IRQ_MASK set, ``irq`` rises 2 cycles after ``bist_done`` when BIST
-   fails (run r24).
+   fails (run r26).
 
 SPI accesses are allowed during BIST. The datapath stays idle until
 ``bist_done`` rises. Until then the ADC domain is held in reset, ``corr``
@@ -151,7 +154,7 @@ levels split their flops evenly over the eight segments and order each
 segment by location. No segment ends on the first stage of a synchronizer.
 The SRAMs are not in the chains, since BIST tests them.
 
-The tables below are generated from the final netlists of run r24 by
+The tables below are generated from the final netlists of run r26 by
 ``make scan-chain-doc`` (``scripts/scan_chains.py``). It traces each chain
 from ``adc_i[k]`` through the chip's netlist into ``corr``'s ``scan_in[k]``,
 through ``corr``'s netlist to ``scan_out[k]`` and on to ``out_data[k]``, and
@@ -160,10 +163,10 @@ inverts the data. The first flop of a segment is the one next to its input.
 
 .. include:: generated/scan_chains.rst
 
-The chains are 1,347 to 1,348 flops long, 0.07% apart, and hold all 10,779
-flops. The scan shift check of run r24 shifted a separate pseudo-random
+The chains are 1,351 to 1,352 flops long, 0.07% apart, and hold all 10,811
+flops. The scan shift check of run r26 shifted a separate pseudo-random
 pattern through each chain of both final netlists and measured every length
-as listed. The floorplan check of run r24 finds the same lengths at
+as listed. The floorplan check of run r26 finds the same lengths at
 placement, and the segment ends equal the scan definition that each level's
 placement writes.
 
@@ -190,7 +193,7 @@ at the core clock rate is not supported.
    SRAMs stay clocked in shift and take their enables and data from chain
    flops, so a first load through unknown flops would write unknown words
    that a later capture reads.
-#. Shift 1,348 cycles (the longest chain). The bits of the shorter chains
+#. Shift 1,352 cycles (the longest chain). The bits of the shorter chains
    are padded at the start of the load, because their first bits leave the
    chain before the shift ends. The bit in a chain's last flop is on its
    ``out_data`` pin before the first shift edge, and the bit in its first
@@ -199,44 +202,40 @@ at the core clock rate is not supported.
 #. Set ``scan_en`` to 1 and shift out the response while the next pattern
    is shifted in.
 
-A load or unload of all chains takes 1,348 cycles, 67.4 us at 20 MHz, and
-a pattern with its capture edge 1,349 cycles (67.45 us) when each unload
+A load or unload of all chains takes 1,352 cycles, 67.6 us at 20 MHz, and
+a pattern with its capture edge 1,353 cycles (67.65 us) when each unload
 overlaps the next load.
 
 Timing in shift mode
 --------------------
 
-The chip's own sign-off of run r24 and the flat timing check of run r24
+The chip's own sign-off of run r26 and the flat timing check of run r26
 (both levels together, each with its own extracted wires) give these slacks
 in shift mode:
 
-.. table:: Shift mode slack (run r24)
+.. table:: Shift mode slack (run r26)
 
-   ====== ========= ======== ========== ========= ================================================
-   corner setup ns  hold ns  flat setup flat hold worst paths at sign-off
-   ====== ========= ======== ========== ========= ================================================
-   slow   +17.144   +0.316   +16.640    +0.283    setup: ``scan_en`` into ``corr``; hold: frame
-                                                  buffer 2's data register into its SRAM
-   typ    +22.188   +0.175   +21.876    +0.161    setup: ``scan_en`` into ``corr``; hold: ADC
-                                                  capture register into the ADC FIFO
-   fast   +24.790   +0.092   +24.577    +0.073    as at the typical corner
-   ====== ========= ======== ========== ========= ================================================
+   ====== ========= ======== ========== =========
+   corner setup ns  hold ns  flat setup flat hold
+   ====== ========= ======== ========== =========
+   slow   +18.346   +0.206   +17.854    +0.157
+   typ    +22.855   +0.163   +22.545    +0.133
+   fast   +25.189   +0.082   +24.979    +0.064
+   ====== ========= ======== ========== =========
 
 Every figure is positive, so shift and capture at 20 MHz meet timing at
-every corner. The worst setup path in the flat check is also ``scan_en``
-into ``corr``'s scan enables, 0.504 ns below the chip's own run at the slow
-corner.
+every corner.
 
 Not covered on the released layouts
 ===================================
 
-Both scan phases and BIST are simulated on the final netlists of run r24,
+Both scan phases and BIST are simulated on the final netlists of run r26,
 with ``corr``'s final netlist inside the chip's:
 
 - Scan capture loads 8 random states into all chains at 20 MHz, captures
   once with random data inputs and unloads. Every unloaded bit equals the
-  capture of the pre-scan netlists, none is unknown, and 4,371 to 4,471
-  flops toggle a capture (9,287 of 10,779 at least once). With the slow and
+  capture of the pre-scan netlists, none is unknown, and 4,342 to 4,520
+  flops toggle a capture (9,295 of 10,811 at least once). With the slow and
   fast SDF of the layouts, 2 patterns each give the same result.
 - The gate-level BIST check plants a stuck cell in frame buffer 3 and in
   history bank 1. BIST flags each on ``bist_fail``, in ``BIST_MAP`` (0x0008

@@ -5,9 +5,10 @@ Both benches are self-checking against the Python reference model and run
 under Verilator, as the sign-off command runs them. The ``corr`` figures
 below come from ``signoff run --only lock,design,bench,coverage,mutants`` on
 the commit that the README names. The chip's bench, coverage and default
-mutant draw figures come from the sign-off of run r16, and the second draw
-from the same command with ``--seed 2 --out build/bench_runs/final_s2`` on
-the working tree with the frame buffer port registers.
+mutant draw figures come from the same command at commit 3bbe27b and from
+the sign-off of run r26, and the second draw from the same command with
+``--seed 2 --out build/bench_runs/final_s2`` on the working tree with the
+frame buffer port registers.
 
 Benches
 -------
@@ -23,6 +24,9 @@ Benches
    ``corr``   levels       the same hits at eight signal levels (second review, case 1)
    ``corr``   thresh       every threshold and enable bit, hits at exactly M = T
    ``corr``   bist         March C- with planted compare failures per bank
+   ``corr``   flip         noise on eight channels while ``cfg_thresh`` pulses between
+                           0 and 0x400 (and ``cfg_chan_en`` between none and all) at
+                           each of the 25 cycles of a slot, both ways: no hit
    ``corr``   workload     sustained traffic on eight channels, figures, power activity
    chip       bist         BIST exactly 10,267 cycles, a reset mid-BIST, status and map
    chip       spi          every register at sixteen clock phases, second reads (R2)
@@ -34,6 +38,9 @@ Benches
    chip       workload     sustained traffic, spectrum windows, power activity
    chip       collide      REPORT_POP and a clear of IRQ_STATUS in the cycle of a push
    chip       window       SPEC_WINDOW grown and shrunk in the middle of windows
+   chip       specwindow   SPEC_WINDOW 4 to 5 at each ``clk`` edge across the eight
+                           channels' window ends of one period: each window that
+                           size 4 ended reads sum >> 4
    chip       fault        frame buffer 3, bit 21 stuck at 1: map, interrupt, reset
                            mid-BIST, clears at the failure event, reads at BIST end
    chip       fault        history bank 2, bit 50 stuck at 0, gone with a reset
@@ -42,12 +49,15 @@ Benches
                            0x3333 background finds
    ========== ============ ==========================================================
 
-The eleven chip runs pass and take 8.5 s of simulation together in run r16,
-against the 40 s above which sign-off warns that gate simulation and mutants
-get slow. In the same run sign-off's gate simulation passes all eleven on the
-synthesized and final netlists, from each of its four start states.
-Coverage over them is 100% of lines (1,279) and 98.7% of branches (465 of
-471). Five of the six branches left are test-mode arms of muxes, since test
+The twelve chip runs pass and take 14.2 s of simulation together at commit
+3bbe27b, against the 40 s above which sign-off warns that gate simulation
+and mutants get slow. In run r26 sign-off's gate simulation passes all
+twelve on the synthesized and final netlists, from each of its four start
+states. Coverage over them is 100% of lines (1,290) and 98.7% of branches
+(470 of 476), and the default mutant draw catches 28 of 30 and 18 of 20 in
+control logic. The eight ``corr`` runs reach 100% of lines (466) and of
+branches (154), and its draw catches 28 of 30 and 15 of 20 (run r26's
+sign-off). Five of the six branches left are test-mode arms of muxes, since test
 mode stays at 0. The sixth holds the SPI bit counter at 32, which only a
 frame of more than 32 clocks reaches.
 
@@ -61,7 +71,7 @@ BIST port takes over while ``A_BIST_EN`` is high, a write merges the data
 under the bit mask, a write with the read enable passes the written word to
 ``A_DOUT``, and the output holds between reads. With no fault plusarg every
 run passes as with the kit's model: the six earlier chip runs
-(``build/bench_runs/base_s2``) and the seven ``corr`` runs
+(``build/bench_runs/base_s2``) and the ``corr`` runs
 (``signoff run signoff/corr.toml --only lock,design,bench --out
 build/bench_runs/corr_bench``). Its pins match the LEF in the sign-off check of the
 macros at both levels of run r16.

@@ -61,6 +61,8 @@ fill. A record of each row is in the file that the first column names.
    r24-clean-make                 rangiroa sign-off   +0.417   0.00      +0.092    0          0           709,371
    r25-clean-make                 corr     sign-off   +1.039   0.00      +0.195    0          0           569,156
    r25-clean-make (chip)          rangiroa routed rp. not read n/a       n/a       0          0 router    not recorded
+   r26-rtl-mend                   corr     sign-off   +0.919   0.00      +0.171    0          0           572,193
+   r26-rtl-mend                   rangiroa sign-off   +0.242   0.00      +0.082    0          0           705,130
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has
@@ -74,5 +76,5 @@ The DRC column is sign-off's deck; the r16 record also gives two antenna
 probes on the chip's GDS that sign-off does not run (the kit's antenna deck:
 no marker; a stricter reading of it: 9 inputs over the limit). On the r19
 and r22 chips both probes find no gate over the limit, and on the r24 chip
-as well. Run r23's sign-off
+as well; they were not run on the r26 chip. Run r23's sign-off
 was stopped after its timing checks; its TNS is the reset recovery miss.

@@ -1,32 +1,32 @@
 name,figure,value
 corr,bench_corr_cycles_per_period,200
 corr,bench_corr_latency_cycles,36
-corr,cell_area_um2,569156
+corr,cell_area_um2,572193
 corr,core_area_um2,1.93979e+06
 corr,die_area_um2,2.0012e+06
 corr,excepted_endpoints,0
 corr,exceptions,3
-corr,hold_slack_ns,0.195258
+corr,hold_slack_ns,0.17094
 corr,period_ns,7.5117
-corr,power_mw,72.1039
-corr,setup_slack_ns,1.03905
-corr,synth_cells,39225
-corr,timed_endpoints,39578
-corr,wire_length_um,1.90495e+06
+corr,power_mw,72.3631
+corr,setup_slack_ns,0.918765
+corr,synth_cells,39360
+corr,timed_endpoints,39818
+corr,wire_length_um,1.92186e+06
 rangiroa,bench_bist_cycles,10267
 rangiroa,bench_sample_period_cycles,213.01
 rangiroa,bench_workload_from_ns,78144
 rangiroa,bench_workload_to_ns,849737
-rangiroa,cell_area_um2,709371
+rangiroa,cell_area_um2,705130
 rangiroa,core_area_um2,5.56243e+06
 rangiroa,die_area_um2,9.4715e+06
-rangiroa,excepted_endpoints,1048
+rangiroa,excepted_endpoints,984
 rangiroa,exceptions,15
-rangiroa,hold_slack_ns,0.092409
+rangiroa,hold_slack_ns,0.081868
 rangiroa,max_delays_ns,48.0234
 rangiroa,period_ns,7.5117
-rangiroa,power_mw,125.591
-rangiroa,setup_slack_ns,0.416869
-rangiroa,synth_cells,23768
-rangiroa,timed_endpoints,76513
-rangiroa,wire_length_um,2.59188e+06
+rangiroa,power_mw,124.998
+rangiroa,setup_slack_ns,0.241521
+rangiroa,synth_cells,23762
+rangiroa,timed_endpoints,76593
+rangiroa,wire_length_um,2.46197e+06

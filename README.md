@@ -16,80 +16,97 @@ and the hardened correlator partition `corr`.
 
 <img src="runs/img/chip-small.png" alt="chip layout" width="320">
 
-The picture is the routed chip of release 1.1 (run r24): `corr` at the top
-left, the eight frame buffers in a column below it and beside the ADC notch
-at the lower left, and the pad ring with its bond pads.
+The picture is the routed chip of run r26: `corr` at the top left, the
+eight frame buffers in a column below it and beside the ADC notch at the
+lower left, and the pad ring with its bond pads.
 
 ## Status
 
-Release 1.1 (clock trees and power, reset distribution, decoupling and
-antenna protection) is the current release, stated in the release notes.
-Its layouts are those of run r24: `make signoff SIGNOFF_ARGS=--record`
-once, without restarts, from an empty build folder in a clean clone at
-commit 71bf337, which ended after 13,384 s with `make signoff: every step
-passed` and exit status 0. Both levels are SIGNOFF PASS and recorded in
-`runs/signoff.csv`, and `--release` runs on the same layouts pass at both
-levels. Every own check passes. Every figure below is from run r24 at
-commit 71bf337 unless it names another run. Of the commits after
-71bf337, ea4ef97 adds two hold rounds to the chip's routed repair (not
-in this release; see Open below) and the others change only documents and
-run records. Release 1.0 (run r16, commit
-7053cd9) and release 1.0.1 (documents, commit 6248c1a) are in the release
-notes.
+The current layouts are those of run r26, built for two RTL mends (commit
+d5985d6): each detection slot takes K and its channel's enable once, so a
+`THRESH` or `CHAN_EN` write inside a slot no longer starts a false track
+on noise, and each spectrum window carries its own shift, so a
+`SPEC_WINDOW` write just after a window end no longer divides that window
+by the new size. Each mend has a bench run that fails before it (`corr`
+run flip, chip run specwindow). Both levels were laid out again with the
+flow of release 1.1, `corr` holding its release 1.1 outline (commit
+4d76c03), and signed off with the benches of commit 3bbe27b. Every figure
+below is from run r26 unless it names another run.
 
-Closed in release 1.1: every target of the table but one. Open: flat hold across both levels, +0.067 ns at the typical corner and +0.068 ns at the fast one against the floor of +0.072 ns, on one path into an `out_div` register (below); no check fails on it.
+Closed: both levels are SIGNOFF PASS in run r26 and recorded in
+`runs/signoff.csv`, and `corr` is PASS with `--release`. The final-netlist
+benches (BIST, scan shift and capture, four-state reset) and every own
+check pass. The make run ended with `make signoff: every step passed`
+(15,126 s from its second start),
+but it ran in two starts in one folder (run record), so it does not show
+a make from a clean checkout.
 
-| target | limit | release 1.0 (r16) | release 1.1 (r24) | state |
+Open: release 1.1's floors on `corr`'s hold, the chip's setup and hold,
+flat setup and hold and output port setup at the slow and typical corners
+are missed (table and list below), so these layouts are not stated as a
+release. Release 1.1 (run r24, commit 71bf337) is the last stated release,
+and it has the two RTL faults. The chip's `--release` run was started
+beside its recording run, so it compared its figures with release 1.1's
+record. It failed on that comparison alone (setup slack, wire length and
+excepted endpoints beyond the record's tolerance, 30 other checks passed)
+and was not repeated. Commit ba802b6, after run r26, adds a `corr` hold
+round that met `corr`'s floors in a trial on r26's routed database. No
+layout with it has been signed off.
+
+| target | limit | release 1.1 (r24) | run r26 | state |
 |---|---|---|---|---|
-| sign-off, both levels | SIGNOFF PASS, `--record` and `--release` | PASS | PASS, recorded, and PASS with `--release` at both levels | met |
-| `make signoff` from a clean checkout | passes | passed (10,546 s) | passed (13,384 s) | met |
-| total power with `corr` (sign-off's `power_mw`) | at most 140 mW | 166.06 mW | 125.59 mW (`corr` 72.10, chip's own 53.49) | met |
-| clock network power, `corr` | at most half of 1.0's (11.61 mW) | 23.22 mW, 913 cells | 8.20 mW, 645 cells | met |
-| clock network power, chip | at most half of 1.0's (17.87 mW) | 35.75 mW, 2,222 cells | 11.09 mW, 1,396 cells | met |
-| registers' clock pins, `corr` / chip | reported | 17.25 / 20.95 mW | 16.86 / 20.47 mW | reported |
-| hold cells, `corr` / chip | reported | 2,297 (1.27 mW) / 1,791 (0.38 mW) | 2,079 (1.09 mW) / 1,967 (0.47 mW) | reported |
-| core clock, `corr`: functional setup, reset recovery, hold | +0.90, +0.90, +0.183 ns, every mode and corner | +0.963, +0.513, +0.183 ns | +1.039, +3.088, +0.195 ns | met |
-| core clock, chip: setup, hold | +0.279, +0.083 ns, every mode and corner | +0.279, +0.083 ns | +0.417, +0.092 ns | met |
-| flat timing across both levels: setup, hold | +0.173, +0.072 ns, every mode and corner | +0.173, +0.072 ns | +0.328, +0.067 (typical), +0.068 (fast) ns | hold missed by 5 ps; listed |
-| output port `out_*` setup / hold, slow | at least 1.0's | +3.310 / +1.134 ns | +3.326 / +1.369 ns | met |
-| output port setup / hold, typical | at least 1.0's | +3.953 / +1.006 ns | +4.008 / +1.126 ns | met |
-| output port setup / hold, fast | at least 1.0's | +4.213 / +1.064 ns | +4.333 / +1.068 ns | met |
-| `clk` insertion delay, slow p1 to p99 (latest sink) | reported | 3.266 to 4.367 ns (9.243) | 2.721 to 3.610 ns (9.097, the `out_clk` divider on the falling edge) | reported |
-| skew across the `corr` boundary, slow | reported per corner | not reported | setup paths -0.66 to -0.50 ns, hold paths -0.02 to +0.14 ns (clock report, every corner) | reported |
-| electrical, both levels | slew, capacitance, fanout limits | met | every pin within its limits | met |
-| clock slew | 150 ps at registers, typical corner | met | met | met |
-| SRAM read and write path slack | at least 0.3 ns | 0.839 ns | 0.328 ns (a BIST write of frame buffer 0); writes 0.704 ns, reads 0.934 ns | met |
-| memory BIST on the final netlists | at most 12,000 cycles, planted faults found | 10,267 cycles | 10,267 cycles; maps 0x0008 and 0x0200 | met |
-| scan chains and scan capture | 8 chains within 5%; unloaded bits as the pre-scan netlist | 1,347 to 1,348 flops | 1,347 to 1,348 flops; 8 patterns, and 2 each with slow and fast SDF, match | met |
+| sign-off, both levels | SIGNOFF PASS, `--record` and `--release` | PASS, recorded, and PASS with `--release` at both levels | SIGNOFF PASS at both levels, recorded; `--release` PASS at `corr`, at the chip failed on the comparison with release 1.1's record only | chip `--release` open |
+| `make signoff` from a clean checkout | passes | passed (13,384 s) at 71bf337 | passed, but in two starts in one folder | open |
+| decision latency, cycles per sample period (bench) | at most 38; 213 | 36; 200 | 36; 200 | met |
+| total power with `corr` (sign-off's `power_mw`) | at most 140 mW | 125.59 mW (`corr` 72.10, chip's own 53.49) | 125.00 mW (`corr` 72.36, chip's own 52.64) | met |
+| clock network power, `corr` | at most half of 1.0's (11.61 mW) | 8.20 mW, 645 cells | 8.27 mW, 647 cells | met |
+| clock network power, chip | at most half of 1.0's (17.87 mW) | 11.09 mW, 1,396 cells | 10.39 mW, 1,374 cells | met |
+| registers' clock pins, `corr` / chip | reported | 16.86 / 20.47 mW | 16.99 / 20.52 mW | reported |
+| hold cells, `corr` / chip | reported | 2,079 (1.09 mW) / 1,967 (0.47 mW) | 2,127 (1.08 mW) / 1,849 (0.40 mW) | reported |
+| core clock, `corr`: functional setup, reset recovery, hold | +0.90, +0.90, +0.183 ns, every mode and corner | +1.039, +3.088, +0.195 ns | +0.919, +2.985, +0.171 ns | hold missed by 12 ps |
+| core clock, chip: setup, hold | +0.279, +0.083 ns, every mode and corner | +0.417, +0.092 ns | +0.242, +0.082 ns | both missed (37 ps, 1 ps) |
+| flat timing across both levels: setup, hold | +0.173, +0.072 ns, every mode and corner | +0.328, +0.067 (typical), +0.068 (fast) ns | +0.160, +0.064 (fast) ns | setup missed by 13 ps, hold by 8 ps |
+| output port `out_*` setup / hold, slow | at least 1.0's (+3.310 / +1.134 ns) | +3.326 / +1.369 ns | +3.183 / +1.505 ns | setup missed by 127 ps |
+| output port setup / hold, typical | at least 1.0's (+3.953 / +1.006 ns) | +4.008 / +1.126 ns | +3.944 / +1.195 ns | setup missed by 9 ps |
+| output port setup / hold, fast | at least 1.0's (+4.213 / +1.064 ns) | +4.333 / +1.068 ns | +4.320 / +1.086 ns | met |
+| `clk` insertion delay, slow p1 to p99 (latest sink) | reported | 2.721 to 3.610 ns (9.097) | 2.741 to 3.585 ns (9.152, the `out_clk` divider on the falling edge) | reported |
+| electrical, both levels | slew, capacitance, fanout limits | every pin within its limits | every pin within its limits | met |
+| clock slew | 150 ps at registers, typical corner | met | met (worst register 0.137 ns) | met |
+| SRAM read and write path slack | at least 0.3 ns | 0.328 ns | 0.735 ns (a read of frame buffer 1); writes 0.880 ns, BIST writes 0.946 ns | met |
+| memory BIST on the final netlists | at most 12,000 cycles, planted faults found | 10,267 cycles; maps 0x0008 and 0x0200 | 10,267 cycles; maps 0x0008 and 0x0200 | met |
+| scan chains and scan capture | 8 chains within 5%; unloaded bits as the pre-scan netlist | 1,347 to 1,348 flops; patterns match | 1,351 to 1,352 flops; patterns match | met |
 | four-state reset | no control output unknown | met | met | met |
-| core utilization without fill and decap | 46%, within 3 points | `corr` 49.82%, chip L 48.76% | `corr` 48.56%, chip L 47.62% | met |
-| static IR drop | 3% (chip 2%, `corr` 1%) | VDD 1.620% + 0.048% | VDD 1.244% + 0.043%, VSS 0.641% + 0.041% | met |
-| supply pad current | each pad within its DC limit | worst 49.4% | worst 37.0% | met |
-| decoupling | decaps placed, DRC clean, set against the charge per cycle | none | `corr` 39,947 (1.164 nF), chip 54,847 (1.637 nF); DRC 0 | met |
-| antenna ratio, strict reading of the kit's deck | none over 200 | 9 inputs at 200.2 to 236.3 | none (kit's deck as it is: none) | met |
+| core utilization without fill and decap | 46%, within 3 points | `corr` 48.56%, chip L 47.62% | `corr` 48.71%, chip L 47.58% | met |
+| static IR drop | 3% (chip 2%, `corr` 1%) | VDD 1.244% + 0.043%, VSS 0.641% + 0.041% | VDD 1.242% + 0.037%, VSS 0.640% + 0.041% | met |
+| supply pad current | each pad within its DC limit | worst 37.0% | worst 36.8% | met |
+| decoupling | decaps placed, DRC clean | `corr` 39,947 (1.164 nF), chip 54,847 (1.637 nF) at global route | `corr` 39,915 (1.158 nF), chip 54,815 (1.645 nF) in the final databases; DRC 0 | met |
+| antenna ratio, strict reading of the kit's deck | none over 200 | none | not run on r26's GDS | open |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 violations | 0 violations | met |
-| DRC and LVS | no marker | 0, LVS pass | 0, LVS pass at both levels | met |
-| wire length, `corr` / chip | reported | 1.892 / 2.532 m | 1.905 / 2.592 m | reported |
+| DRC and LVS | no marker | 0, LVS pass at both levels | 0, LVS pass at both levels | met |
+| wire length, `corr` / chip | reported | 1.905 / 2.592 m | 1.922 / 2.462 m | reported |
 
-The run record `runs/r24-clean-make.rst` gives every figure with its
-report, slack per mode and corner, and the comparison with release 1.0;
-the integration notes give power, pad currents, IR drop, decoupling,
-clocks and output port timing of these layouts.
+The run record `runs/r26-rtl-mend.rst` gives every figure with its report
+and the slack per mode and corner. The integration notes give power, pad
+currents, IR drop, decoupling, clocks and output port timing of these
+layouts.
 
-Open in release 1.1:
+Open:
 
-- Flat hold: the scan input of the frame streamer's `out_data[14]`,
-  launched by `clk` and captured by `out_div`, reads +0.067 ns (typical)
-  and +0.068 ns (fast) in the project's flat check, on the kit's Liberty;
-  sign-off reads +0.108 ns on its own. The routed repair never timed it:
-  with two corners loaded in one session the flow's timer times no path
-  that `out_div` captures. Commit ea4ef97, after the release, adds repair rounds on the kit's
-  Liberty at the fast and typical corners alone. Run r25, `make signoff`
-  from an empty folder at ea4ef97, took `corr` through sign-off (recorded)
-  and `--release` (both PASS) and the chip through GDS, each new round one
-  hold buffer and routed clean; it was stopped during the chip's sign-off
-  at landing, so HEAD's `make signoff` is not yet shown passing. The row stands in
-  `signoff/pending`.
+- `corr` hold +0.171 ns (floor +0.183) at the fast corner, on the scan
+  input of `bist_cmd_q[8]`. The routed repair holds to 0.2 ns on the
+  flow's Liberty, where this path reads over 0.2 ns; sign-off uses the
+  kit's. Commit ba802b6 adds a last round on the kit's Liberty that keeps
+  1.0 ns of setup; on a copy of r26's routed database it gave setup
+  +0.929 and hold +0.188 ns.
+- Chip setup +0.242 ns (floor +0.279) at the slow corner, inside frame
+  buffer 0's BIST collar (`expect_read[1]` to `fail`), where single-drive
+  cells drive 95 to 177 fF of wire; chip hold +0.082 ns (floor +0.083).
+- Output port setup at the slow and typical corners, 127 and 9 ps under
+  release 1.0's figures; the port round's own timing read every port
+  above the floors by at least 21 ps.
+- Flat timing: setup +0.160 ns (floor +0.173) on the same collar path as the chip's setup, and hold +0.064 ns at the fast corner (floor +0.072) from the frame streamer's `stage_data[11]` into `out_data[11]`.
+- The strict and the kit's antenna probes were not run on r26's GDS (about
+  35 minutes each); release 1.1's GDS had no gate over the limit.
 - Dynamic supply drop is not analysed; sign-off's drop is static.
 - Mutant survivors and what the benches do not cover are listed in the
   verification notes.
