@@ -103,9 +103,12 @@ export ECO_ELECTRICAL_MARGIN := 0.05        # of a pin's slew or capacitance lim
 # with the slow corner loaded, and keeps 1.0 ns of setup, since with the
 # fast corner alone it stacked five delay cells on a path to bank 0's
 # address (-1.019 ns) and without the setup margin left +0.432 ns. On run
-# r26's routed database it added 74 hold buffers, routed clean, and sign-off
-# read setup +0.929 ns and hold +0.188 ns.
-export ECO_KIT_HOLD_MARGIN := 0.2
+# r26's routed database the round to 0.2 ns added 74 hold buffers, routed
+# clean, and sign-off read setup +0.929 ns and hold +0.188 ns; to 0.215 ns
+# it added 47 (larger delay cells), routed clean after one antenna round,
+# and sign-off's timing read setup +0.950 ns and hold +0.206 ns, over
+# release 1.1's own +0.195 ns.
+export ECO_KIT_HOLD_MARGIN := 0.215
 export ECO_HOLD_SETUP_MARGIN_KIT := 1.0
 define ECO_FINISH
 cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb

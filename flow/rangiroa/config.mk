@@ -118,7 +118,15 @@ export RESET_TREE_BUFFERS := sg13g2_buf_2 0.03 sg13g2_buf_4 0.07 sg13g2_buf_8 0.
 export RESET_TREE_EARLY := u_clk_rst.out_clk_q_reg
 export CTS_DIVIDER := u_clk_rst.out_div_q_reg
 export CTS_DIVIDER_MUX := u_clk_rst.u_out_clk_mux.u_cell
-export CTS_DIVIDER_BUFFER := sg13g2_buf_2
+# The shared leaf drives both dividers, which placement can leave far apart
+# (run r26: 1,200 um of wire, 185 fF). A buf_2 there gave 0.6 ns of slew at
+# the slow corner, the routed repair's clock step then put a buf_4 in front
+# of the out_div divider, and out_div's sinks came 0.5 ns later than in run
+# r24: output port setup at the slow corner +3.183 ns against release 1.0's
+# +3.310. On run r26's routed database a buf_8 there without the extra
+# buffer gave every output port at least 0.026 ns over release 1.0's figures
+# at each corner in the port round's timing (before: -0.126 ns).
+export CTS_DIVIDER_BUFFER := sg13g2_buf_8
 CTS_VARS := REPAIR_CORNERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN \
   SLEW_MARGIN CAP_MARGIN NUM_THREADS CTS_GATE_CELLS STATIC_PORTS CTS_BUFFERS CTS_DUMMY_LOADS \
   CTS_DIVIDER CTS_DIVIDER_MUX CTS_DIVIDER_BUFFER RESET_TREE_REMOVE RESET_TREE_FANOUT RESET_TREE_WIRE_CAP RESET_TREE_BUFFERS RESET_TREE_EARLY
@@ -138,7 +146,7 @@ GRT_VARS := GRT_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS SETUP_MARGIN H
   CAP_MARGIN NUM_THREADS \
   PARTITION_INSTANCES STATIC_PORTS
 DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS ECO_BUFFER_CELL ECO_ROUNDS ECO_CLOCK_SLEW ECO_LAST_SETUP_MARGIN ECO_SETUP_BUFFER_DELAY ECO_LAST_HOLD_MARGIN ECO_FLAT_HOLD_MARGIN \
-  ECO_REMOVAL_CELL ECO_REMOVAL_PIN ECO_REMOVAL_MARGIN ECO_REMOVAL_RECOVERY PORT_CELLS PORT_DRIVER_CELLS PORT_FLOORS
+  ECO_REMOVAL_CELL ECO_REMOVAL_PIN ECO_REMOVAL_MARGIN ECO_REMOVAL_RECOVERY ECO_HOLD_PIN_CELL ECO_HOLD_PIN_MARGIN ECO_HOLD_PIN_SETUP PORT_CELLS PORT_DRIVER_CELLS PORT_FLOORS
 
 # ROUTED REPAIR
 # The routed database is repaired once more on its extracted wires, and only
@@ -165,17 +173,21 @@ export ECO_ELECTRICAL_MARGIN := 0.05        # of a pin's slew or capacitance lim
 # Three last rounds follow. Registers whose clock pin is over the clock slew
 # limit at the typical corner, where the limit applies, get a clock buffer of
 # their own (step "clock").
-# Setup is then sized to 0.25 ns of margin on sign-off's Liberty, after a
-# buffer behind each single-size gate that is slow on a path under it (step
-# "setup_buffer", from run r22's worst path), because the
-# kit's newer Liberty, which flat timing and the SRAM slack check read, gave
-# frame buffer 0's BIST compare path 0.09 ns less in run r13 (-0.058 ns).
+# Setup is then sized to 0.35 ns of margin on the kit's newer Liberty, which
+# flat timing and the SRAM slack check read, after a buffer behind each
+# single-size gate that is slow on a path under it (step "setup_buffer",
+# from run r22's worst path). The kit's Liberty reads frame buffer 0's BIST
+# compare path 0.08 ns below sign-off's: in run r26 the round sized it to
+# 0.237 ns on sign-off's Liberty against a margin of 0.25, buffered nothing,
+# and sign-off read +0.242 ns (floor +0.279) and flat timing +0.160 ns
+# (floor +0.173), with an xor2_1 taking 1.5 ns on 132 fF of wire. On run
+# r26's routed database the round on the kit's Liberty buffered that gate.
 # One hold round (below) loads the fast corner alone, because the paths into
 # out_div and out_clk are only timed right with one corner loaded: in run r13
 # stage_frame_reg to out_frame_reg missed hold by 0.019 ns at sign-off after
 # three rounds that loaded both corners.
 export ECO_CLOCK_SLEW := 0.15               # ns, the clock slew limit
-export ECO_LAST_SETUP_MARGIN := 0.25
+export ECO_LAST_SETUP_MARGIN := 0.35
 export ECO_SETUP_BUFFER_DELAY := 0.8        # ns, a single-size gate's stage on a path under the margin
 # Hold is then repaired in three rounds. Run r22's chip read +0.081 ns at
 # sign-off after the rounds' 0.08 ns (removal into the frame streamer's
@@ -218,6 +230,15 @@ export ECO_REMOVAL_CELL := sg13g2_dlygate4sd1_1
 export ECO_REMOVAL_PIN := RESET_B
 export ECO_REMOVAL_MARGIN := 0.15
 export ECO_REMOVAL_RECOVERY := 2.0
+# The kit's Liberty rounds at the fast and typical corners each begin with
+# the step "hold_pin" (hooks.tcl): a data pin still under 0.095 ns of hold on
+# the extracted wires, with over 6 ns of setup, gets a dlygate4sd1_1 of its
+# own. In run r26 these rounds left the sample router's entry_data[11] at
+# +0.064 ns (fast), which the hold repair read as mended on its own wire
+# estimate: sign-off +0.082 ns (floor +0.083), flat +0.064 ns (floor +0.072).
+export ECO_HOLD_PIN_CELL := sg13g2_dlygate4sd1_1
+export ECO_HOLD_PIN_MARGIN := 0.095
+export ECO_HOLD_PIN_SETUP := 6.0
 define ECO_FINISH
 cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	CORNERS=typ ECO_STEPS=clock LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" \
@@ -225,8 +246,8 @@ cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_clock.log
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	CORNERS="$(REPAIR_CORNERS)" ECO_STEPS="setup_buffer setup" ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN) \
-	  LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" LIB_TYP="$(PLATFORM_LIBS_TYP) $(LEVEL_LIBS_TYP)" \
-	  LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_setup.log
+	  LIB_SLOW="$(KIT_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" LIB_TYP="$(KIT_LIBS_TYP) $(LEVEL_LIBS_TYP)" \
+	  LIB_FAST="$(KIT_LIBS_FAST) $(LEVEL_LIBS_FAST)" $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_setup.log
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	CORNERS="$(REPAIR_CORNERS)" ECO_STEPS=hold ECO_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN) \
 	  LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
@@ -239,10 +260,10 @@ cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	  LIB_SLOW="$(KIT_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" LIB_FAST="$(KIT_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
 	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_flat_hold.log
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
-	CORNERS=fast ECO_STEPS=hold ECO_HOLD_MARGIN=$(ECO_FLAT_HOLD_MARGIN) LIB_FAST="$(KIT_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
+	CORNERS=fast ECO_STEPS="hold_pin hold" ECO_HOLD_MARGIN=$(ECO_FLAT_HOLD_MARGIN) LIB_FAST="$(KIT_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
 	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_flat_hold_fast.log
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
-	CORNERS=typ ECO_STEPS=hold ECO_HOLD_MARGIN=$(ECO_FLAT_HOLD_MARGIN) LIB_TYP="$(KIT_LIBS_TYP) $(LEVEL_LIBS_TYP)" \
+	CORNERS=typ ECO_STEPS="hold_pin hold" ECO_HOLD_MARGIN=$(ECO_FLAT_HOLD_MARGIN) LIB_TYP="$(KIT_LIBS_TYP) $(LEVEL_LIBS_TYP)" \
 	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_flat_hold_typ.log
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	$(OR_TCL) $(ECO_EXTRACT) 2>&1 | tee $(BUILD_DIR)/port_extract.log

@@ -224,6 +224,61 @@ proc eco_removal {} {
   puts "eco: $count hold and removal paths under [format %.3f $::env(ECO_REMOVAL_MARGIN)] ns, $delayed reset pins delayed"
 }
 
+# HOLD DELAY CELLS AT DATA PINS
+# Called by the routed repair as its step "hold_pin", ahead of the hold
+# repair in the last rounds on the kit's Liberty, while every net is still
+# timed on its extracted wires. repair_timing times the design on wires that
+# it estimates from the global routes once it has started: in run r26 the
+# round at the fast corner read the sample router's entry_data[11] at
+# +0.064 ns on the extracted wires (the flat floor is +0.072), and at
+# +0.085 ns on its own estimate, which it took as mended; sign-off read
+# +0.082 ns there (chip floor +0.083) and flat timing +0.064 ns. Each
+# register data pin whose hold slack is under ECO_HOLD_PIN_MARGIN, and whose
+# setup slack in the same session is over ECO_HOLD_PIN_SETUP, gets a delay
+# cell of its own beside the pin. The setup bar keeps the step to short
+# paths: with 6 ns at the fast corner a path has at most about 1.5 ns of
+# logic there, and under 4 ns at the slow corner. Reset pins are the step
+# "removal"'s, and macro pins the hold repair's.
+proc eco_hold_pin {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ECO_HOLD_PIN_CELL)]
+  set index 0
+  set delayed 0
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_PIN_MARGIN)]
+  set candidates {}
+  foreach path_end $paths {
+    lappend candidates [list [get_property $path_end endpoint] [get_property $path_end slack]]
+  }
+  foreach candidate $candidates {
+    lassign $candidate pin hold
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      puts "eco: port [get_full_name $pin] hold [format %.3f $hold] ns, left to the port round"
+      continue
+    }
+    set name [get_full_name $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || $inst eq ""} {
+      error "eco: no instance for $name"
+    }
+    set lib_pin [get_property $pin lib_pin_name]
+    if {[[$inst getMaster] isBlock] || $lib_pin eq $::env(ECO_REMOVAL_PIN)} {
+      puts "eco: $name hold [format %.3f $hold] ns, left to the hold repair or the step removal"
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < $::env(ECO_HOLD_PIN_SETUP)} {
+      puts "eco: $name hold [format %.3f $hold] ns, setup [format %.3f $setup] ns under [format %.3f $::env(ECO_HOLD_PIN_SETUP)], left"
+      continue
+    }
+    buffer_load $block $master [$inst findITerm $lib_pin] index eco_hold_pin
+    puts "eco: $name hold [format %.3f $hold] ns, setup [format %.3f $setup] ns, delayed"
+    incr delayed
+  }
+  global_connect
+  puts "eco: [llength $candidates] hold paths under [format %.3f $::env(ECO_HOLD_PIN_MARGIN)] ns, $delayed data pins delayed"
+}
+
 # CLOCK PIN SLEW
 # Called by the routed repair as its step "clock". Clock tree synthesis hangs
 # a few registers on nets that drive clock buffers, and two of them in frame
