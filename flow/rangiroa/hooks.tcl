@@ -19,6 +19,72 @@ if {[info commands ::legalize_detailed_placement] eq ""} {
   }
 }
 
+# ROUTING RETRY
+# A routed repair reroutes the nets that it changed over the finished wires
+# of all the others. Its incremental global route counts the other nets'
+# first guides as full, so in a full channel between two frame buffers it
+# can send a changed net across an SRAM on Metal2 and Metal3, which the macro
+# blocks; the detailed router then goes over the macro on Metal5 and crosses
+# the macro grid's straps. In run r27 the chip's first round so stopped
+# with 9 shorts to VDD and VSS on three nets (a nand2 upsized on a 630 um
+# net, a buf_2 upsized beside frame buffer 4's data pins and moved 66 um,
+# and a new buffer), and rerouting the three alone on the same guides left
+# 5 after 64 iterations. A full global route, which routes only the nets
+# without wires and leaves the routed ones their wires, kept their guides
+# in the channel, and the detailed router then finished them. So when the
+# detailed router leaves violations, the signal nets named in its report
+# lose their wires, get such a global route, and are routed again, up to
+# ECO_ROUTE_RETRIES times.
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach line [split [exec cat $report] "\n"] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set names $name 1
+        }
+      }
+    }
+  }
+  return [dict keys $names]
+}
+if {[info commands ::detailed_route_once] eq ""} {
+  rename detailed_route ::detailed_route_once
+  proc detailed_route {args} {
+    uplevel 1 [list ::detailed_route_once {*}$args]
+    set index [lsearch -exact $args -output_drc]
+    set retries [expr {[info exists ::env(ECO_ROUTE_RETRIES)] ? $::env(ECO_ROUTE_RETRIES) : 0}]
+    if {$index < 0} {
+      return
+    }
+    set report [lindex $args [expr {$index + 1}]]
+    for {set retry 1} {$retry <= $retries} {incr retry} {
+      set names [violation_nets $report]
+      if {![llength $names]} {
+        return
+      }
+      set block [ord::get_db_block]
+      foreach name $names {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "detailed route: retry $retry, [llength $names] nets with violations routed again: $names"
+      foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+      }
+      global_route -allow_congestion -verbose
+      uplevel 1 [list ::detailed_route_once {*}$args]
+    }
+  }
+}
+
 # ROUTED REPAIR BUFFERS
 # Called by the routed repair as its step "buffer", after upsizing. A driver
 # still over or near a slew or capacitance limit on the extracted wires, mostly a
