@@ -341,6 +341,13 @@ export LEVEL_GDS
 # extracted wires and routes only the changes.
 ECO_SCRIPT := $(if $(filter 1,$(ROUTED_ECO)),flow/common/eco.tcl)
 ECO_EXTRACT := $(if $(ECO_SCRIPT),flow/common/eco_extract.tcl)
+# A level may cap the routed repair rounds' detailed routes at
+# ECO_DRT_END_ITERATION, and name in ECO_REROUTE a script that a round
+# which ends with routing violations falls back on, in a session of its
+# own (flow/common/eco_reroute.tcl). Each routed repair command of a level
+# starts with ECO_ENV and ends with ECO_RETRY.
+ECO_ENV = $(if $(ECO_DRT_END_ITERATION),DRT_END_ITERATION=$(ECO_DRT_END_ITERATION))
+ECO_RETRY = $(if $(ECO_REROUTE),|| { $(ECO_ENV) $(OR_TCL) $(ECO_REROUTE) 2>&1 | tee -a $(BUILD_DIR)/eco_reroute.log; })
 
 # A level's own scan script, where it has one, finishes its chains after
 # stitching. The chip's gates the partition's scan inputs with test_mode.
@@ -465,9 +472,9 @@ $(BUILD_DIR)/drt.odb: $(BUILD_DIR)/drt.inputs $(BUILD_DIR)/grt.odb
 	$(OR_TCL) flow/common/drt.tcl $(LOG)
 	$(if $(ECO_SCRIPT),for round in $$(seq $(ECO_ROUNDS)); do \
 	  cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb; \
-	  CORNERS="$(REPAIR_CORNERS)" LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" \
+	  $(ECO_ENV) CORNERS="$(REPAIR_CORNERS)" LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" \
 	  LIB_TYP="$(PLATFORM_LIBS_TYP) $(LEVEL_LIBS_TYP)" LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
-	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco$$round.log; \
+	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco$$round.log $(ECO_RETRY); \
 	done)
 	$(ECO_FINISH)
 

@@ -146,7 +146,7 @@ GRT_VARS := GRT_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS SETUP_MARGIN H
   CAP_MARGIN NUM_THREADS \
   PARTITION_INSTANCES STATIC_PORTS
 DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS ECO_BUFFER_CELL ECO_ROUNDS ECO_CLOCK_SLEW ECO_LAST_SETUP_MARGIN ECO_SETUP_BUFFER_DELAY ECO_LAST_HOLD_MARGIN ECO_FLAT_HOLD_MARGIN \
-  ECO_REMOVAL_CELL ECO_REMOVAL_PIN ECO_REMOVAL_MARGIN ECO_REMOVAL_RECOVERY ECO_HOLD_PIN_CELL ECO_HOLD_PIN_MARGIN ECO_HOLD_PIN_SETUP ECO_ROUTE_RETRIES PORT_CELLS PORT_DRIVER_CELLS PORT_FLOORS
+  ECO_REMOVAL_CELL ECO_REMOVAL_PIN ECO_REMOVAL_MARGIN ECO_REMOVAL_RECOVERY ECO_HOLD_PIN_CELL ECO_HOLD_PIN_MARGIN ECO_HOLD_PIN_SETUP ECO_DRT_END_ITERATION PORT_CELLS PORT_DRIVER_CELLS PORT_FLOORS
 
 # ROUTED REPAIR
 # The routed database is repaired once more on its extracted wires, and only
@@ -159,9 +159,13 @@ export ROUTED_ECO := 1
 export ECO_STEPS := upsize buffer setup hold
 export ECO_SETUP_SEQUENCE := sizeup,swap
 export ECO_BUFFER_CELL := sg13g2_buf_4
-# Detailed routes that leave violations: the nets in the report are routed
-# again from a global route of their own (ROUTING RETRY in hooks.tcl).
-export ECO_ROUTE_RETRIES := 2
+# A round's detailed route that does not converge stops after 16
+# iterations, and the round falls back on a reroute of the nets with
+# violations in a session of its own (eco_reroute.tcl). In runs r26 and
+# r27 every detailed route of a round that converged reached 0 violations
+# within 5 iterations; run r27's first round sat at 5 to 9 for 60.
+export ECO_DRT_END_ITERATION := 16
+export ECO_REROUTE := flow/common/eco_reroute.tcl
 export ECO_ROUNDS := 3
 export ECO_ELECTRICAL_MARGIN := 0.05        # of a pin's slew or capacitance limit
 # Hold is repaired to the flow's 0.08 ns. A margin of 0.12 ns (to cover the
@@ -244,30 +248,30 @@ export ECO_HOLD_PIN_MARGIN := 0.095
 export ECO_HOLD_PIN_SETUP := 6.0
 define ECO_FINISH
 cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
-	CORNERS=typ ECO_STEPS=clock LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" \
+	$(ECO_ENV) CORNERS=typ ECO_STEPS=clock LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" \
 	  LIB_TYP="$(PLATFORM_LIBS_TYP) $(LEVEL_LIBS_TYP)" LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
-	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_clock.log
+	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_clock.log $(ECO_RETRY)
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
-	CORNERS="$(REPAIR_CORNERS)" ECO_STEPS="setup_buffer setup" ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN) \
+	$(ECO_ENV) CORNERS="$(REPAIR_CORNERS)" ECO_STEPS="setup_buffer setup" ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN) \
 	  LIB_SLOW="$(KIT_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" LIB_TYP="$(KIT_LIBS_TYP) $(LEVEL_LIBS_TYP)" \
-	  LIB_FAST="$(KIT_LIBS_FAST) $(LEVEL_LIBS_FAST)" $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_setup.log
+	  LIB_FAST="$(KIT_LIBS_FAST) $(LEVEL_LIBS_FAST)" $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_setup.log $(ECO_RETRY)
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
-	CORNERS="$(REPAIR_CORNERS)" ECO_STEPS=hold ECO_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN) \
+	$(ECO_ENV) CORNERS="$(REPAIR_CORNERS)" ECO_STEPS=hold ECO_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN) \
 	  LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
-	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_hold_both.log
+	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_hold_both.log $(ECO_RETRY)
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
-	CORNERS=fast ECO_STEPS="hold removal" LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
-	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_hold.log
+	$(ECO_ENV) CORNERS=fast ECO_STEPS="hold removal" LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
+	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_hold.log $(ECO_RETRY)
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
-	CORNERS="$(REPAIR_CORNERS)" ECO_STEPS=hold ECO_HOLD_MARGIN=$(ECO_FLAT_HOLD_MARGIN) \
+	$(ECO_ENV) CORNERS="$(REPAIR_CORNERS)" ECO_STEPS=hold ECO_HOLD_MARGIN=$(ECO_FLAT_HOLD_MARGIN) \
 	  LIB_SLOW="$(KIT_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" LIB_FAST="$(KIT_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
-	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_flat_hold.log
+	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_flat_hold.log $(ECO_RETRY)
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
-	CORNERS=fast ECO_STEPS="hold_pin hold" ECO_HOLD_MARGIN=$(ECO_FLAT_HOLD_MARGIN) LIB_FAST="$(KIT_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
-	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_flat_hold_fast.log
+	$(ECO_ENV) CORNERS=fast ECO_STEPS="hold_pin hold" ECO_HOLD_MARGIN=$(ECO_FLAT_HOLD_MARGIN) LIB_FAST="$(KIT_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
+	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_flat_hold_fast.log $(ECO_RETRY)
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
-	CORNERS=typ ECO_STEPS="hold_pin hold" ECO_HOLD_MARGIN=$(ECO_FLAT_HOLD_MARGIN) LIB_TYP="$(KIT_LIBS_TYP) $(LEVEL_LIBS_TYP)" \
-	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_flat_hold_typ.log
+	$(ECO_ENV) CORNERS=typ ECO_STEPS="hold_pin hold" ECO_HOLD_MARGIN=$(ECO_FLAT_HOLD_MARGIN) LIB_TYP="$(KIT_LIBS_TYP) $(LEVEL_LIBS_TYP)" \
+	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_flat_hold_typ.log $(ECO_RETRY)
 	cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	$(OR_TCL) $(ECO_EXTRACT) 2>&1 | tee $(BUILD_DIR)/port_extract.log
 	CORNERS=slow LIB_SLOW="$(PLATFORM_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" \
@@ -276,8 +280,8 @@ cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb
 	  $(OR_TCL) flow/rangiroa/port_window.tcl 2>&1 | tee $(BUILD_DIR)/port_window_typ.log
 	CORNERS=fast LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
 	  $(OR_TCL) flow/rangiroa/port_window.tcl 2>&1 | tee $(BUILD_DIR)/port_window_fast.log
-	CORNERS=fast ECO_STEPS=port LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
-	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_port.log
+	$(ECO_ENV) CORNERS=fast ECO_STEPS=port LIB_FAST="$(PLATFORM_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
+	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco_port.log $(ECO_RETRY)
 endef
 
 # OUTPUT PORT WINDOW
@@ -290,7 +294,7 @@ endef
 export PORT_CELLS := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export PORT_DRIVER_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export PORT_FLOORS := slow 3.310 1.134 typ 3.953 1.006 fast 4.213 1.064
-DRT_SCRIPTS := flow/rangiroa/port_window.tcl $(KIT_LIBS_SLOW) $(KIT_LIBS_FAST)
+DRT_SCRIPTS := flow/rangiroa/port_window.tcl $(ECO_REROUTE) $(KIT_LIBS_SLOW) $(KIT_LIBS_FAST)
 
 # LAYOUT
 # The kit's seal ring script takes the die's height as its width.
