@@ -68,6 +68,15 @@ floors are missed, so the layouts are not stated as a release:
 
 The antenna probes were not run on r26's GDS.
 
+Run r27 builds both levels again with the routed repair of commits
+ba802b6 and d69585a, which met these floors in trials on r26's routed
+databases. Its ``corr`` is SIGNOFF PASS, recorded and PASS with
+``--release``, with setup +0.950, recovery +2.987 and hold +0.206 ns,
+so it meets ``corr``'s floors; its final utilization is 49.45%, 0.45
+points over the band of 46% +- 3, from its last hold round's 881 delay
+cells. Its chip is not finished (run record ``runs/r27-clean-make.rst``),
+so run r26's layouts stay the last complete pair.
+
 Release 1.1
 ===========
 

@@ -63,6 +63,9 @@ fill. A record of each row is in the file that the first column names.
    r25-clean-make (chip)          rangiroa routed rp. not read n/a       n/a       0          0 router    not recorded
    r26-rtl-mend                   corr     sign-off   +0.919   0.00      +0.171    0          0           572,193
    r26-rtl-mend                   rangiroa sign-off   +0.242   0.00      +0.082    0          0           705,130
+   r27-clean-make                 corr     sign-off   +0.950   0.00      +0.206    0          0           586,599
+   r27-clean-make (chip, 1st)     rangiroa routed rp. stopped  n/a       n/a       0          9 router    not recorded
+   r27-clean-make (chip, 2nd)     rangiroa routed rp. stopped  n/a       n/a       0          5 router    not recorded
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has

@@ -1,18 +1,18 @@
 name,figure,value
 corr,bench_corr_cycles_per_period,200
 corr,bench_corr_latency_cycles,36
-corr,cell_area_um2,572193
+corr,cell_area_um2,586599
 corr,core_area_um2,1.93979e+06
 corr,die_area_um2,2.0012e+06
 corr,excepted_endpoints,0
 corr,exceptions,3
-corr,hold_slack_ns,0.17094
+corr,hold_slack_ns,0.206228
 corr,period_ns,7.5117
-corr,power_mw,72.3631
-corr,setup_slack_ns,0.918765
+corr,power_mw,73.1259
+corr,setup_slack_ns,0.949931
 corr,synth_cells,39360
 corr,timed_endpoints,39818
-corr,wire_length_um,1.92186e+06
+corr,wire_length_um,1.93481e+06
 rangiroa,bench_bist_cycles,10267
 rangiroa,bench_sample_period_cycles,213.01
 rangiroa,bench_workload_from_ns,78144

@@ -22,89 +22,102 @@ lower left, and the pad ring with its bond pads.
 
 ## Status
 
-The current layouts are those of run r26, built for two RTL mends (commit
-d5985d6): each detection slot takes K and its channel's enable once, so a
-`THRESH` or `CHAN_EN` write inside a slot no longer starts a false track
-on noise, and each spectrum window carries its own shift, so a
-`SPEC_WINDOW` write just after a window end no longer divides that window
-by the new size. Each mend has a bench run that fails before it (`corr`
-run flip, chip run specwindow). Both levels were laid out again with the
-flow of release 1.1, `corr` holding its release 1.1 outline (commit
-4d76c03), and signed off with the benches of commit 3bbe27b. Every figure
-below is from run r26 unless it names another run.
+The last complete pair of layouts is that of run r26, built for two RTL
+mends (commit d5985d6): each detection slot takes K and its channel's
+enable once, so a `THRESH` or `CHAN_EN` write inside a slot no longer
+starts a false track on noise, and each spectrum window carries its own
+shift, so a `SPEC_WINDOW` write just after a window end no longer divides
+that window by the new size. Each mend has a bench run that fails before
+it (`corr` run flip, chip run specwindow). Both levels were laid out with
+the flow of release 1.1, `corr` holding its release 1.1 outline (commit
+4d76c03), and signed off with the benches of commit 3bbe27b. The chip's
+figures below are from run r26.
 
-Closed: both levels are SIGNOFF PASS in run r26 and recorded in
-`runs/signoff.csv`, and `corr` is PASS with `--release`. The final-netlist
-benches (BIST, scan shift and capture, four-state reset) and every own
-check pass. The make run ended with `make signoff: every step passed`
-(15,126 s from its second start),
-but it ran in two starts in one folder (run record), so it does not show
-a make from a clean checkout.
+Run r27 lays out both levels again, from a clean clone at d69585a, with
+the routed repair of commits ba802b6 and d69585a, which in trials on r26's routed databases met the
+floors that r26 missed. Its `corr` is finished: SIGNOFF PASS, recorded in
+`runs/signoff.csv` (the `corr` rows are r27's, the chip rows r26's), and
+PASS with `--release`, with setup +0.950, recovery +2.987 and hold
++0.206 ns. Its chip is not finished at this commit: the chip's first
+routed repair round twice ended with shorts to the SRAM grid's straps
+(run record), and commit eaec6ac adds a fallback reroute in a session of
+its own; the third start of the make run was in the chip's detailed route
+when this was written. The `corr` figures of the r27 column are from
+`corr`'s own sign-off and floorplan check; no flat, chip or own check has
+been run on them.
 
-Open: release 1.1's floors on `corr`'s hold, the chip's setup and hold,
-flat setup and hold and output port setup at the slow and typical corners
-are missed (table and list below), so these layouts are not stated as a
-release. Release 1.1 (run r24, commit 71bf337) is the last stated release,
-and it has the two RTL faults. The chip's `--release` run was started
-beside its recording run, so it compared its figures with release 1.1's
-record. It failed on that comparison alone (setup slack, wire length and
-excepted endpoints beyond the record's tolerance, 30 other checks passed)
-and was not repeated. Commit ba802b6, after run r26, adds a `corr` hold
-round that met `corr`'s floors in a trial on r26's routed database. No
-layout with it has been signed off.
+Closed: both levels of run r26 are SIGNOFF PASS and recorded, and `corr`
+is PASS with `--release`. The final-netlist benches (BIST, scan shift and
+capture, four-state reset) and every own check pass on r26, and its make
+run ended with `make signoff: every step passed` in two starts in one
+folder. Run r27's
+`corr` meets every sign-off floor of release 1.1, hold included.
 
-| target | limit | release 1.1 (r24) | run r26 | state |
-|---|---|---|---|---|
-| sign-off, both levels | SIGNOFF PASS, `--record` and `--release` | PASS, recorded, and PASS with `--release` at both levels | SIGNOFF PASS at both levels, recorded; `--release` PASS at `corr`, at the chip failed on the comparison with release 1.1's record only | chip `--release` open |
-| `make signoff` from a clean checkout | passes | passed (13,384 s) at 71bf337 | passed, but in two starts in one folder | open |
-| decision latency, cycles per sample period (bench) | at most 38; 213 | 36; 200 | 36; 200 | met |
-| total power with `corr` (sign-off's `power_mw`) | at most 140 mW | 125.59 mW (`corr` 72.10, chip's own 53.49) | 125.00 mW (`corr` 72.36, chip's own 52.64) | met |
-| clock network power, `corr` | at most half of 1.0's (11.61 mW) | 8.20 mW, 645 cells | 8.27 mW, 647 cells | met |
-| clock network power, chip | at most half of 1.0's (17.87 mW) | 11.09 mW, 1,396 cells | 10.39 mW, 1,374 cells | met |
-| registers' clock pins, `corr` / chip | reported | 16.86 / 20.47 mW | 16.99 / 20.52 mW | reported |
-| hold cells, `corr` / chip | reported | 2,079 (1.09 mW) / 1,967 (0.47 mW) | 2,127 (1.08 mW) / 1,849 (0.40 mW) | reported |
-| core clock, `corr`: functional setup, reset recovery, hold | +0.90, +0.90, +0.183 ns, every mode and corner | +1.039, +3.088, +0.195 ns | +0.919, +2.985, +0.171 ns | hold missed by 12 ps |
-| core clock, chip: setup, hold | +0.279, +0.083 ns, every mode and corner | +0.417, +0.092 ns | +0.242, +0.082 ns | both missed (37 ps, 1 ps) |
-| flat timing across both levels: setup, hold | +0.173, +0.072 ns, every mode and corner | +0.328, +0.067 (typical), +0.068 (fast) ns | +0.160, +0.064 (fast) ns | setup missed by 13 ps, hold by 8 ps |
-| output port `out_*` setup / hold, slow | at least 1.0's (+3.310 / +1.134 ns) | +3.326 / +1.369 ns | +3.183 / +1.505 ns | setup missed by 127 ps |
-| output port setup / hold, typical | at least 1.0's (+3.953 / +1.006 ns) | +4.008 / +1.126 ns | +3.944 / +1.195 ns | setup missed by 9 ps |
-| output port setup / hold, fast | at least 1.0's (+4.213 / +1.064 ns) | +4.333 / +1.068 ns | +4.320 / +1.086 ns | met |
-| `clk` insertion delay, slow p1 to p99 (latest sink) | reported | 2.721 to 3.610 ns (9.097) | 2.741 to 3.585 ns (9.152, the `out_clk` divider on the falling edge) | reported |
-| electrical, both levels | slew, capacitance, fanout limits | every pin within its limits | every pin within its limits | met |
-| clock slew | 150 ps at registers, typical corner | met | met (worst register 0.137 ns) | met |
-| SRAM read and write path slack | at least 0.3 ns | 0.328 ns | 0.735 ns (a read of frame buffer 1); writes 0.880 ns, BIST writes 0.946 ns | met |
-| memory BIST on the final netlists | at most 12,000 cycles, planted faults found | 10,267 cycles; maps 0x0008 and 0x0200 | 10,267 cycles; maps 0x0008 and 0x0200 | met |
-| scan chains and scan capture | 8 chains within 5%; unloaded bits as the pre-scan netlist | 1,347 to 1,348 flops; patterns match | 1,351 to 1,352 flops; patterns match | met |
-| four-state reset | no control output unknown | met | met | met |
-| core utilization without fill and decap | 46%, within 3 points | `corr` 48.56%, chip L 47.62% | `corr` 48.71%, chip L 47.58% | met |
-| static IR drop | 3% (chip 2%, `corr` 1%) | VDD 1.244% + 0.043%, VSS 0.641% + 0.041% | VDD 1.242% + 0.037%, VSS 0.640% + 0.041% | met |
-| supply pad current | each pad within its DC limit | worst 37.0% | worst 36.8% | met |
-| decoupling | decaps placed, DRC clean | `corr` 39,947 (1.164 nF), chip 54,847 (1.637 nF) at global route | `corr` 39,915 (1.158 nF), chip 54,815 (1.645 nF) in the final databases; DRC 0 | met |
-| antenna ratio, strict reading of the kit's deck | none over 200 | none | not run on r26's GDS | open |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 violations | 0 violations | met |
-| DRC and LVS | no marker | 0, LVS pass at both levels | 0, LVS pass at both levels | met |
-| wire length, `corr` / chip | reported | 1.905 / 2.592 m | 1.922 / 2.462 m | reported |
+Open: the release 1.1 floors on the chip's setup and hold, flat setup and
+hold and output port setup at the slow and typical corners are missed by
+run r26 and not yet measured on a run r27 chip; r27's `corr` is 0.45
+points over the utilization band (list below). No layout after release
+1.1 is stated as a release. Release 1.1 (run r24, commit 71bf337) is the
+last stated release, and it has the two RTL faults. The chip's
+`--release` run of r26 was started beside its recording run, compared
+its figures with release 1.1's record, failed on that comparison alone
+and was not repeated. No ECO script or metal patch is kept outside the
+flow: every layout change is a stage of `make`.
 
-The run record `runs/r26-rtl-mend.rst` gives every figure with its report
-and the slack per mode and corner. The integration notes give power, pad
+| target | limit | release 1.1 (r24) | run r26 | run r27 | state |
+|---|---|---|---|---|---|
+| sign-off, both levels | SIGNOFF PASS, `--record` and `--release` | PASS, recorded, and PASS with `--release` at both levels | SIGNOFF PASS at both levels, recorded; `--release` PASS at `corr`, at the chip failed on the comparison with release 1.1's record only | `corr` SIGNOFF PASS, recorded, and PASS with `--release`; chip not finished | chip `--release` open; r27 chip open |
+| `make signoff` from a clean checkout | passes | passed (13,384 s) at 71bf337 | passed, but in two starts in one folder | not finished (three starts in one folder) | open |
+| decision latency, cycles per sample period (bench) | at most 38; 213 | 36; 200 | 36; 200 | 36; 200 | met |
+| total power with `corr` (sign-off's `power_mw`) | at most 140 mW | 125.59 mW (`corr` 72.10, chip's own 53.49) | 125.00 mW (`corr` 72.36, chip's own 52.64) | `corr` 73.13 mW; chip not finished | met |
+| clock network power, `corr` | at most half of 1.0's (11.61 mW) | 8.20 mW, 645 cells | 8.27 mW, 647 cells | 8.28 mW | met |
+| clock network power, chip | at most half of 1.0's (17.87 mW) | 11.09 mW, 1,396 cells | 10.39 mW, 1,374 cells | chip not finished | met |
+| registers' clock pins, `corr` / chip | reported | 16.86 / 20.47 mW | 16.99 / 20.52 mW | not read | reported |
+| hold cells, `corr` / chip | reported | 2,079 (1.09 mW) / 1,967 (0.47 mW) | 2,127 (1.08 mW) / 1,849 (0.40 mW) | `corr` 3,008; chip not finished | reported |
+| core clock, `corr`: functional setup, reset recovery, hold | +0.90, +0.90, +0.183 ns, every mode and corner | +1.039, +3.088, +0.195 ns | +0.919, +2.985, +0.171 ns | +0.950, +2.987, +0.206 ns | met in r27 (r26 missed hold by 12 ps) |
+| core clock, chip: setup, hold | +0.279, +0.083 ns, every mode and corner | +0.417, +0.092 ns | +0.242, +0.082 ns | chip not finished | both missed (37 ps, 1 ps) |
+| flat timing across both levels: setup, hold | +0.173, +0.072 ns, every mode and corner | +0.328, +0.067 (typical), +0.068 (fast) ns | +0.160, +0.064 (fast) ns | chip not finished | setup missed by 13 ps, hold by 8 ps |
+| output port `out_*` setup / hold, slow | at least 1.0's (+3.310 / +1.134 ns) | +3.326 / +1.369 ns | +3.183 / +1.505 ns | chip not finished | setup missed by 127 ps |
+| output port setup / hold, typical | at least 1.0's (+3.953 / +1.006 ns) | +4.008 / +1.126 ns | +3.944 / +1.195 ns | chip not finished | setup missed by 9 ps |
+| output port setup / hold, fast | at least 1.0's (+4.213 / +1.064 ns) | +4.333 / +1.068 ns | +4.320 / +1.086 ns | chip not finished | met |
+| `clk` insertion delay, slow p1 to p99 (latest sink) | reported | 2.721 to 3.610 ns (9.097) | 2.741 to 3.585 ns (9.152, the `out_clk` divider on the falling edge) | chip not finished | reported |
+| electrical, both levels | slew, capacitance, fanout limits | every pin within its limits | every pin within its limits | `corr` every pin within its limits; chip not finished | met |
+| clock slew | 150 ps at registers, typical corner | met | met (worst register 0.137 ns) | chip not finished | met |
+| SRAM read and write path slack | at least 0.3 ns | 0.328 ns | 0.735 ns (a read of frame buffer 1); writes 0.880 ns, BIST writes 0.946 ns | chip not finished | met |
+| memory BIST on the final netlists | at most 12,000 cycles, planted faults found | 10,267 cycles; maps 0x0008 and 0x0200 | 10,267 cycles; maps 0x0008 and 0x0200 | chip not finished | met |
+| scan chains and scan capture | 8 chains within 5%; unloaded bits as the pre-scan netlist | 1,347 to 1,348 flops; patterns match | 1,351 to 1,352 flops; patterns match | chip not finished | met |
+| four-state reset | no control output unknown | met | met | chip not finished | met |
+| core utilization without fill and decap | 46%, within 3 points | `corr` 48.56%, chip L 47.62% | `corr` 48.71%, chip L 47.58% | `corr` 49.45%; chip not finished | met in r26; r27 `corr` 0.45 points over |
+| static IR drop | 3% (chip 2%, `corr` 1%) | VDD 1.244% + 0.043%, VSS 0.641% + 0.041% | VDD 1.242% + 0.037%, VSS 0.640% + 0.041% | `corr` 0.041%; chip not finished | met |
+| supply pad current | each pad within its DC limit | worst 37.0% | worst 36.8% | chip not finished | met |
+| decoupling | decaps placed, DRC clean | `corr` 39,947 (1.164 nF), chip 54,847 (1.637 nF) at global route | `corr` 39,915 (1.158 nF), chip 54,815 (1.645 nF) in the final databases; DRC 0 | `corr` 39,915 (1.158 nF); chip not finished | met |
+| antenna ratio, strict reading of the kit's deck | none over 200 | none | not run on r26's GDS | not run | open |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 violations | 0 violations | chip not finished | met |
+| DRC and LVS | no marker | 0, LVS pass at both levels | 0, LVS pass at both levels | `corr` 0, LVS pass; chip not finished | met |
+| wire length, `corr` / chip | reported | 1.905 / 2.592 m | 1.922 / 2.462 m | `corr` 1.935 m; chip not finished | reported |
+
+The run records `runs/r26-rtl-mend.rst` and `runs/r27-clean-make.rst`
+give every figure with its report and the slack per mode and corner. The integration notes give power, pad
 currents, IR drop, decoupling, clocks and output port timing of these
 layouts.
 
 Open:
 
-- `corr` hold +0.171 ns (floor +0.183) at the fast corner, on the scan
-  input of `bist_cmd_q[8]`. The routed repair holds to 0.2 ns on the
-  flow's Liberty, where this path reads over 0.2 ns; sign-off uses the
-  kit's. Commit ba802b6 adds a last round on the kit's Liberty that keeps
-  1.0 ns of setup; on a copy of r26's routed database it gave setup
-  +0.929 and hold +0.188 ns.
-- Chip setup +0.242 ns (floor +0.279) at the slow corner, inside frame
+- `corr` of run r27: final utilization 49.45%, 0.45 points over the band
+  of 46% +- 3, from the 881 delay cells of its last hold round (margin
+  0.215 ns); on its routed database 30 endpoints were under 0.19 ns, so
+  a smaller margin would have met the hold floor with far fewer cells.
+  Its power (73.13 mW) and clock network power (8.28 mW) are above run
+  r26's (72.36, 8.27 mW) for the same reason, within their limits.
+- Run r27's chip is not finished (above), so the r27 column has no chip
+  figure, no flat timing and no own check.
+- Run r26's chip setup +0.242 ns (floor +0.279) at the slow corner, inside frame
   buffer 0's BIST collar (`expect_read[1]` to `fail`), where single-drive
   cells drive 95 to 177 fF of wire; chip hold +0.082 ns (floor +0.083).
-- Output port setup at the slow and typical corners, 127 and 9 ps under
+- Run r26's output port setup at the slow and typical corners, 127 and 9 ps under
   release 1.0's figures; the port round's own timing read every port
   above the floors by at least 21 ps.
-- Flat timing: setup +0.160 ns (floor +0.173) on the same collar path as the chip's setup, and hold +0.064 ns at the fast corner (floor +0.072) from the frame streamer's `stage_data[11]` into `out_data[11]`.
+- Run r26's flat timing: setup +0.160 ns (floor +0.173) on the same collar path as the chip's setup, and hold +0.064 ns at the fast corner (floor +0.072) from the frame streamer's `stage_data[11]` into `out_data[11]`.
 - The strict and the kit's antenna probes were not run on r26's GDS (about
   35 minutes each); release 1.1's GDS had no gate over the limit.
 - Dynamic supply drop is not analysed; sign-off's drop is static.
