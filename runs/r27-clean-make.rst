@@ -157,6 +157,19 @@ Chip, third start
 The make target was started a third time at 18:48 in the same clone,
 pulled to eaec6ac. The chip's stages ran again from synthesis, since its
 configuration file is among their inputs; its detailed route started at
-19:06. At the commit that adds this record the chip had not reached its
-routed repair rounds, so run r27 has no chip layout, no chip sign-off and
-no own check yet. Run r26's layouts stay the last complete pair.
+19:06. Its first routed repair round reached the same repairs, and its
+detailed route, stopped at 16 iterations, ended with 63 violations after
+two antenna rounds. The fallback then routed the four nets of the report
+again in a session of its own::
+
+   eco reroute: 4 nets routed again: eco_buffer_net_10 {gen_frame\[1\].u_frame_buffer/_414_} net9073 {gen_frame\[4\].u_frame_buffer/net9295}
+   [INFO DRT-0199]   Number of violations = 0.
+   eco reroute: 0 routing violations, 0 antenna rounds
+
+Rounds 2 and 3, the clock, setup and both hold rounds on the flow's
+Liberty then ended with 0 routing violations each (round 2: 3 cells
+upsized and 3 hold buffers; setup round: 7 cells upsized; hold round at
+the slow and fast corners: 10 hold buffers). At 20:57, when this was
+written, the kit Liberty hold rounds were running, so run r27 has no
+chip layout, no chip sign-off and no own check yet. Run r26's layouts
+stay the last complete pair.

@@ -41,7 +41,8 @@ PASS with `--release`, with setup +0.950, recovery +2.987 and hold
 +0.206 ns. Its chip is not finished at this commit: the chip's first
 routed repair round twice ended with shorts to the SRAM grid's straps
 (run record), and commit eaec6ac adds a fallback reroute in a session of
-its own; the third start of the make run was in the chip's detailed route
+its own, which finished that round with 0 violations in the third start
+of the make run; that start was in the chip's last routed repair rounds
 when this was written. The `corr` figures of the r27 column are from
 `corr`'s own sign-off and floorplan check; no flat, chip or own check has
 been run on them.
