@@ -173,3 +173,37 @@ the slow and fast corners: 10 hold buffers). At 20:57, when this was
 written, the kit Liberty hold rounds were running, so run r27 has no
 chip layout, no chip sign-off and no own check yet. Run r26's layouts
 stay the last complete pair.
+
+Chip sign-off
+-------------
+
+The kit Liberty hold rounds and the output port round ended with 0
+routing violations, the chip reached GDS at 21:16 and its sign-off
+(``--record``) passed at 22:07; ``runs/signoff.csv`` takes its figures::
+
+   SIGNOFF PASS rangiroa: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Figures (``report.json``): cell area 704,490 um2, wire 2.516 m, power
+125.81 mW, setup +0.239 ns, hold +0.101 ns. Worst slack per mode and
+corner (bist as func)::
+
+   mode   corner                      setup      recovery          hold       removal  output setup   output hold
+   func   fast_1p32V_m40C            +1.817        +4.120        +0.101        +0.157        +4.327        +0.936
+   func   slow_1p08V_125C            +0.239        +3.672        +0.280        +0.539        +3.350        +1.058
+   func   typ_1p20V_25C              +1.332        +4.002        +0.177        +0.292        +4.012        +0.929
+   shift  fast_1p32V_m40C           +25.451       +28.864        +0.101        +4.139       +25.108        +2.653
+   shift  slow_1p08V_125C           +19.128       +27.616        +0.280        +2.988       +18.343        +6.866
+   shift  typ_1p20V_25C             +23.293       +28.425        +0.177        +3.725       +22.775        +4.034
+
+Against release 1.1's floors: chip hold +0.101 ns meets +0.083, and
+output port setup meets release 1.0's figures at every corner (+3.350,
++4.012, +4.327 ns against +3.310, +3.953, +4.213). Chip setup +0.239 ns
+misses +0.279 (run r26: +0.242), and output port hold (+1.058, +0.929,
++0.936 ns) is under release 1.0's +1.134, +1.006 and +1.064 ns at every
+corner; the worst paths were not read before this record was written.
+The layout checks of the make run passed: floorplan, scan shift (8
+chains of 1,351 to 1,352 flops), four-state reset, memory BIST (10,267
+cycles; maps 0x0008 and 0x0200), scan capture and TopMetal2 spacing. The
+flat timing, SRAM slack, clock, pad current and IR checks, the chip's
+``--release`` run and the antenna probes had not run when this was
+written.

@@ -17,16 +17,16 @@ rangiroa,bench_bist_cycles,10267
 rangiroa,bench_sample_period_cycles,213.01
 rangiroa,bench_workload_from_ns,78144
 rangiroa,bench_workload_to_ns,849737
-rangiroa,cell_area_um2,705130
+rangiroa,cell_area_um2,704490
 rangiroa,core_area_um2,5.56243e+06
 rangiroa,die_area_um2,9.4715e+06
-rangiroa,excepted_endpoints,984
+rangiroa,excepted_endpoints,976
 rangiroa,exceptions,15
-rangiroa,hold_slack_ns,0.081868
+rangiroa,hold_slack_ns,0.101192
 rangiroa,max_delays_ns,48.0234
 rangiroa,period_ns,7.5117
-rangiroa,power_mw,124.998
-rangiroa,setup_slack_ns,0.241521
+rangiroa,power_mw,125.811
+rangiroa,setup_slack_ns,0.238537
 rangiroa,synth_cells,23762
 rangiroa,timed_endpoints,76593
-rangiroa,wire_length_um,2.46197e+06
+rangiroa,wire_length_um,2.51589e+06

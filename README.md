@@ -42,8 +42,13 @@ PASS with `--release`, with setup +0.950, recovery +2.987 and hold
 routed repair round twice ended with shorts to the SRAM grid's straps
 (run record), and commit eaec6ac adds a fallback reroute in a session of
 its own, which finished that round with 0 violations in the third start
-of the make run; that start was in the chip's last routed repair rounds
-when this was written. The `corr` figures of the r27 column are from
+of the make run. Run r27's chip is SIGNOFF PASS and recorded (setup
++0.239, hold +0.101 ns, power 125.81 mW; run record): it meets the hold
+floor and release 1.0's output port setup, and misses the chip setup
+floor (+0.279) and release 1.0's output port hold at every corner. Its
+flat timing and the other own checks after sign-off, its `--release` run
+and its antenna probes had not run when this was written, so the r27
+column still lacks its chip figures. The `corr` figures of the r27 column are from
 `corr`'s own sign-off and floorplan check; no flat, chip or own check has
 been run on them.
 
