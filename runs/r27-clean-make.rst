@@ -204,6 +204,19 @@ corner; the worst paths were not read before this record was written.
 The layout checks of the make run passed: floorplan, scan shift (8
 chains of 1,351 to 1,352 flops), four-state reset, memory BIST (10,267
 cycles; maps 0x0008 and 0x0200), scan capture and TopMetal2 spacing. The
-flat timing, SRAM slack, clock, pad current and IR checks, the chip's
-``--release`` run and the antenna probes had not run when this was
-written.
+checks after sign-off passed as well, and the make run ended at 22:18
+with ``make signoff: every step passed`` (12,223 s from its third start,
+exit status 0):
+
+- flat timing: setup +0.043 ns (func slow, ``u_channelizer.stage3_i[0]``
+  to ``comb1_i[24]``), hold +0.086 ns (func fast, frame buffer 6's BIST
+  collar into its SRAM's ``A_BIST_DIN[61]``). No negative slack, but the
+  setup misses release 1.1's flat floor of +0.173 ns (run r26: +0.160);
+  the hold meets +0.072. The path was not analysed before this record.
+- clock networks: ``corr`` 8.283 mW (647 cells), chip 10.422 mW (1,380
+  cells), both within half of release 1.0's.
+- IR: VDD 1.253% + 0.037%, VSS 0.644% + 0.041%; worst pad at 37.1% of its
+  limit; SRAM slack, clock report and clock power pass.
+
+The chip's ``--release`` run and the antenna probes were not run on this
+layout before the session ended.

@@ -45,10 +45,12 @@ its own, which finished that round with 0 violations in the third start
 of the make run. Run r27's chip is SIGNOFF PASS and recorded (setup
 +0.239, hold +0.101 ns, power 125.81 mW; run record): it meets the hold
 floor and release 1.0's output port setup, and misses the chip setup
-floor (+0.279) and release 1.0's output port hold at every corner. Its
-flat timing and the other own checks after sign-off, its `--release` run
-and its antenna probes had not run when this was written, so the r27
-column still lacks its chip figures. The `corr` figures of the r27 column are from
+floor (+0.279) and release 1.0's output port hold at every corner. The
+make run ended with `make signoff: every step passed` (three starts in
+one folder); flat timing reads setup +0.043 ns (floor +0.173, missed) and
+hold +0.086 ns (floor +0.072, met). Its `--release` run and antenna
+probes have not run, and the r27 column of the table below still lacks
+its chip figures (they are in the run record). The `corr` figures of the r27 column are from
 `corr`'s own sign-off and floorplan check; no flat, chip or own check has
 been run on them.
 
