@@ -65,13 +65,12 @@ export SHIFT_CYCLES ?= 6
 export CHECK_SETUP_FLAGS ?= -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 export GPL_ARGS ?= -timing_driven
 export DPL_MAX_DISPLACEMENT ?= 1000
-# A second round sees the wires that the first round's rerouting drew: in
-# run r17 two SRAM pins behind upsized drivers came out at 0.62 ns against
-# the 0.595 ns limit after one.
+# A second round sees the wires that the first round's rerouting drew, since
+# SRAM pins behind upsized drivers can still miss their slew limit after one.
 export ECO_ROUNDS ?= 2
 
 # CLOCK TREE AND REPAIR
-# A session loads the slow corner alone unless its recipe names more.
+# A step loads the slow corner alone unless its recipe names more.
 # The kit's Liberty limits every net to a fanout of 8, the tree's too.
 export CORNERS := slow
 export REPAIR_CORNERS ?= slow fast
@@ -81,8 +80,8 @@ export CTS_BUF_DISTANCE ?= 100
 export SETUP_MARGIN ?= 0.05
 export SLEW_MARGIN ?= 25
 export CAP_MARGIN ?= 20
-# Extracted wires took 0.17 ns of hold from the SRAM address paths, whose
-# hold time is 0.76 ns at the slow corner, against the global-route estimate.
+# Extracted wires take hold slack from the SRAM address paths that the
+# global-route estimate misses.
 export HOLD_MARGIN ?= 0.2
 
 # ROUTING
@@ -97,7 +96,7 @@ export ANTENNA_ITERATIONS ?= 5
 export SRAM_DIODE_DISTANCE ?= A_ADDR* 50 A_BIST_ADDR* 50 A_DIN* 110 A_BIST_DIN* 110 A_BM* 110 A_BIST_BM* 110 * 95
 export SRAM_DIODE_MASTERS ?= $(SRAM)
 # The router's antenna check leaves out an input's own Metal1, up to 3.9 of
-# the ratio (2%) in the kit's cells, so its routing sessions work to 196.
+# the ratio (2%) in the kit's cells, so its routing steps work to 196.
 export ANTENNA_CUM_RATIO ?= 196
 export DRT_END_ITERATION ?= 64
 export LEVEL_HOOKS ?=
@@ -163,9 +162,11 @@ ci-flow:
 	@$(MAKE) --no-print-directory LEVEL=corr gpl
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --level corr --stage gpl
 
+FLOORPLAN_STAGE ?= final
+
 check-floorplan:
-	$(OPENROAD) -python -exit scripts/check_floorplan.py --level corr --stage place
-	$(OPENROAD) -python -exit scripts/check_floorplan.py --level rangiroa --stage place
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --level corr --stage $(FLOORPLAN_STAGE)
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --level rangiroa --stage $(FLOORPLAN_STAGE)
 
 clean-flow:
 	rm -rf $(addprefix build/,$(LEVELS))
@@ -190,7 +191,7 @@ reset-sim:
 # extraction of each corner. CHECK_OPTIONS reaches the scripts, for a planted
 # fault among others.
 FLAT_LIBERTY := --liberty slow $(KIT_LIBS_SLOW) --liberty typ $(KIT_LIBS_TYP) --liberty fast $(KIT_LIBS_FAST)
-.PHONY: flat-timing sram-slack clock-report clock-power tm2-spacing pad-current ir-split final-scan-sim final-reset-sim
+.PHONY: flat-timing sram-slack slack-floors clock-report clock-power tm2-spacing pad-current ir-split final-scan-sim final-reset-sim
 
 CHECK_OPTIONS ?=
 
@@ -227,6 +228,11 @@ ANTENNA_TOP ?= rangiroa
 antenna-strict antenna-kit: antenna-%:
 	$(PYTHON) scripts/antenna_strict.py --reading $* --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --threads 4 --klayout $(KLAYOUT)
 
+# Release 1.1's floors on corr's recovery and the chip's output ports
+slack-floors:
+	$(PYTHON) scripts/slack_floors.py --level corr $(SIGNOFF_DIR)/corr
+	$(PYTHON) scripts/slack_floors.py --level rangiroa $(SIGNOFF_DIR)/rangiroa
+
 pad-current:
 	$(PYTHON) scripts/pad_current.py --run build/signoff/rangiroa $(CHECK_OPTIONS)
 
@@ -257,7 +263,7 @@ final-scan-capture:
 # the layouts; the checks that read the chip's sign-off run follow it.
 # Every step runs, and the target fails at the end if any failed.
 LAYOUT_CHECKS := check-floorplan final-scan-sim final-reset-sim final-bist-sim final-scan-capture tm2-spacing
-SIGNOFF_CHECKS := flat-timing sram-slack clock-report clock-power pad-current ir-split
+SIGNOFF_CHECKS := flat-timing sram-slack slack-floors clock-report clock-power pad-current ir-split
 OWN_CHECKS := $(LAYOUT_CHECKS) $(SIGNOFF_CHECKS)
 .PHONY: signoff
 
@@ -300,7 +306,7 @@ logged-%:
 # Collects both levels' views from their build folders and writes the chip's
 # abstract and timing models. It builds no stage, so both levels must have
 # run to GDS and views first. A copy of a run's results can stand in, e.g.
-#   make views CHIP_BUILD=build/rangiroa_pre CHIP_RUN=r07 CORR_BUILD=build/corr_r03 CORR_RUN=r03
+#   make views CHIP_BUILD=build/rangiroa_pre CHIP_RUN=pre CORR_BUILD=build/corr_pre CORR_RUN=pre
 CHIP_BUILD ?= build/rangiroa
 CORR_BUILD ?= build/corr
 CHIP_RUN ?=
@@ -343,8 +349,8 @@ ECO_SCRIPT := $(if $(filter 1,$(ROUTED_ECO)),flow/common/eco.tcl)
 ECO_EXTRACT := $(if $(ECO_SCRIPT),flow/common/eco_extract.tcl)
 # A level may cap the routed repair rounds' detailed routes at
 # ECO_DRT_END_ITERATION, and name in ECO_REROUTE a script that a round
-# which ends with routing violations falls back on, in a session of its
-# own (flow/common/eco_reroute.tcl). Each routed repair command of a level
+# which ends with routing violations falls back on, in an OpenROAD process
+# of its own (flow/common/eco_reroute.tcl). Each routed repair command of a level
 # starts with ECO_ENV and ends with ECO_RETRY.
 ECO_ENV = $(if $(ECO_DRT_END_ITERATION),DRT_END_ITERATION=$(ECO_DRT_END_ITERATION))
 ECO_RETRY = $(if $(ECO_REROUTE),|| { $(ECO_ENV) $(OR_TCL) $(ECO_REROUTE) 2>&1 | tee -a $(BUILD_DIR)/eco_reroute.log; })
@@ -489,8 +495,9 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.inputs $(BUILD_DIR)/final.odb
 	$(KLAYOUT) -b -zz -r flow/scripts/stream.py 2>&1 | tee $(BUILD_DIR)/gds.log
 	$(GDS_FINISH)
 
-# Each timing view is written in a session of its own, with only its corner
-# loaded: with several, every view would get the slow clock-to-output.
+# Each timing view is written by an OpenROAD process of its own with only its
+# corner loaded, since with several every view would get the slow
+# clock-to-output.
 $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/views.inputs $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	mkdir -p $(BUILD_DIR)/views
 	for corner in $(VIEW_CORNERS); do \

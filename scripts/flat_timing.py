@@ -376,7 +376,9 @@ def main():
     add_input_options(parser, "rangiroa")
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
-    parser.add_argument("--required", type=float, default=0.0, help="least setup and hold slack in ns")
+    # Release 1.1's flat floors, in every mode and corner
+    parser.add_argument("--required-setup", type=float, default=0.173, help="least setup slack in ns")
+    parser.add_argument("--required-hold", type=float, default=0.072, help="least hold slack in ns")
     parser.add_argument("--no-compare", action="store_true",
                         help="leave out the comparison with each level's own sign-off run")
     parser.add_argument("--out", default="build/checks/flat_timing")
@@ -421,10 +423,11 @@ def main():
                     continue
                 pin, (slack, role, start) = min(ends.items(), key=lambda item: item[1][0])
                 negative = [value for value, _, _ in ends.values() if value < 0]
-                violators = sum(value < args.required for value, _, _ in ends.values())
+                required = args.required_setup if side == "max" else args.required_hold
+                violators = sum(value < required for value, _, _ in ends.values())
                 row += [f"{slack:.4f}", f"{sum(negative):.4f}", str(violators)]
                 if violators:
-                    failures.append(f"{name}: {check} slack {slack:.4f} ns below {args.required:.3f}, "
+                    failures.append(f"{name}: {check} slack {slack:.4f} ns below {required:.3f}, "
                                     f"{violators} endpoints")
                     verdict = "FAIL"
                 worst.append(f"{name:11} {check:5} {slack:8.4f}  {role}: {start} -> {pin}")
@@ -480,7 +483,8 @@ def main():
              + (f" with {', '.join(i for i, _ in LEVELS[args.level]['partitions'])} linked in"
                 if LEVELS[args.level]["partitions"] else ""),
              label(args),
-             f"Required slack {args.required:.3f} ns, slack in ns, one session per corner with every mode."]
+             f"Required slack {args.required_setup:.3f} ns (setup) and {args.required_hold:.3f} ns (hold), "
+             "slack in ns, one session per corner with every mode."]
     lines += [f"Liberty {corner}: {' '.join(files)}" for corner, files in sorted(liberty_files(args).items())
               if corner in args.corners] + [""]
     header = ["mode", "corner", "setup", "setup_tns", "setup_viol", "hold", "hold_tns", "hold_viol",

@@ -16,12 +16,13 @@ COLUMNS = (("max", "setup"), ("max", "recovery"), ("min", "hold"), ("min", "remo
            ("max", "output setup"), ("min", "output hold"))
 
 
-def main(folder):
+def worst_slacks(folder):
+    """{(mode, corner): {column: worst slack}} of a sign-off run's timing reports."""
     timing = pathlib.Path(folder) / "timing"
     tables = sorted(p for p in timing.glob("*/*/sta.tsv"))
     if not tables:
         sys.exit(f"slack_table: no timing/*/*/sta.tsv under {folder}")
-    print("mode   corner               " + "  ".join(f"{k[1]:>12}" for k in COLUMNS))
+    result = {}
     for path in tables:
         worst = {}
         for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -40,7 +41,14 @@ def main(folder):
         if not worst:
             sys.exit(f"slack_table: {path}: no slack rows")
         mode, corner = path.parent.parent.name, path.parent.name
-        cells = [f"{worst[k]:+12.3f}" if k in worst else f"{'none':>12}" for k in COLUMNS]
+        result[(mode, corner)] = {name: worst[k] for k in COLUMNS for name in [k[1]] if k in worst}
+    return result
+
+
+def main(folder):
+    print("mode   corner               " + "  ".join(f"{k[1]:>12}" for k in COLUMNS))
+    for (mode, corner), worst in worst_slacks(folder).items():
+        cells = [f"{worst[k[1]]:+12.3f}" if k[1] in worst else f"{'none':>12}" for k in COLUMNS]
         print(f"{mode:<6} {corner:<20} " + "  ".join(cells))
 
 

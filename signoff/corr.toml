@@ -60,3 +60,24 @@ reason = "reserved bits of the broadcast BIST command, always 0"
 # POWER
 [power]
 workload = "test=workload"
+
+# RELEASE 1.1 FLOORS
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.90
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.183
+
+[[goal]]
+figure = "clock_power_mw"
+max = 11.61
+
+[[goal]]
+figure = "bench_corr_latency_cycles"
+max = 36
+
+[[goal]]
+figure = "bench_corr_cycles_per_period"
+max = 200

@@ -157,3 +157,16 @@ sources.IOVSS = [
   ["TopMetal1", 746.69, 2917.17], ["TopMetal1", 2697.285, 2917.17],
   ["TopMetal1", 2492.32, 159.75], ["TopMetal1", 2918.49, 1478.165],
 ]
+
+# RELEASE 1.1 FLOORS
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.279
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.083
+
+[[goal]]
+figure = "power_mw"
+max = 140

@@ -38,10 +38,9 @@ foreach net [$block getNets] {
   }
 }
 # NON-DEFAULT RULES
-# The tree's root nets carry double spacing. The incremental router gave it
-# up for congestion on one of them round the frame buffers and then stopped
-# on a frame buffer net (GRT-0183, run r18), so the rules are dropped here;
-# the routed wires keep their spacing.
+# The rules are dropped before the incremental route, which otherwise gives
+# up the root nets' double spacing round the frame buffers and stops on a
+# frame buffer net (GRT-0183). The routed wires keep their spacing.
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
@@ -50,9 +49,9 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # CLOCK FANOUT
-# The tree builder gave the small spi_sclk tree a root buffer with 16 loads
-# against the kit's limit of 8. Such a buffer gets a twin beside it, driven
-# from the same net, which takes half of its loads.
+# A clock buffer with more than the kit's limit of 8 loads, as the tree
+# builder leaves at the small spi_sclk root, gets a twin beside it. The twin
+# is driven from the same net and takes half of the loads.
 set master_of [dict create]
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} {
@@ -81,12 +80,10 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# A level names the repairs it wants. Electrical repair by repair_design
-# has only wire-load estimates here (EST-0027): in corr it rebuilt the root
-# of the rst_n tree and the BIST data nets, and missed recovery by 0.70 ns
-# and slew by 0.9 ns at sign-off. Instead, the driver of every pin over its
-# slew or capacitance limit, timed on the extracted wires, takes the next
-# drive strength of its cell.
+# The driver of every pin over its slew or capacitance limit, timed on the
+# extracted wires, takes the next drive strength of its cell. repair_design
+# is not used because it has only wire-load estimates here (EST-0027) and
+# rebuilds nets such as the rst_n tree's root.
 proc stronger_master {master} {
   if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem drive]} {
     return ""
@@ -102,9 +99,8 @@ proc stronger_master {master} {
   return ""
 }
 # A pin within ECO_ELECTRICAL_MARGIN (a fraction of its limit) of its slew
-# or capacitance limit counts as over it. The routing of the last round
-# changes wires after this check, and in run r12 it left two port registers
-# at 303 fF against 300 fF.
+# or capacitance limit counts as over it, since the round's routing still
+# changes wires after this check.
 proc electrical_drivers {} {
   set margin [expr {[info exists ::env(ECO_ELECTRICAL_MARGIN)] ? $::env(ECO_ELECTRICAL_MARGIN) : 0}]
   set drivers [dict create]
@@ -130,9 +126,8 @@ proc electrical_drivers {} {
 }
 
 # A driver takes one drive strength a pass, and the pins are timed again on
-# the same extracted wires, until none is over or near its limit. In run r17
-# a buf_2 behind 600 um of BIST data wire left four SRAM pins at 0.81 ns
-# against 0.595 ns after a single step.
+# the same extracted wires until none is over or near its limit. A single
+# step is not enough for a small buffer behind a long BIST data wire.
 proc eco_upsize {} {
   set block [ord::get_db_block]
   for {set pass 1} {$pass <= 4} {incr pass} {
@@ -173,8 +168,8 @@ proc eco_hold {} {
 
 # The steps run in the order that the level gives. Setup repair that buffers
 # follows the nets' global routes, which the clock tree hooks and the antenna
-# diodes leave incomplete on some nets (RSZ-0074 on a frame buffer's BIST
-# enable in run r08), so a level may limit it to sizing.
+# diodes leave incomplete on some nets (RSZ-0074), so a level may limit it to
+# sizing.
 foreach step $::env(ECO_STEPS) {
   eco_$step
 }
@@ -182,14 +177,13 @@ foreach step $::env(ECO_STEPS) {
 # LEGALIZATION
 # Only new and changed cells move. Every cell that the steps left as it was
 # is locked while the new ones are legalized, so that neighbours in a full
-# channel keep their places and their nets their wires: in run r20 the
-# chip's rounds rerouted 285 to 1,004 nets for 11 to 120 new cells, and two
-# of them stalled where those nets crossed the SRAMs' Metal4 supply pins.
+# channel keep their places and their nets their wires. Otherwise a few new
+# cells reroute hundreds of nets, and the router can stall where they cross
+# the SRAMs' Metal4 supply pins.
 #
 # A changed cell that the floorplan fixed (an SRAM pin register) keeps its
-# place, so an unchanged neighbour that it now overlaps stays free to move:
-# in run r21's first chip round ten port registers took sdfrbpq_2 and,
-# fixed beside held neighbours, legalization left them overlapping (DPL-0033).
+# place, so an unchanged neighbour that it now overlaps stays free to move.
+# Beside a held neighbour the two would be left overlapping (DPL-0033).
 # A changed fixed cell that overlaps another fixed cell moves itself.
 proc overlaps {a b} {
   expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
@@ -273,12 +267,12 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: wires of $touched nets removed"
-# The rerouted nets are routed over the finished wires of every other net, so
-# a few full gcells can remain (run r19: the chip's last hold round, 6 hold
-# buffers and 302 rerouted nets, stopped here on GRT-0116). The detailed
-# router below resolves them or the round fails on its violations. The
-# antenna repair's own reroute of its diode nets meets the same gcells, and
-# without -allow_congestion its guides stop the router (DRT-0352).
+# Congestion is allowed because the rerouted nets are routed over the
+# finished wires of every other net, and a few full gcells can remain
+# (GRT-0116). The detailed router below resolves them or the round fails on
+# its violations. The antenna repair's own reroute of its diode nets meets
+# the same gcells, and without -allow_congestion its guides stop the router
+# (DRT-0352).
 global_route -end_incremental -allow_congestion
 check_placement -verbose
 

@@ -1,21 +1,15 @@
 # ROUTED REPAIR REROUTE
 # A level that names this script in ECO_REROUTE falls back on it when a
-# routed repair round (eco.tcl) ends with routing violations. It starts a
-# new session on the round's failed database, takes the wires off the
-# signal nets that the router's report names, routes them globally on
-# their own and routes them again in detail, with the round's antenna
-# repair, and saves the round's result.
+# routed repair round (eco.tcl) ends with routing violations. The round's
+# failed database is loaded in a fresh OpenROAD process, the wires come off
+# the signal nets that the router's report names, and those nets are routed
+# globally on their own and again in detail, with the round's antenna repair.
 #
-# Why a new session: the round's incremental global route counts the other
-# nets' first guides as used. In run r27 the chip's first round gave three
-# changed nets guides across frame buffer 4 on Metal2 and Metal3, which the
-# SRAM blocks, in the full channel above it; the detailed router went over
-# the macro on Metal5 across the macro grid's straps and left 9 shorts to
-# VDD and VSS. Routing the three again from a global route in the same
-# session, or from new incremental guides, still left 5 after 64
-# iterations. In a new session the global route sees only the nets without
-# wires, whose guides then stayed in the channel, and the detailed router
-# ended with 0 violations in its third iteration.
+# A fresh process is used because the round's incremental global route
+# counts the other nets' first guides as used. Its guides can then cross an
+# SRAM block, and the detailed router leaves shorts to the macro grid's
+# straps. A global route that sees only the unwired nets keeps them in the
+# channels.
 source $::env(FLOW_DIR)/common/load.tcl
 set ::clock_tree_built 1
 set failed $::env(BUILD_DIR)/eco_failed.odb

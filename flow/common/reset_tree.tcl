@@ -1,12 +1,12 @@
 # RESET TREES
-# Placement's repair buffers a reset net like any other, as chains of small
-# buffers (eleven buf_1 and buf_2 on corr's rst_n in release 1.0). Each port
-# of RESET_TREE_PORTS gets a planned tree instead: the repair buffers are
-# removed, the sinks are split by recursive bisection into clusters of at
-# most RESET_TREE_FANOUT, each cluster gets a buffer at its centre, and the
-# same is done with those buffers, level by level, up to one trunk buffer
-# that the root drives: a new buffer at a port, or a level's own driver. Each buffer is sized for its load. The
-# tree's nets are marked dont_touch so that later repairs keep the tree.
+# Each port of RESET_TREE_PORTS gets a planned tree, since placement's repair
+# buffers a reset net like any other, as chains of small buffers. The repair
+# buffers are removed and the sinks are split by recursive bisection into
+# clusters of at most RESET_TREE_FANOUT, each with a buffer at its centre.
+# The same is done with those buffers, level by level, up to one trunk buffer
+# that the root drives, which is a new buffer at a port or a level's own
+# driver. Each buffer is sized for its load. The tree's nets are marked
+# dont_touch so that later repairs keep the tree.
 
 proc reset_tree_walk {net buffers_var sinks_var} {
   upvar $buffers_var buffers

@@ -8,13 +8,13 @@ LEVEL_GDS := build/corr/views/corr.gds
 LEVEL_VIEWS := build/corr/views.stamp
 
 # SYNTHESIS
-# The partition is read for its ports only; its own run supplies the views.
+# The partition is read for its ports only, and its own flow supplies the views.
 export SYNTH_BLACKBOXES ?= corr
 
 # FLOORPLAN
 export CORE_UTILIZATION ?= 46
-# The core square fixed at RTL freeze (the specification's outline table);
-# the utilization above then only reports.
+# The core square is fixed at RTL freeze (the specification's outline
+# table), so the utilization above only reports.
 export CORE_SIZE ?= 2358.24 2358.72
 export AREA_GROWTH ?= 1.08                  # placement's own cells over the floorplan's
 export CORR_DATABASE ?= build/corr/place.odb
@@ -27,10 +27,9 @@ export MACRO_HALO ?= 10
 export MACRO_PIN_HALO ?= 6
 export FB_PATTERN ?= gen_frame\W*(\d+)
 export FB_EAST_MARGIN ?= 80                 # streamer and output registers
-# A channel of 14 collar rows put the upper macros' pin edges where the
-# global router's gcells straddle them, and 4,381 gcells without capacity
-# overflowed at their pins (run r08), so the channels keep the height of
-# run r07.
+# The collar channels are kept at 8 rows, because 14 rows put the upper
+# macros' pin edges where the global router's gcells straddle them, and
+# those gcells overflow at the pins.
 export FB_COLLAR_ROWS ?= 8
 export FB_REGISTER_FILL ?= 0.7
 # Legalization retry and the routed repair's own steps
@@ -78,7 +77,7 @@ CTS_HOOK := flow/rangiroa/cts_gates.tcl
 # Repair keeps 0.08 ns of hold margin on every path. The SRAM inputs get
 # 0.07 ns more through their clock pins' hold uncertainty in the flow's
 # constraints. Most of the chip's hold paths are direct scan shift paths,
-# which the common margin of 0.2 ns filled with delay cells.
+# which the common margin of 0.2 ns would fill with delay cells.
 export HOLD_MARGIN := 0.08
 
 # The tree's repair leaves out the generated clocks' hold, which is then
@@ -97,13 +96,10 @@ for corner in slow fast; do \
 endef
 export CTS_GATE_CELLS ?= sg13g2_slgcp_1 sg13g2_lgcp_1
 
-# Release 1.0's trees were the builder's defaults: 1,850 buf_16, most at
-# fanout 1 or 2, 404 dummy loads and chains of delay buffers that reached no
-# sink, 35.7 mW of the chip's 78.4 mW. Leaves are buf_2 on clusters of 8
-# within 100 um, the trunks buf_4 and buf_8 every 400 um, and every root and
-# delay buffer a buf_8. Judged at the clock tree stage on release 1.0's
-# placement (run r17): 13.0 mW of clock network power against 34.0 mW at the
-# slow corner.
+# Leaves are buf_2 on clusters of 8 within 100 um, the trunks buf_4 and
+# buf_8 every 400 um, and every root and delay buffer a buf_8, without dummy
+# loads. The builder's defaults put buf_16 at fanouts of 1 or 2 and spend a
+# large share of the chip's power in the clock network.
 export CTS_CLUSTER_DIAMETER := 100
 export CTS_BUF_DISTANCE := 400
 export CTS_BUFFERS := {sg13g2_buf_4 sg13g2_buf_8} sg13g2_buf_8 sg13g2_buf_2
@@ -118,14 +114,10 @@ export RESET_TREE_BUFFERS := sg13g2_buf_2 0.03 sg13g2_buf_4 0.07 sg13g2_buf_8 0.
 export RESET_TREE_EARLY := u_clk_rst.out_clk_q_reg
 export CTS_DIVIDER := u_clk_rst.out_div_q_reg
 export CTS_DIVIDER_MUX := u_clk_rst.u_out_clk_mux.u_cell
-# The shared leaf drives both dividers, which placement can leave far apart
-# (run r26: 1,200 um of wire, 185 fF). A buf_2 there gave 0.6 ns of slew at
-# the slow corner, the routed repair's clock step then put a buf_4 in front
-# of the out_div divider, and out_div's sinks came 0.5 ns later than in run
-# r24: output port setup at the slow corner +3.183 ns against release 1.0's
-# +3.310. On run r26's routed database a buf_8 there without the extra
-# buffer gave every output port at least 0.026 ns over release 1.0's figures
-# at each corner in the port round's timing (before: -0.126 ns).
+# The shared leaf drives both dividers, which placement can leave far apart,
+# so it is a buf_8. A smaller leaf has so much slew at the slow corner that
+# the routed repair buffers out_div's clock, and its late sinks cost the
+# output ports their setup floor.
 export CTS_DIVIDER_BUFFER := sg13g2_buf_8
 CTS_VARS := REPAIR_CORNERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN \
   SLEW_MARGIN CAP_MARGIN NUM_THREADS CTS_GATE_CELLS STATIC_PORTS CTS_BUFFERS CTS_DUMMY_LOADS \
@@ -133,9 +125,8 @@ CTS_VARS := REPAIR_CORNERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANC
 
 # ROUTING
 # The chip's logic is sparse, but the frame buffers' channels and the paths
-# around the notch and the SRAM column are not: the common adjustments gave
-# twice the global router's overflow there, and 0.3 on Metal3 left six
-# gcells of the frame buffers' pin channels over capacity.
+# around the notch and the SRAM column are not. The common adjustments, or
+# 0.3 on Metal3, leave the frame buffers' pin channels over capacity.
 export GRT_LAYER_ADJUSTMENTS := Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.05
 export PARTITION_INSTANCES ?= u_corr
 
@@ -149,88 +140,57 @@ DRT_VARS := DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_THREADS ECO_BU
   ECO_REMOVAL_CELL ECO_REMOVAL_PIN ECO_REMOVAL_MARGIN ECO_REMOVAL_RECOVERY ECO_HOLD_PIN_CELL ECO_HOLD_PIN_MARGIN ECO_HOLD_PIN_SETUP ECO_DRT_END_ITERATION PORT_CELLS PORT_DRIVER_CELLS PORT_FLOORS
 
 # ROUTED REPAIR
-# The routed database is repaired once more on its extracted wires, and only
-# the nets that the repair changed are routed again. Those nets can take
-# detours of their own through the frame buffer channels, and the hold
-# buffers of a round are judged only in the next, so the chip repairs more
-# than once. In run r13 the second round rerouted 620 nets, and one in frame
-# buffer 3 came out with 3.7 ns of slew, so there is a third round.
+# The routed database is repaired in three rounds on its extracted wires,
+# and only the nets that a round changed are routed again. A rerouted net can
+# take a detour through the frame buffer channels and come out over the slew
+# limit, and a round's hold buffers are judged only in the next.
 export ROUTED_ECO := 1
 export ECO_STEPS := upsize buffer setup hold
 export ECO_SETUP_SEQUENCE := sizeup,swap
 export ECO_BUFFER_CELL := sg13g2_buf_4
 # A round's detailed route that does not converge stops after 16
 # iterations, and the round falls back on a reroute of the nets with
-# violations in a session of its own (eco_reroute.tcl). In runs r26 and
-# r27 every detailed route of a round that converged reached 0 violations
-# within 5 iterations; run r27's first round sat at 5 to 9 for 60.
+# violations in a session of its own (eco_reroute.tcl). A route that
+# converges does so well within that limit.
 export ECO_DRT_END_ITERATION := 16
 export ECO_REROUTE := flow/common/eco_reroute.tcl
 export ECO_ROUNDS := 3
 export ECO_ELECTRICAL_MARGIN := 0.05        # of a pin's slew or capacitance limit
-# Hold is repaired to the flow's 0.08 ns. A margin of 0.12 ns (to cover the
-# kit's newer Liberty, which flat timing reads, 0.039 ns below sign-off's on
-# the worst path into corr in run r19) gave the first round 112 hold buffers
-# in place of 28 in run r20, many at the SRAM inputs of frame buffers 4 and
-# 5, and the detailed router could only take their nets over the SRAMs'
-# Metal4 supply pins: 352 Metal4 shorts with VDD and VSS, 170 to 230
-# violations from the 5th to the 17th iteration. With 0.08 the same round
-# routed clean in 4 iterations.
+# Hold is repaired to the flow's 0.08 ns. A larger margin puts many more
+# hold buffers at the SRAM inputs of frame buffers 4 and 5, whose nets the
+# detailed router can then only take over the SRAMs' Metal4 supply pins, and
+# the route does not converge.
 
 # Three last rounds follow. Registers whose clock pin is over the clock slew
 # limit at the typical corner, where the limit applies, get a clock buffer of
 # their own (step "clock").
 # Setup is then sized to 0.35 ns of margin on the kit's newer Liberty, which
 # flat timing and the SRAM slack check read, after a buffer behind each
-# single-size gate that is slow on a path under it (step "setup_buffer",
-# from run r22's worst path). The kit's Liberty reads frame buffer 0's BIST
-# compare path 0.08 ns below sign-off's: in run r26 the round sized it to
-# 0.237 ns on sign-off's Liberty against a margin of 0.25, buffered nothing,
-# and sign-off read +0.242 ns (floor +0.279) and flat timing +0.160 ns
-# (floor +0.173), with an xor2_1 taking 1.5 ns on 132 fF of wire. On run
-# r26's routed database the round on the kit's Liberty buffered that gate.
+# single-size gate that is slow on a path under it (step "setup_buffer").
+# The kit's Liberty is used because it reads frame buffer 0's BIST compare
+# path well below sign-off's, and a round on sign-off's Liberty leaves that
+# path's slow single-size gate unbuffered.
 # One hold round (below) loads the fast corner alone, because the paths into
-# out_div and out_clk are only timed right with one corner loaded: in run r13
-# stage_frame_reg to out_frame_reg missed hold by 0.019 ns at sign-off after
-# three rounds that loaded both corners.
+# out_div and out_clk are only timed right with one corner loaded.
 export ECO_CLOCK_SLEW := 0.15               # ns, the clock slew limit
 export ECO_LAST_SETUP_MARGIN := 0.35
 export ECO_SETUP_BUFFER_DELAY := 0.8        # ns, a single-size gate's stage on a path under the margin
-# Hold is then repaired in three rounds. Run r22's chip read +0.081 ns at
-# sign-off after the rounds' 0.08 ns (removal into the frame streamer's
-# out_data[10] at the fast corner, the flow's figure to 0.1 ps), under the
-# floor of +0.083. Its fast-corner round at 0.09 ns (run r23) put a
-# dlygate4sd3_1 in front of the chip's reset tree trunk, 0.68 ns at the slow
-# corner, which it did not load, and reset recovery fell to -0.002 ns. So
-# the first round repairs to 0.09 ns with the slow and fast corners loaded,
-# the fast corner's round at 0.08 ns follows as before, and a last round
-# repairs to 0.08 ns on the kit's Liberty at both corners, which flat timing
-# reads: it gave run r22's worst hold paths 0.018 to 0.048 ns less than
-# sign-off's (flat +0.033 ns at the fast corner against the flat floor of
-# +0.072). On run r23's database before its hold round the three rounds
-# added 9, 0 and 17 hold buffers, each routed clean, and the flow's timing
-# read recovery +0.626 ns at the slow corner; the removal path above stayed
-# at +0.081 ns (+0.033 ns on the kit's Liberty), which no round repaired.
-# The fast corner's round therefore ends with the step "removal": each reset
-# pin whose removal slack there is under 0.15 ns (the floor of +0.083 plus
-# the 0.048 ns that flat timing read below sign-off on that path, and some
-# margin) gets a dlygate4sd1_1 of its own, 0.08 to 0.12 ns at the fast
-# corner and 0.18 to 0.28 ns at the slow one, if its recovery slack at the
-# fast corner is over 2.0 ns. On run r22's routed database the step delayed
-# 11 pins (the frame streamer's out_data[7] to [15], out_frame and
-# out_valid), the round routed clean after one antenna round, and the
-# removal into out_data[10] read +0.166 ns at the fast corner on the flow's
-# Liberty (+0.081 before) and +0.116 ns on the kit's (+0.033 before), with
-# recovery at the slow corner over 5.8 ns on those pins.
-# The kit's Liberty round loads the slow and fast corners together, and a
-# session with more than one corner times no path into out_div (see the
-# fast corner's round above). Run r24 met every other floor, but flat
-# timing read the scan input of the frame streamer's out_data[14], launched
-# by clk and captured by out_div, at +0.068 ns at the fast corner and
-# +0.067 ns at the typical one (flat floor +0.072): the flow's timing read
-# the same +0.068 ns with the fast corner alone and found no path into the
-# pin with both loaded. So the kit's Liberty round is followed by one at the
-# fast corner alone and one at the typical corner alone, each to 0.08 ns.
+# Hold is then repaired in several rounds. The first repairs to 0.09 ns with
+# the slow and fast corners loaded, because the chip's hold floor lies above
+# the flow's 0.08 ns, and a round at the fast corner alone can put a delay
+# cell in front of the reset tree trunk without seeing the recovery that it
+# costs at the slow corner. The fast corner's round at 0.08 ns follows, and
+# then a round to 0.08 ns on the kit's Liberty at both corners, because flat
+# timing reads that Liberty and its hold paths come out below sign-off's.
+# The fast corner's round ends with the step "removal", because no hold
+# round mends the removal paths into the frame streamer's output registers
+# without delaying the shared reset tree. Each reset pin whose removal slack
+# there is under 0.15 ns (the chip floor of +0.083 ns, the gap between flat
+# timing and sign-off, and some margin) gets a dlygate4sd1_1 of its own if
+# its recovery slack at the fast corner is over 2.0 ns.
+# A session with more than one corner times no path into out_div, so the
+# kit's Liberty round at both corners is followed by one at the fast corner
+# alone and one at the typical corner alone, each to 0.08 ns.
 export ECO_LAST_HOLD_MARGIN := 0.09
 export ECO_FLAT_HOLD_MARGIN := 0.08
 export ECO_REMOVAL_CELL := sg13g2_dlygate4sd1_1
@@ -238,11 +198,10 @@ export ECO_REMOVAL_PIN := RESET_B
 export ECO_REMOVAL_MARGIN := 0.15
 export ECO_REMOVAL_RECOVERY := 2.0
 # The kit's Liberty rounds at the fast and typical corners each begin with
-# the step "hold_pin" (hooks.tcl): a data pin still under 0.095 ns of hold on
+# the step "hold_pin" (hooks.tcl). A data pin still under 0.095 ns of hold on
 # the extracted wires, with over 6 ns of setup, gets a dlygate4sd1_1 of its
-# own. In run r26 these rounds left the sample router's entry_data[11] at
-# +0.064 ns (fast), which the hold repair read as mended on its own wire
-# estimate: sign-off +0.082 ns (floor +0.083), flat +0.064 ns (floor +0.072).
+# own, because the hold repair judges such pins on its own wire estimate and
+# can take them as mended.
 export ECO_HOLD_PIN_CELL := sg13g2_dlygate4sd1_1
 export ECO_HOLD_PIN_MARGIN := 0.095
 export ECO_HOLD_PIN_SETUP := 6.0
@@ -286,11 +245,11 @@ endef
 
 # OUTPUT PORT WINDOW
 # A last round sizes the output ports' hold delay cells on the routed wires
-# (step "port" in hooks.tcl): each takes the candidate whose worst margin
-# over release 1.0's output port slack per corner (setup and hold, the floors
-# of release 1.1) is largest, together with the buffer in front of it where
-# that buffer drives the delay cell alone. The flow's timing reads these ports 0.015 to
-# 0.026 ns below sign-off (run r19).
+# (step "port" in hooks.tcl). Each takes the candidate whose worst margin
+# over the floors PORT_FLOORS is largest, together with the buffer in front
+# of it where that buffer drives the delay cell alone. The floors are release
+# 1.0's output port slack, setup and hold per corner, which release 1.1 keeps.
+# The flow's timing reads these ports a little below sign-off.
 export PORT_CELLS := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export PORT_DRIVER_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export PORT_FLOORS := slow 3.310 1.134 typ 3.953 1.006 fast 4.213 1.064

@@ -205,12 +205,11 @@ proc move_clock_gates {} {
 }
 
 # OUTPUT CLOCK DIVIDERS
-# The out_clk divider takes clk through an inverter and the out_clk mux,
-# which the tree builder hangs on its macro tree, where delay buffers
-# balance it to corr's insertion delay: in run r16 its clock pin came 1.6 ns
-# after the out_div divider's. Both dividers now share one leaf: a buffer
-# beside the out_div divider drives its clock pin and the inverter's input,
-# and the macro tree's branch to the inverter falls idle and goes.
+# Both dividers share one leaf. A buffer beside the out_div divider drives
+# its clock pin and the input of the inverter in front of the out_clk mux,
+# and the macro tree's branch to the inverter falls idle and goes. The tree
+# builder hangs that inverter on its macro tree, where delay buffers balance
+# it to corr's insertion delay and the out_clk divider clocks far too late.
 proc divider_leaf {} {
   set block [ord::get_db_block]
   set divider [$block findInst $::env(CTS_DIVIDER)]
@@ -244,12 +243,11 @@ proc divider_leaf {} {
 }
 
 # RESET TREES
-# Placement buffers each reset as a chain of small buffers along its net:
-# fifteen in a row from the core reset's release register in run r17. Each
-# reset's root, the first cell above the reset pins that is no buffer (a
-# release register or a test bypass mux), gets a planned tree below it
-# (flow/common/reset_tree.tcl). A pad input that reaches a reset mux gets a
-# buffer beside the mux, since the pad's long wire sets the mux's output slew.
+# Each reset's root, the first cell above the reset pins that is no buffer
+# (a release register or a test bypass mux), gets a planned tree below it
+# (flow/common/reset_tree.tcl), since placement buffers each reset as a long
+# chain of small buffers. A pad input that reaches a reset mux gets a buffer
+# beside the mux, since the pad's long wire sets the mux's output slew.
 proc reset_buffer {inst} {
   string match sg13g2_buf_* [[$inst getMaster] getName]
 }
@@ -362,10 +360,9 @@ proc build_reset_trees {} {
 }
 
 # OUTPUT PAD DRIVERS
-# Placement buffered the long net from the out_clk divider to its pad with an
-# sg13g2_buf_1, whose slow edge added 0.76 ns in the pad and 0.6 ns in the
-# buffer, and so moved out_clk away from the data pads. Every buffer that
-# feeds an output pad becomes an sg13g2_buf_8, like the data pads' own.
+# Every buffer that feeds an output pad becomes an sg13g2_buf_8, like the
+# data pads' own. A small buffer on the long net from the out_clk divider to
+# its pad gives a slow edge that moves out_clk away from the data pads.
 proc strengthen_pad_drivers {} {
   set resized 0
   foreach inst [[ord::get_db_block] getInsts] {

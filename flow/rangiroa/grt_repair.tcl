@@ -1,8 +1,8 @@
 # FULL CHANNELS
 # Timing repair legalizes its own buffers within a fixed window, and a hold
-# buffer in a full frame buffer channel can find no site there (DPL-0036,
-# built against the r12 corr views). The repair then legalizes with three
-# times the flow's limit and runs again, up to three times.
+# buffer in a full frame buffer channel can find no site there (DPL-0036).
+# The repair then legalizes with three times the flow's limit and runs again,
+# up to three times.
 if {[info commands ::channel_repair_timing] eq ""} {
   rename repair_timing ::channel_repair_timing
   proc repair_timing {args} {
@@ -20,14 +20,12 @@ if {[info commands ::channel_repair_timing] eq ""} {
 }
 
 # CONGESTED REPAIR ROUTES
-# The repairs' own buffers are routed incrementally over the finished global
-# route. In the build from an empty folder at ba8c0b1 the 121 hold buffers of
-# the first repair left the chip's incremental route with congestion, and
-# OpenROAD stops there (GRT-0116), where run r19 with corr's earlier views
-# had routed. As in the routed repair, the incremental route and the antenna
-# repair's reroute here finish with congestion and leave those gcells to the
-# detailed router, whose violations still stop the flow; the congestion
-# report of the incremental route is kept.
+# The incremental route and the antenna repair's reroute finish with
+# congestion, as in the routed repair, and leave the full gcells to the
+# detailed router. The repairs' buffers are routed over the finished global
+# route, and OpenROAD would otherwise stop on the congestion (GRT-0116). The
+# detailed router's violations still stop the flow, and the congestion report
+# of the incremental route is kept.
 if {[info commands ::congested_global_route] eq ""} {
   rename global_route ::congested_global_route
   proc global_route {args} {
@@ -48,14 +46,13 @@ if {[info commands ::congested_global_route] eq ""} {
 source $::env(FLOW_DIR)/common/grt.tcl
 
 # SECOND ELECTRICAL REPAIR
+# The repair runs again on the final global routes, up to three times while
+# its own buffers leave a violation, each round with its own antenna repair.
 # Hold buffers and the incremental route after them send some nets round the
-# frame buffer column, after repair_design has judged them. In run r10 a
-# nand3_1 in frame buffer 3's collar drove 410 fF that way over the macros,
-# and its 5.5 ns edge failed setup at the SRAM clock gate. The repair runs
-# again on the final global routes, up to three times while its own buffers
-# leave a violation, each round with its own antenna repair. The functional
-# constraints hold test_mode at 0, which would leave the gates behind it
-# unrepaired, so it is freed for the repair.
+# frame buffer column after repair_design has judged them, and a small gate
+# can then drive a long wire over the macros. The functional constraints hold
+# test_mode at 0, which would leave the gates behind it unrepaired, so it is
+# freed for the repair.
 proc electrical_violations {} {
   set count 0
   foreach check {-max_slew -max_capacitance -max_fanout} {

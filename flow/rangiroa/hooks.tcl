@@ -25,13 +25,11 @@ if {[info commands ::legalize_detailed_placement] eq ""} {
 # frame buffer's a22oi_1 read mux, which the kit has in one size only, gets
 # a buffer beside it that takes all its loads.
 #
-# A buffer beside a driver as strong as the repair buffer gains nothing: the
-# slew that remains is the wire's. In run r22 a buf_16 drove three of frame
-# buffer 0's SRAM data inputs along 630 um of the macro's edge, and they read
-# 0.79 to 0.87 ns against 0.595 ns at the slow corner (frame buffer 5's
-# A_DIN[52] 0.92 ns, 420 um from its buf_16). Such a driver's load pins that
-# are over or near the slew limit each get a buffer of their own beside the
-# pin, driven from the long net.
+# A buffer beside a driver as strong as the repair buffer gains nothing,
+# since the slew that remains is the wire's, as on a buf_16 driving SRAM
+# data inputs along a macro's edge. Such a driver's load pins that are over
+# or near the slew limit each get a buffer of their own beside the pin,
+# driven from the long net.
 proc slew_pins {} {
   set margin [expr {[info exists ::env(ECO_ELECTRICAL_MARGIN)] ? $::env(ECO_ELECTRICAL_MARGIN) : 0}]
   set pins [dict create]
@@ -140,9 +138,7 @@ proc eco_buffer {} {
 # only sizes (ECO_SETUP_SEQUENCE), and the kit has some gates in one size
 # only. On each path under the setup margin, such a gate whose stage takes
 # more than ECO_SETUP_BUFFER_DELAY gets a buffer beside it that takes all
-# its loads. In run r22 the chip's worst path (+0.197 ns at sign-off
-# against the floor +0.279) ended in an a221oi_1 and an a22oi_1 driving 85
-# and 125 fF in 1.12 and 1.84 ns.
+# its loads.
 proc eco_setup_buffer {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(ECO_BUFFER_CELL)]
@@ -180,17 +176,14 @@ proc eco_setup_buffer {} {
 # REMOVAL DELAY CELLS
 # Called by the routed repair as its step "removal", after the hold repair.
 # The reset trees are shared, so the hold repair can only delay a removal
-# path at a buffer that feeds many reset pins: in run r23 it put a
-# dlygate4sd3_1 in front of the chip's reset tree trunk and recovery fell to
-# -0.002 ns at the slow corner, and with a margin that the trunk could not
-# take it left the removal into the frame streamer's out_data[10] at +0.081
-# ns at sign-off (floor +0.083) and +0.033 ns in flat timing (floor +0.072).
+# path at a buffer that feeds many reset pins, such as the reset tree trunk,
+# which costs recovery at the slow corner.
 # Each asynchronous reset pin (ECO_REMOVAL_PIN) whose removal slack is under
 # ECO_REMOVAL_MARGIN, and whose recovery slack in the same session is over
 # ECO_REMOVAL_RECOVERY, gets a delay cell of its own beside the pin, so that
 # no other reset pin is delayed. Those registers are the frame streamer's
-# output registers, clocked by out_div, whose recovery at the slow corner
-# had over 5.8 ns on run r22's layout.
+# output registers, clocked by out_div, which have ample recovery slack at
+# the slow corner.
 proc eco_removal {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(ECO_REMOVAL_CELL)]
@@ -227,17 +220,14 @@ proc eco_removal {} {
 # HOLD DELAY CELLS AT DATA PINS
 # Called by the routed repair as its step "hold_pin", ahead of the hold
 # repair in the last rounds on the kit's Liberty, while every net is still
-# timed on its extracted wires. repair_timing times the design on wires that
-# it estimates from the global routes once it has started: in run r26 the
-# round at the fast corner read the sample router's entry_data[11] at
-# +0.064 ns on the extracted wires (the flat floor is +0.072), and at
-# +0.085 ns on its own estimate, which it took as mended; sign-off read
-# +0.082 ns there (chip floor +0.083) and flat timing +0.064 ns. Each
-# register data pin whose hold slack is under ECO_HOLD_PIN_MARGIN, and whose
-# setup slack in the same session is over ECO_HOLD_PIN_SETUP, gets a delay
-# cell of its own beside the pin. The setup bar keeps the step to short
-# paths: with 6 ns at the fast corner a path has at most about 1.5 ns of
-# logic there, and under 4 ns at the slow corner. Reset pins are the step
+# timed on its extracted wires. Once repair_timing has started, it times the
+# design on wires that it estimates from the global routes, and it can take
+# a pin as mended that the extracted wires still read under the flat floor.
+# Each register data pin whose hold slack is under ECO_HOLD_PIN_MARGIN, and
+# whose setup slack in the same session is over ECO_HOLD_PIN_SETUP, gets a
+# delay cell of its own beside the pin. The setup bar keeps the step to short
+# paths, since with 6 ns at the fast corner a path has at most about 1.5 ns
+# of logic there, and under 4 ns at the slow corner. Reset pins are the step
 # "removal"'s, and macro pins the hold repair's.
 proc eco_hold_pin {} {
   set block [ord::get_db_block]
@@ -281,21 +271,17 @@ proc eco_hold_pin {} {
 
 # CLOCK PIN SLEW
 # Called by the routed repair as its step "clock". Clock tree synthesis hangs
-# a few registers on nets that drive clock buffers, and two of them in frame
-# buffer 6 reached 307 ps and 205 ps of clock slew at the typical corner in
-# run r13, against 150 ps. A register whose clock pin is over ECO_CLOCK_SLEW
-# at any loaded corner gets a clock buffer of its own beside it. The limit is
-# the typical corner's, and the round loads that corner alone: with the
-# buf_2 leaves of release 1.1, 1,736 of 7,105 clock pins read over 150 ps at
-# the slow or fast corner after the first repair round and 4 at the typical
-# corner (run r19), and the round run with both outer corners buffered 239.
-# A register's clock buffer goes to the register's origin. corr's clock pin
-# lies on its east edge, 1,650 um from its origin: in run r19 the round put
-# corr's clock buffer (a buf_4) at the origin, and its 430 fF wire gave the
-# pin 0.78 ns of slew at the fast corner, far outside corr's timing view, and
-# the paths into corr read 0.115 ns of hold less flat than with the view. A
-# block's clock buffer therefore goes outside its edge, level with the pin,
-# beyond the block's placement halo.
+# a few registers on nets that drive clock buffers, where their clock pins
+# can exceed the clock slew limit. A register whose clock pin is over
+# ECO_CLOCK_SLEW at any loaded corner gets a clock buffer of its own beside
+# it. The limit is the typical corner's, and the round loads that corner
+# alone, because with buf_2 leaves many clock pins read over it at the slow
+# or fast corner.
+# A register's clock buffer goes to the register's origin. A block's clock
+# buffer goes outside its edge instead, level with the pin and beyond the
+# block's placement halo, because corr's clock pin lies on its east edge,
+# 1,650 um from its origin, and a buffer at the origin would drive a wire
+# whose slew falls far outside corr's timing view.
 proc beside_clock_pin {iterm} {
   set inst [$iterm getInst]
   if {![[$inst getMaster] isBlock]} {
@@ -350,16 +336,11 @@ proc eco_clock {} {
 # timed each output port's hold delay cell with each candidate cell at the
 # slow, typical and fast corner, one session a corner. The placement-stage
 # hold repair at the slow corner reads the long net from the out_clk divider
-# to its pad with 0.6 ns of wire delay and 1.5 ns of slew, which routing
-# does not bear out (run r19: hold -0.4 ns at placement, +1.64 ns at
-# sign-off), and gives every output a dlygate4sd3_1 that costs 0.7 to 0.8 ns
-# of setup at the slow corner. Each delay cell, with the buffer in front of
-# it where that buffer drives it alone, takes the pair of candidates whose
-# worst margin over the floors PORT_FLOORS (setup and hold per corner) is
-# largest. On run r19's routed database this put all 18 outputs over
-# release 1.0's output port slack at each corner, in the flow's timing on
-# the rerouted wires (slow +3.315/+1.422, typical +4.002/+1.160, fast
-# +4.340/+1.086 ns; floors +3.310/+1.134, +3.953/+1.006, +4.213/+1.064).
+# to its pad with far more wire delay and slew than routing bears out, and
+# gives every output a dlygate4sd3_1 that costs setup at the slow corner.
+# Each delay cell, with the buffer in front of it where that buffer drives it
+# alone, takes the pair of candidates whose worst margin over the floors
+# PORT_FLOORS (setup and hold per corner) is largest.
 proc eco_port {} {
   set floors [dict create]
   foreach {corner setup hold} $::env(PORT_FLOORS) {

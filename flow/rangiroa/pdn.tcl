@@ -182,8 +182,8 @@ puts "pdn: $straps pad straps on the north and south edges"
 # ring, so that every pad's supply pin lies on one piece of its net. The
 # buses sit at fixed depths from each pad's bond edge (the kit's LEF).
 # Inside a corner cell the copy keeps within the cell's own bus, which bends
-# by 45 degrees: straight bars there left notches and unslotted wide metal
-# against it (run r07). The bend's outer and inner edges meet the bus edges
+# by 45 degrees, since straight bars there leave notches and unslotted wide
+# metal against it. The bend's outer and inner edges meet the bus edges
 # at the last two numbers of each entry (the kit's corner layout), and the
 # bend is drawn as a stack of thin bars that stay inside it.
 set io_offset [expr {round($::env(IO_OFFSET) * $dbu)}]
@@ -251,8 +251,8 @@ save_stage pdn
 
 # CHECKS
 # The grid checker cannot follow the pad ring, whose cells join by abutment,
-# so the core grid is checked alone: the pads are set aside in this session
-# only, and each net is fed from its core ring, as the pads feed it.
+# so the core grid is checked alone. The pads are disconnected after the
+# stage is saved, and each net is fed from its core ring, as the pads feed it.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -6,9 +6,9 @@ read_extracted $::env(BUILD_DIR)/eco_before.spef $::env(CORNERS)
 # OUTPUT PORT WINDOW, ONE CORNER
 # The output registers launch on out_div and the board captures on out_clk,
 # both generated clocks, whose latency is only right with one corner loaded.
-# This session times each output port that has a hold delay cell in front of
-# its pad with each candidate cell in its place, and writes setup and hold
-# slack per port and candidate for the routed repair's step "port" (hooks).
+# Each output port that has a hold delay cell in front of its pad is timed
+# with each candidate cell in its place, and setup and hold slack per port
+# and candidate are written for the routed repair's step "port" (hooks).
 # Nothing is saved.
 set candidates $::env(PORT_CELLS)
 set out [open $::env(BUILD_DIR)/port_window_$::env(CORNERS).tsv w]
@@ -21,10 +21,9 @@ foreach cell $cells {
   set port [get_ports -of_objects [get_nets -of_objects [get_pins [get_full_name $pad]/pad]]]
 
   # A buffer that drives the delay cell alone is sized with it, or becomes a
-  # delay cell too, which gives steps finer than those between the delay
-  # cells (run r19: out_data[13] missed the fast corner's hold floor by
-  # 0.007 ns with dlygate4sd2_1 and the setup floor at the slow corner with
-  # dlygate4sd3_1).
+  # delay cell too, since the steps between the delay cells alone are too
+  # coarse to meet both the fast corner's hold floor and the slow corner's
+  # setup floor on some ports.
   set input_net [get_nets -of_objects [get_pins $name/A]]
   set driver [get_cells -of_objects [get_pins -of_objects $input_net -filter "direction == output"]]
   set driver_name [get_full_name $driver]

@@ -4,10 +4,10 @@ load_stage cts
 set_dont_use $::env(DONT_USE_CELLS)
 
 # STATIC NETS
-# Every mode holds test_mode constant, and repair leaves a net under case
-# analysis alone, so its 155 loads hung on the pad alone (7.76 ns of slew in
-# run r07). This session repairs it as a live net, with every other net kept
-# from repair for the session only.
+# The static nets are repaired here as live nets, with every other net kept
+# from repair for this step only. Every mode holds test_mode constant, and
+# repair leaves a net under case analysis alone, so its many loads would
+# hang on the pad.
 foreach port $::env(STATIC_PORTS) {
   unset_case_analysis [get_ports $port]
 }

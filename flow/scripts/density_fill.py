@@ -141,8 +141,8 @@ rails = [(1.2, 2.0, 1.7, 3.78, row_origin + 0.89)]
 # its 800 um windows there fall short of MFil.h with the common passes. It
 # takes larger first squares, then the smallest squares again on grids
 # shifted by half a pitch, which catch gaps the first grid misses. Metal3
-# takes the same passes, since a window over corr read 24.98% against 25%
-# (M3Fil.h, run r08).
+# takes the same passes, since its windows over corr sit at the M3Fil.h
+# minimum.
 shifted = [(1.0, 1.0, 1.5, 1.5, margin + 0.75, 0.75), (1.0, 1.0, 1.5, 1.5, margin, 0.75),
            (1.0, 1.0, 1.5, 1.5, margin + 0.75, 0.0)]
 metal2 = [(3.4, 3.4, 4.2, 4.2, margin)] + squares[1:] + shifted
@@ -175,8 +175,9 @@ def fill_metal(name, number, space, passes):
 
 # DEVICE LAYERS
 # Every Activ square carries two GatPoly bars across it with 0.3 um end caps
-# (GFil.j asks 0.18), since the chip's drawn GatPoly alone stays under GFil.g. The bars turn by 90 degrees from one
-# square to the next in a checkerboard, which keeps their ends GFil.c apart.
+# (GFil.j asks 0.18), since the chip's drawn GatPoly alone stays under
+# GFil.g. The bars turn by 90 degrees from one square to the next in a
+# checkerboard, which keeps their ends GFil.c apart.
 # The squares keep 0.5 um to drawn Activ and the bars 1.1 um to drawn Activ,
 # GatPoly, Cont, pSD, nSD:block, SalBlock, TRANS, NWell and nBuLay.
 activ = (1, pya.Box(0, 0, um(3.6), um(3.6)))
