@@ -13,18 +13,15 @@ levels.
 
 Release 1.1 is the current release. It changes the layouts of both levels
 for power: clock trees, reset distribution, decoupling and antenna
-protection. Its RTL has two faults that the layouts of run r26 mend, which
-are signed off but miss four of release 1.1's floors and are not stated as
-a release (next section). Release 1.0 and its document update 1.0.1
-follow.
+protection. Its RTL has two faults, mended after it (next section); the
+layouts of the mended RTL are signed off but miss some of release 1.1's
+floors and are not stated as a release. Release 1.0 and its document
+update 1.0.1 follow.
 
-Layouts after release 1.1: run r26
-==================================
+Layouts after release 1.1
+=========================
 
-Run r26 lays out both levels for two RTL mends of commit d5985d6, with the
-flow of release 1.1 and ``corr`` held at its release 1.1 outline (commit
-4d76c03), and signs them off with the benches of commit 3bbe27b. The run
-record ``runs/r26-rtl-mend.rst`` tells how the run went.
+Commit d5985d6 mends two RTL faults of release 1.1:
 
 - ``corr_detect`` takes K, zeroed for a disabled channel, once per slot in
   the slot's transfer cycle and carries it to the product and the
@@ -36,46 +33,37 @@ record ``runs/r26-rtl-mend.rst`` tells how the run went.
   result. In release 1.1 a ``SPEC_WINDOW`` write one or two cycles after a
   window-ending sample divided that window by the new size.
 - The ``corr`` bench has the run flip and the chip bench the run
-  specwindow. Each fails on release 1.1's RTL and passes on run r26's.
+  specwindow. Each fails on release 1.1's RTL and passes on the mended
+  RTL.
 - ``corr``'s floorplan holds the release 1.1 core height (1190.70 um),
   since the new registers would have added a row and the chip's fixed
   core has 0.42 um to spare for ``corr``'s stack.
-- The specification and the interface specification now state the
-  register clamps, a window that a ``SPEC_WINDOW`` write ends, the router
-  with ``run`` = 0, when a sample reaches its frame buffer, when stream
-  busy rises and falls, and that ``adc_clk`` may pause.
+- The specification and the interface specification state the register
+  clamps, a window that a ``SPEC_WINDOW`` write ends, the router with
+  ``run`` = 0, when a sample reaches its frame buffer, when stream busy
+  rises and falls, and that ``adc_clk`` may pause.
 
 The decision latency stays at 36 cycles (limit 38) and ``corr`` takes a
-sample period in 200 of its 213 cycles. The README's table sets every
-figure of run r26 against release 1.1.
+sample period in 200 of its 213 cycles.
 
-Both levels are SIGNOFF PASS in run r26 and recorded, ``corr`` is PASS
-with ``--release``, and every own check passes. The chip's ``--release``
-run compared its figures with release 1.1's record, since it ran beside
-the recording run, and failed on that comparison alone. These release 1.1
-floors are missed, so the layouts are not stated as a release:
+The last finished layout pair of the mended RTL is run r27, laid out by
+the flow of commit eaec6ac and recorded in ``runs/signoff.csv`` at commit
+383aff6 (run record ``runs/r27-clean-make.rst``). Both levels are SIGNOFF
+PASS and recorded, ``corr`` is PASS with ``--release``, and the
+final-netlist benches and every own check pass. These floors of release
+1.1 are missed, so the pair is not stated as a release:
 
-- ``corr`` hold +0.171 ns (floor +0.183), the scan input of
-  ``bist_cmd_q[8]`` at the fast corner. Commit ba802b6 adds a ``corr``
-  hold round on the kit's Liberty that keeps 1.0 ns of setup; a trial on
-  r26's routed database read +0.929 / +0.188 ns at sign-off.
-- Chip setup +0.242 ns (floor +0.279) in frame buffer 0's BIST collar,
-  and chip hold +0.082 ns (floor +0.083).
-- Flat setup +0.160 ns (floor +0.173) on the same collar path, and flat
-  hold +0.064 ns at the fast corner (floor +0.072).
-- Output port setup +3.183 ns at the slow corner and +3.944 ns at the
-  typical one, under release 1.0's +3.310 and +3.953 ns.
+- Chip setup +0.239 ns at the slow corner (floor +0.279 ns).
+- Flat setup +0.043 ns (floor +0.173 ns), on a channelizer path that the
+  chip's own sign-off reads with more slack; the cause of the difference
+  is not found.
+- Output port hold +1.058 / +0.929 / +0.936 ns (slow, typical, fast),
+  under release 1.0's +1.134 / +1.006 / +1.064 ns.
+- ``corr``'s final utilization 49.45%, over the band of 46% +- 3.
 
-The antenna probes were not run on r26's GDS.
-
-Run r27 builds both levels again with the routed repair of commits
-ba802b6 and d69585a, which met these floors in trials on r26's routed
-databases. Its ``corr`` is SIGNOFF PASS, recorded and PASS with
-``--release``, with setup +0.950, recovery +2.987 and hold +0.206 ns,
-so it meets ``corr``'s floors; its final utilization is 49.45%, 0.45
-points over the band of 46% +- 3, from its last hold round's 881 delay
-cells. Its chip is not finished (run record ``runs/r27-clean-make.rst``),
-so run r26's layouts stay the last complete pair.
+The chip's ``--release`` run, both antenna probes and ``make signoff`` in
+one start were not run on r27. The README's table sets every figure of
+run r27 against release 1.1; ``signoff/pending`` lists the misses.
 
 Release 1.1
 ===========

@@ -66,6 +66,9 @@ fill. A record of each row is in the file that the first column names.
    r27-clean-make                 corr     sign-off   +0.950   0.00      +0.206    0          0           586,599
    r27-clean-make (chip, 1st)     rangiroa routed rp. stopped  n/a       n/a       0          9 router    not recorded
    r27-clean-make (chip, 2nd)     rangiroa routed rp. stopped  n/a       n/a       0          5 router    not recorded
+   r27-clean-make (chip, 3rd)     rangiroa sign-off   +0.239   0.00      +0.101    0          0           704,490
+   r29-clean-make                 corr     sign-off   +0.929   0.00      +0.188    0          0           576,605
+   r29-clean-make (chip)          rangiroa routed rp. stopped  n/a       n/a       0          not run     not recorded
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has
@@ -79,5 +82,5 @@ The DRC column is sign-off's deck; the r16 record also gives two antenna
 probes on the chip's GDS that sign-off does not run (the kit's antenna deck:
 no marker; a stricter reading of it: 9 inputs over the limit). On the r19
 and r22 chips both probes find no gate over the limit, and on the r24 chip
-as well; they were not run on the r26 chip. Run r23's sign-off
+as well; they were not run on the r26 and r27 chips. Run r23's sign-off
 was stopped after its timing checks; its TNS is the reset recovery miss.
