@@ -55,8 +55,9 @@ final-netlist benches and every own check pass. These floors of release
 
 - Chip setup +0.239 ns at the slow corner (floor +0.279 ns).
 - Flat setup +0.043 ns (floor +0.173 ns), on a channelizer path that the
-  chip's own sign-off reads with more slack; the cause of the difference
-  is not found.
+  chip's own sign-off reads with more slack, since the flat check takes
+  the kit's standard-cell Liberty, whose cell delays are larger on long
+  paths, and sign-off the flow's copy of it.
 - Output port hold +1.058 / +0.929 / +0.936 ns (slow, typical, fast),
   under release 1.0's +1.134 / +1.006 / +1.064 ns.
 - ``corr``'s final utilization 49.45%, over the band of 46% +- 3.

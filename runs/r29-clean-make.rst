@@ -57,12 +57,12 @@ untested by this run; run r30 builds the same commit again.
 
 Two readings made while the run went on:
 
-- The kit's standard-cell Liberty and the flow's agree within 2% in cell
-  delay and transition at the slow corner; they differ in the flops'
-  setup and hold tables (``dfrbpq_1`` +12%, ``sdfrbp_1`` -10%,
-  ``sdfrbp_2`` +13%). The flat check's 0.2 ns less slack on r27's
-  channelizer path than the chip's own sign-off is therefore not a cell
-  delay difference.
+- The kit's standard-cell Liberty and the flow's copy of it, which
+  sign-off reads, differ in the flops' setup and hold tables
+  (``dfrbpq_1`` +12%, ``sdfrbp_1`` -10%, ``sdfrbp_2`` +13% at the slow
+  corner) and, averaged over whole delay tables, by less than 2% in cell
+  delay. This reading did not settle whether the Liberty explains the
+  flat check's lower slack; run r30's record does.
 - The output port window (setup plus hold) of r27 is narrower than
   release 1.0's at every corner (slow 4.408 against 4.444 ns), so the
   output port hold floor cannot be met by moving delay cells between

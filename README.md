@@ -49,9 +49,10 @@ Open on r27 (not a release; the rows also stand in `signoff/pending`):
   not read before the build folder was lost.
 - Flat setup +0.043 ns at func slow (`u_channelizer.stage3_i[0]` to
   `comb1_i[24]`), floor +0.173 ns. The path lies in the chip level, whose
-  own sign-off reads +0.239 ns at worst; the cause of the difference is
-  not found. Cell delays are not it: the kit's and the flow's
-  standard-cell Liberty agree within 2% at the slow corner.
+  own sign-off reads +0.239 ns at worst. The flat check times with the
+  kit's standard-cell Liberty, sign-off with the flow's copy of it, and
+  on long paths the kit's cell delays are 2 to 8% larger (run r30's
+  record).
 - Output port hold +1.058 / +0.929 / +0.936 ns (slow, typical, fast),
   under release 1.0's +1.134 / +1.006 / +1.064 ns. The port window (setup
   plus hold) is narrower than release 1.0's at every corner, so the cause
