@@ -61,3 +61,8 @@ channelizer path): the two checks read the same wires with different
 cell delays. The chip's routed repair has a setup round on the kit's
 Liberty (margin 0.35 ns) for this reason; run r27's hold rounds after it
 kept no setup margin, which commit 0d3d66b changes.
+
+``--release`` on the same ``corr`` layout, with its own output folder,
+after the recording run::
+
+   SIGNOFF PASS corr: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -67,10 +67,13 @@ Open on r27 (not a release; the rows also stand in `signoff/pending`):
   r27.
 - `make signoff` of r27 passed in three starts in one folder, not one.
 
-Run r30 builds both levels from an empty folder in a clean clone at
-commit 0d3d66b (`corr`'s 0.2 ns margin; the chip's hold rounds keep
-0.3 ns of setup). It is not finished at this commit and no figure here is
-from it.
+Run r30 builds both levels by `make signoff SIGNOFF_ARGS=--record` from
+an empty folder in a clean clone at commit 0d3d66b (`corr`'s 0.2 ns hold
+margin; the chip's hold rounds keep 0.3 ns of setup). Its `corr` is SIGNOFF
+PASS and PASS with `--release`, and meets every `corr` floor of release
+1.1: setup +0.929, recovery +2.985, hold +0.188 ns, utilization 48.94%
+(run record `runs/r30-clean-make.rst`). Its chip is not finished at this
+commit, so `runs/signoff.csv` and the table below still hold run r27.
 
 No ECO script or metal patch is kept outside the flow: every layout
 change is a stage of `make`. Dynamic supply drop is not analysed;
