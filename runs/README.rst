@@ -69,6 +69,8 @@ fill. A record of each row is in the file that the first column names.
    r27-clean-make (chip, 3rd)     rangiroa sign-off   +0.239   0.00      +0.101    0          0           704,490
    r29-clean-make                 corr     sign-off   +0.929   0.00      +0.188    0          0           576,605
    r29-clean-make (chip)          rangiroa routed rp. stopped  n/a       n/a       0          not run     not recorded
+   r30-clean-make                 corr     sign-off   +0.929   0.00      +0.188    0          0           576,605
+   r30-clean-make (chip)          rangiroa routed rp. -0.145   n/a       n/a       0          0 router    not recorded
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has
@@ -84,3 +86,5 @@ no marker; a stricter reading of it: 9 inputs over the limit). On the r19
 and r22 chips both probes find no gate over the limit, and on the r24 chip
 as well; they were not run on the r26 and r27 chips. Run r23's sign-off
 was stopped after its timing checks; its TNS is the reset recovery miss.
+Run r30's chip row is read after its first routed repair round, on the
+flow's extraction, before the setup rounds; the run ended in round 2.

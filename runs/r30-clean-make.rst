@@ -66,3 +66,64 @@ kept no setup margin, which commit 0d3d66b changes.
 after the recording run::
 
    SIGNOFF PASS corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Chip
+----
+
+The chip's synthesis started at 16:16, when ``corr``'s views were
+written; clock trees were built by 16:25 and the global route (no
+overflow) ended at 16:41. The detailed route ended with 0 violations and
+the routed repair began at about 17:55. Its first round met the same
+shorts as in run r27: its detailed route stopped at 16 iterations with 6
+violations, an antenna round left 6, and at 18:43 the fallback reroute of
+``flow/common/eco_reroute.tcl`` routed the one net of the report again in
+a session of its own::
+
+   eco reroute: 1 nets routed again: eco_buffer_net_8
+   eco reroute: 0 routing violations, 0 antenna rounds
+
+Round 2 began at 19:01 (a clock buffer split, 13 drivers upsized, 1
+buffered, 2 load pins buffered, 1 setup resize, 22 hold buffers; 87 nets
+lost their wires). Each of its detailed routes took about 15 minutes on
+the flow's 8 threads, with a CPU time of 7.5 times the elapsed time: 3.5
+minutes of pin access and about 6 minutes in each of the first two
+iterations, which visit the whole die however few nets changed. With an
+antenna round each round takes about 30 minutes, and at 19:40 round 2 was
+still in its antenna round with seven rounds to go. The chip could not
+reach GDS and sign-off before the session's end, so run r30 has no chip
+figure; its chip stages were ended with the session.
+
+The commit that adds this section sets the chip's stages to 12 threads
+(``flow/rangiroa/config.mk``), since nothing runs beside the chip's
+routed repair; ``corr`` stays on 8, so it repeats runs r29 and r30.
+
+Readings on the chip's routed database
+--------------------------------------
+
+The chip's database after routed repair round 1 (19:01), with the flow's
+slow extraction of that round (``eco_before_slow.spef``), the func
+constraints, ``corr``'s slow view, propagated clocks and on-chip
+variation, was timed in two OpenSTA sessions that differ only in the
+standard-cell Liberty, as for ``corr`` above:
+
+- Over 23,136 register endpoints the kit's Liberty reads 35 ps less setup
+  slack at the median and up to 0.28 ns less. The channelizer path of run
+  r27's flat miss, ``u_channelizer.stage3_i[1]`` to ``comb1_i[15]``, reads
+  +0.586 ns on the flow's copy and +0.380 ns on the kit's, 0.206 ns apart,
+  as r27's flat and sign-off figures were (0.196 ns).
+- The worst setup path on both is frame buffer 0's BIST collar,
+  ``u_collar.expect_read[1]`` to ``u_collar.fail``: -0.145 ns on the
+  flow's copy and -0.244 ns on the kit's, before the repair's setup
+  rounds. Three single-stage drivers carry most of its 5.8 ns of data
+  delay: the register itself (``sdfrbpq_2``, 0.330 pF, 1.05 ns of slew,
+  1.079 ns clock to output), the ``buf_2`` behind it (0.326 pF, 1.003 ns)
+  and a ``buf_2`` near the compare (0.307 pF, 0.793 ns). These are long
+  nets from the expected word to the compare gates spread along the
+  SRAM's data pins, each a few tenths of a picofarad on a single small
+  driver. This is the path of run r26's chip setup miss, and the likely
+  path of run r27's, whose report was not read.
+
+The repair that these readings point to, a buffer tree or a stronger
+driver on each such net of the collars before routing, was not built in
+this session. The output port hold paths were not read, since the chip
+did not reach its port round.

@@ -1,3 +1,9 @@
+# THREADS
+# The chip's stages run on 12 threads, the partition's on the Makefile's 8:
+# each detailed route of the chip's routed repair keeps 8 threads busy for
+# about 15 minutes, and no other stage runs beside those rounds.
+export NUM_THREADS := 12
+
 # PARTITION VIEWS
 # The routed partition's views, each corner's Liberty from a session of its own
 LEVEL_LEFS := build/corr/views/corr.lef
