@@ -63,7 +63,13 @@ final-netlist benches and every own check pass. These floors of release
 - ``corr``'s final utilization 49.45%, over the band of 46% +- 3.
 
 The chip's ``--release`` run, both antenna probes and ``make signoff`` in
-one start were not run on r27. The README's table sets every figure of
+one start were not run on r27.
+
+Runs r29 and r30 build the flow of commit 0d3d66b from an empty folder.
+Their ``corr`` meets every ``corr`` floor of release 1.1 within the
+utilization band (48.94%); neither chip reached sign-off before its
+session ended (run records ``runs/r29-clean-make.rst`` and
+``runs/r30-clean-make.rst``). The README's table sets every figure of
 run r27 against release 1.1; ``signoff/pending`` lists the misses.
 
 Release 1.1

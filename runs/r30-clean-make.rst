@@ -90,8 +90,8 @@ minutes of pin access and about 6 minutes in each of the first two
 iterations, which visit the whole die however few nets changed. With an
 antenna round each round takes about 30 minutes, and at 19:40 round 2 was
 still in its antenna round with seven rounds to go. The chip could not
-reach GDS and sign-off before the session's end, so run r30 has no chip
-figure; its chip stages were ended with the session.
+reach GDS and sign-off before the session's end, so the make run was
+stopped at 19:43, and run r30 has no chip sign-off figure.
 
 The commit that adds this section sets the chip's stages to 12 threads
 (``flow/rangiroa/config.mk``), since nothing runs beside the chip's

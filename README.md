@@ -45,19 +45,25 @@ floor.
 
 Open on r27 (not a release; the rows also stand in `signoff/pending`):
 
-- Chip setup +0.239 ns at func slow, floor +0.279 ns. The worst path was
-  not read before the build folder was lost.
+- Chip setup +0.239 ns at func slow, floor +0.279 ns. r27's worst path
+  was not read before its build folder was lost. On run r30's routed
+  chip the worst path is frame buffer 0's BIST collar (`expect_read[1]`
+  to `fail`), where three single-stage drivers each carry 0.31 to
+  0.33 pF of wire to the compare gates along the SRAM's data pins, as in
+  run r26; the repair (buffering those nets before routing) is not built.
 - Flat setup +0.043 ns at func slow (`u_channelizer.stage3_i[0]` to
   `comb1_i[24]`), floor +0.173 ns. The path lies in the chip level, whose
   own sign-off reads +0.239 ns at worst. The flat check times with the
   kit's standard-cell Liberty, sign-off with the flow's copy of it, and
-  on long paths the kit's cell delays are 2 to 8% larger (run r30's
-  record).
+  on long paths the kit's cell delays are 2 to 8% larger: on run r30's
+  routed chip the same channelizer path reads 0.206 ns less on the kit's
+  Liberty (run record `runs/r30-clean-make.rst`). The chip's setup
+  repair on the kit's Liberty must hold these paths over +0.173 ns.
 - Output port hold +1.058 / +0.929 / +0.936 ns (slow, typical, fast),
   under release 1.0's +1.134 / +1.006 / +1.064 ns. The port window (setup
-  plus hold) is narrower than release 1.0's at every corner, so the cause
-  is in the `out_clk` and data timing, not the split of delay between
-  setup and hold; it is not found.
+  plus hold, worst port of each) is narrower than release 1.0's at every
+  corner; the paths were not read, since no later chip reached its port
+  round.
 - `corr` utilization 49.45%, 0.45 points over the band of 46% +- 3, from
   the 881 delay cells of its last hold round (margin 0.215 ns). Commit
   3a0d588 sets the margin to 0.2 ns; run r29 built that `corr` at 48.94%
@@ -70,10 +76,15 @@ Open on r27 (not a release; the rows also stand in `signoff/pending`):
 Run r30 builds both levels by `make signoff SIGNOFF_ARGS=--record` from
 an empty folder in a clean clone at commit 0d3d66b (`corr`'s 0.2 ns hold
 margin; the chip's hold rounds keep 0.3 ns of setup). Its `corr` is SIGNOFF
-PASS and PASS with `--release`, and meets every `corr` floor of release
-1.1: setup +0.929, recovery +2.985, hold +0.188 ns, utilization 48.94%
-(run record `runs/r30-clean-make.rst`). Its chip is not finished at this
-commit, so `runs/signoff.csv` and the table below still hold run r27.
+PASS, recorded in the run's clone, and PASS with `--release`, and meets
+every `corr` floor of release 1.1: setup +0.929, recovery +2.985, hold
++0.188 ns, utilization 48.94%. Its chip did not finish: each detailed
+route of the chip's routed repair took about 15 minutes on 8 threads,
+and it was stopped in repair round 2, since it could not reach sign-off
+before the session's end (run record
+`runs/r30-clean-make.rst`). So `runs/signoff.csv` and the table below
+hold run r27, and r30's `corr` is not part of a finished pair. Commit
+7365179 runs the chip's stages on 12 threads; no run has built it yet.
 
 No ECO script or metal patch is kept outside the flow: every layout
 change is a stage of `make`. Dynamic supply drop is not analysed;
