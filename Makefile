@@ -217,6 +217,17 @@ clock-power:
 tm2-spacing:
 	$(KLAYOUT) -b -r scripts/tm2_spacing.py -rd gds=build/rangiroa/final.gds -rd top=rangiroa
 
+# The pad ring by the kit's main and maximal decks, which the sign-off
+# command's DRC does not apply inside the kit's pad cells: the frame from the
+# die edge to 20 um inside the pads' inner edge (IO_OFFSET 140 um and the
+# 180 um pad), cut out of the chip's GDS. RING_GDS may name another layout.
+RING_GDS ?= build/rangiroa/final.gds
+RING_DEPTH ?= 340
+.PHONY: ring-drc
+
+ring-drc:
+	$(PYTHON) scripts/ring_drc.py --gds $(RING_GDS) --top rangiroa --depth $(RING_DEPTH) --threads 4 --klayout $(KLAYOUT)
+
 # Antenna ratios of the chip's GDS by the kit's deck (antenna-kit) and by a
 # stricter reading of it (antenna-strict), in which a diffusion protects a
 # gate only once the layers etched so far join them. Not steps of make
@@ -262,7 +273,7 @@ final-scan-capture:
 # passing run. The chip's sign-off runs beside the own checks that read only
 # the layouts; the checks that read the chip's sign-off run follow it.
 # Every step runs, and the target fails at the end if any failed.
-LAYOUT_CHECKS := check-floorplan final-scan-sim final-reset-sim final-bist-sim final-scan-capture tm2-spacing
+LAYOUT_CHECKS := check-floorplan final-scan-sim final-reset-sim final-bist-sim final-scan-capture tm2-spacing ring-drc
 SIGNOFF_CHECKS := flat-timing sram-slack slack-floors clock-report clock-power pad-current ir-split
 OWN_CHECKS := $(LAYOUT_CHECKS) $(SIGNOFF_CHECKS)
 .PHONY: signoff

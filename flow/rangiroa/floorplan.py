@@ -78,8 +78,14 @@ def plan(fp):
     core_x0 = fp.snap(inset, 0.48)
     core_y0 = fp.snap(inset, row_h)
     core = (core_x0, core_y0, core_x0 + core_w, core_y0 + core_h)
-    die_w = fp.snap(core[2] + inset, 0.48)
-    die_h = fp.snap(core[3] + inset, row_h)
+
+    # The pad cells, fillers and corners of a side join their wells, implants
+    # and buses by abutment, so each side between two corners is a whole
+    # number of I/O sites. The die is the outline's, cut down to that.
+    site = fp.master_size("sg13g2_Filler200")[0]
+    ring = 2 * (io_offset + pad_h)
+    die_w = ring + fp.snap_down(fp.snap(core[2] + inset, 0.48) - ring, site)
+    die_h = ring + fp.snap_down(fp.snap(core[3] + inset, row_h) - ring, site)
     die = (0, 0, die_w, die_h)
     fp.initialize(die, core)
 
@@ -134,12 +140,12 @@ def plan(fp):
                     for inst in frame_buffers)
 
     # PAD RING
-    ring = PadRing(fp, die, io_offset, pad_h, pad_w, setting("BONDPAD"))
+    ring = PadRing(fp, die, io_offset, pad_h, pad_w, setting("BONDPAD"), site)
     def slot_start(side_name, index):
         packed = pads.PACKED.get(side_name, 0)
         if index < packed:
             return index * pads.PACKED_PITCH + (pads.PACKED_PITCH - pad_w) / 2
-        spread = (ring.inner_length() - packed * pads.PACKED_PITCH) / (pads.SLOTS - packed)
+        spread = (ring.inner_length(side_name) - packed * pads.PACKED_PITCH) / (pads.SLOTS - packed)
         return packed * pads.PACKED_PITCH + (index - packed) * spread + (spread - pad_w) / 2
 
     pad_sides = {}
@@ -152,7 +158,7 @@ def plan(fp):
         for index, name in enumerate(names):
             if name == "-":
                 continue
-            start = fp.snap(slot_start(side_name, index), 0.005)
+            start = fp.snap_down(slot_start(side_name, index), site)
             ring.fill(side_name, position, start)
             position = start + pad_w
             inst_name = f"u_pad_{name}"
@@ -175,7 +181,7 @@ def plan(fp):
                     box = bond.getBBox()
                     odb.dbBox_create(pin, layer, box.xMin(), box.yMin(), box.xMax(), box.yMax())
                     pin.setPlacementStatus("FIRM")
-        ring.fill(side_name, position, ring.inner_length())
+        ring.fill(side_name, position, ring.inner_length(side_name))
     ring.corners()
     unplaced = [inst.getName() for inst in fp.block.getInsts()
                 if inst.getMaster().isPad() and not inst.isPlaced()]

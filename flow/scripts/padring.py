@@ -9,7 +9,7 @@ FILLERS = [("sg13g2_Filler10000", 50.0), ("sg13g2_Filler4000", 20.0), ("sg13g2_F
 
 
 class PadRing:
-    def __init__(self, fp, die, offset, pad_height, pad_width, bondpad):
+    def __init__(self, fp, die, offset, pad_height, pad_width, bondpad, site):
         self.fp = fp
         self.block = fp.block
         self.database = self.block.getDataBase()
@@ -18,6 +18,7 @@ class PadRing:
         self.height = pad_height
         self.width = pad_width
         self.bondpad = bondpad
+        self.site = site
         self.fillers = 0
 
     def master(self, name):
@@ -26,8 +27,11 @@ class PadRing:
             raise SystemExit(f"padring: no master {name}")
         return master
 
-    def inner_length(self):
-        return self.die[2] - self.die[0] - 2 * (self.offset + self.height)
+    def inner_length(self, side):
+        """Length of a side between its two corner cells."""
+        x0, y0, x1, y1 = self.die
+        extent = x1 - x0 if side in ("south", "north") else y1 - y0
+        return extent - 2 * (self.offset + self.height)
 
     def put(self, inst, side, along, length):
         """Place a ring cell whose extent along the side starts at 'along'."""
@@ -44,7 +48,16 @@ class PadRing:
         self.fp.place(inst, lower_left[0], lower_left[1], ORIENT[side])
 
     def fill(self, side, start, end):
-        """Close a gap along a side with the widest fillers that fit."""
+        """Close a gap along a side with the widest fillers that fit.
+
+        The cells join by abutment, so a gap that the narrowest filler cannot
+        close, or a cell over its neighbour, stops the floorplan.
+        """
+        for value in (start, end):
+            if abs(value / self.site - round(value / self.site)) > 1e-6:
+                raise SystemExit(f"padring: {side} edge at {value:.3f} um is off the {self.site} um I/O site grid")
+        if end < start - 1e-6:
+            raise SystemExit(f"padring: {side} cells overlap by {start - end:.3f} um at {end:.3f} um")
         position = start
         for name, width in FILLERS:
             while end - position >= width - 1e-6:
@@ -52,6 +65,8 @@ class PadRing:
                 self.fillers += 1
                 self.put(inst, side, position, width)
                 position += width
+        if end - position > 1e-6:
+            raise SystemExit(f"padring: {side} leaves a {end - position:.3f} um gap at {position:.3f} um")
 
     def bond(self, pad, side):
         """A bond pad outside the pad, joined to the pad's outer pin."""
