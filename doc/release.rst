@@ -72,6 +72,30 @@ session ended (run records ``runs/r29-clean-make.rst`` and
 ``runs/r30-clean-make.rst``). The README's table sets every figure of
 run r27 against release 1.1; ``signoff/pending`` lists the misses.
 
+Known faults
+============
+
+The pad rings of every layout up to run r30, releases 1.0 and 1.1
+included, have gaps of less than 1 um between their cells, and the last
+filler of the west and east sides overlaps the north-west corner by
+1.165 um and the north-east one by 0.365 um. The kit's pad cells join
+their wells, implants and supply buses only by abutment, and the kit's main and maximal decks mark the gaps and the
+overlaps (M1.f, M3.b to M5.b, TM1.b, TM2.b, Act.b, pSD.b, NW.b, NW.b1,
+NBL.c, NBL.d, Cnt.b, Cnt.b1, CntB.a to CntB.b2, M1.c1). Sign-off's DRC
+takes the kit's pad cells as black boxes and passed these layouts. The
+flow of commit c1e13fc puts every side of the ring on whole 1 um I/O
+sites (die 3078.00 x 3076.00 um) and stops the floorplan on any gap or
+overlap, and the own check ``make ring-drc`` runs both decks on the ring
+(verification notes). No layout of that flow has been signed off yet
+(README).
+
+The bond pads of every layout break three recommended rules of the kit's
+decks: Pad.fR (at least 7 um of exit metal from the passivation opening), Pad.d1R
+(11.2 um from the opening to active area inside the chip) and Pad.kR (no
+TopVia2 under the opening). The bond pad is the flow platform's 70 um
+view, joined to the pad cell by abutment; meeting them takes a bond pad
+of the project's own.
+
 Release 1.1
 ===========
 

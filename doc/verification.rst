@@ -284,6 +284,9 @@ as on a miss. Each was run once on a planted fault and failed.
                      and out of the twelve macros, func, slow, 0.3 ns
    TopMetal2 spacing ``tm2_spacing.py``: wide lines closer than 5 um      a synthetic layout with three such pairs
                      over more than 50 um, on the flattened GDS
+   pad ring DRC      ``ring_drc.py``: the kit's main and maximal decks,   the ring of the earlier floorplan code (gaps
+                     every rule, on the frame from the die edge to 20 um  and corner overlap); a ring with its narrowest
+                     inside the pads, cut out of the chip's GDS           filler left out (``--plant-gap``)
    supply pad        ``pad_current.py``: each pad's current from the      invented figures of 3 W, a cut-short current file
    current           static IR run against its metal's DC limit
    IR split          ``ir_split.py``: each level's drop against its       an invented chip drop of 2.5%

@@ -45,6 +45,21 @@ floor.
 
 Open on r27 (not a release; the rows also stand in `signoff/pending`):
 
+- Pad ring DRC. The pad rings of every layout up to run r30, releases
+  1.0 and 1.1 included, have gaps of less than 1 um between their cells,
+  and the last filler of the west and east sides overlaps the north-west
+  corner by 1.165 um and the north-east one by 0.365 um. The kit's pad
+  cells join their wells, implants and supply buses only by abutment, so
+  the kit's main and maximal decks mark
+  M1.f, M3.b to M5.b, TM1.b, TM2.b, Act.b, pSD.b, NW.b, NW.b1, NBL.c,
+  NBL.d, Cnt.b, Cnt.b1, CntB.a to CntB.b2 and M1.c1 there. Sign-off's DRC
+  takes the kit's pad cells as black boxes and passed these layouts, so
+  the own check `make ring-drc` runs both decks on the ring. The flow of
+  commit c1e13fc puts every side on whole 1 um I/O sites (die 3078.00 x
+  3076.00 um) and stops the floorplan on any gap or overlap. The bond
+  pads break three recommended rules of the decks (Pad.fR, Pad.d1R,
+  Pad.kR), which need a bond pad of the project's own. No chip of that
+  flow has reached GDS yet.
 - Chip setup +0.239 ns at func slow, floor +0.279 ns. r27's worst path
   was not read before its build folder was lost. On run r30's routed
   chip the worst path is frame buffer 0's BIST collar (`expect_read[1]`
@@ -116,7 +131,8 @@ cover are listed in the verification notes.
 | decoupling | decaps placed, DRC clean | `corr` 39,947 (1.164 nF), chip 54,847 (1.637 nF) | `corr` 39,915 (1.158 nF); DRC 0 | met |
 | antenna ratio, strict reading of the kit's deck | none over 200 | none | not run | open |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 violations | 0 violations | met |
-| DRC and LVS | no marker | 0, LVS pass at both levels | 0, LVS pass at both levels | met |
+| DRC and LVS (sign-off's decks) | no marker | 0, LVS pass at both levels | 0, LVS pass at both levels | met |
+| pad ring by the kit's main and maximal decks (`make ring-drc`) | no marker | not run; the ring has the gaps below | not run; the ring has gaps under 1 um and the corner overlap (rules in the open list) | open; mended in the flow, not yet built |
 | wire length, `corr` / chip | reported | 1.905 / 2.592 m | 1.935 / 2.516 m | reported |
 
 The run records give every figure with its report and the slack per mode
@@ -146,9 +162,10 @@ and `signoff run --early` on both levels. Other targets:
 |---|---|
 | `make corr-place`, `make rangiroa-place` | a level through detailed placement, each stage saved as `build/LEVEL/STAGE.odb` |
 | `make check-floorplan` | utilization, keep-outs, pin sides, orientation, chains and layers of both levels' final databases (`FLOORPLAN_STAGE` names another stage) |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (flat timing and slack floors against release 1.1's, SRAM slack, clock report and clock power, TopMetal2 spacing, pad current, IR split, scan, reset and BIST simulations on the final netlists) |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (flat timing and slack floors against release 1.1's, SRAM slack, clock report and clock power, TopMetal2 spacing, the pad ring by the kit's decks, pad current, IR split, scan, reset and BIST simulations on the final netlists) |
 | `make views` | both levels' hand-off views into `build/handoff/` with a manifest (sha256 and run); `CHIP_RUN` and `CORR_RUN` name the runs |
 | `make flat-timing`, `make slack-floors`, `make sram-slack`, `make tm2-spacing`, `make pad-current`, `make ir-split`, `make clock-report`, `make clock-power` | one own check each |
+| `make ring-drc` | the kit's main and maximal DRC decks on the pad ring, cut out of the chip's GDS (`RING_GDS` names another layout); about 15 minutes on 2 x 4 threads |
 | `make antenna-kit`, `make antenna-strict` | antenna probes on the chip's GDS, outside `make signoff`: the kit's antenna deck, and a stricter reading of it (`ANTENNA_GDS`, `ANTENNA_TOP` name another layout); about 35 minutes each on 4 threads |
 | `make clean-flow` | removes the flow's databases |
 
