@@ -86,15 +86,22 @@ takes the kit's pad cells as black boxes and passed these layouts. The
 flow of commit c1e13fc puts every side of the ring on whole 1 um I/O
 sites (die 3078.00 x 3076.00 um) and stops the floorplan on any gap or
 overlap, and the own check ``make ring-drc`` runs both decks on the ring
-(verification notes). No layout of that flow has been signed off yet
-(README).
+(verification notes). On run r31's chip of that flow, at its power grid
+stage, the check finds no marker of a gap or a corner. No layout of that
+flow has been signed off yet (README).
 
 The bond pads of every layout break three recommended rules of the kit's
 decks: Pad.fR (at least 7 um of exit metal from the passivation opening), Pad.d1R
 (11.2 um from the opening to active area inside the chip) and Pad.kR (no
 TopVia2 under the opening). The bond pad is the flow platform's 70 um
 view, joined to the pad cell by abutment; meeting them takes a bond pad
-of the project's own.
+of the project's own. On run r31's ring the decks give 988 Pad.fR, 91
+Pad.d1R and 576 Pad.kR markers.
+
+The kit's output pad cell ``sg13g2_IOPadOut30mA`` has Metal1 pin shapes
+off the 5 nm drawing grid in its clamp sub-cells, which the main deck
+marks (metal1_pin_Offgrid, 24 markers on run r31's ring, east and north
+sides). The project does not edit the kit's cells.
 
 Release 1.1
 ===========
