@@ -87,7 +87,8 @@ flow of commit c1e13fc puts every side of the ring on whole 1 um I/O
 sites (die 3078.00 x 3076.00 um) and stops the floorplan on any gap or
 overlap, and the own check ``make ring-drc`` runs both decks on the ring
 (verification notes). On run r31's chip of that flow, at its power grid
-stage, the check finds no marker of a gap or a corner. No layout of that
+stage and after its first detailed route, the check finds no marker of
+a gap or a corner. No layout of that
 flow has been signed off yet (README).
 
 The bond pads of every layout break three recommended rules of the kit's

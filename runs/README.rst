@@ -71,8 +71,10 @@ fill. A record of each row is in the file that the first column names.
    r29-clean-make (chip)          rangiroa routed rp. stopped  n/a       n/a       0          not run     not recorded
    r30-clean-make                 corr     sign-off   +0.929   0.00      +0.188    0          0           576,605
    r30-clean-make (chip)          rangiroa routed rp. -0.145   n/a       n/a       0          0 router    not recorded
+   r31-pad-ring                   corr     sign-off   +0.929   0.00      +0.188    0          0           576,605
    r31-pad-ring (earlier ring)    rangiroa pad ring   n/a      n/a       n/a       none       27 rules    n/a
    r31-pad-ring (power grid)      rangiroa power grid n/a      n/a       n/a       none       9 rules     not recorded
+   r31-pad-ring (routed)          rangiroa det. route n/a      n/a       n/a       0          9 rules     not recorded
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has
@@ -92,6 +94,6 @@ Run r30's chip row is read after its first routed repair round, on the
 flow's extraction, before the setup rounds; the run ended in round 2.
 The DRC column of the r31 rows counts the rules that the kit's main and
 maximal decks break in the pad ring (``make ring-drc``): on the earlier
-floorplan code's ring, and on run r31's chip at its power grid stage,
-where only the bond pad's recommended rules and the kit's off-grid pin
+floorplan code's ring, and on run r31's chip at its power grid stage
+and after its first detailed route, where only the bond pad's recommended rules and the kit's off-grid pin
 shapes are left.

@@ -68,8 +68,14 @@ clone at 72f20e2, with ``build/`` a link to an empty folder under
 ``/var/cache``; the clone was moved to c1e13fc at 05:05, while ``corr``
 was in its routed repair. Neither the mend nor anything else of that
 commit is an input of ``corr``'s stages, whose inputs are the same at
-both commits. The chip's synthesis began at 06:12 on the mended flow;
-its floorplan reads::
+both commits. ``corr``'s views were written at 06:12, and its sign-off
+(``--record``) passed at 06:54 with the figures of runs r29 and r30::
+
+   SIGNOFF PASS corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=5.7661e+05 wire_length_um=1.9257e+06 power_mw=72.569 ... setup_slack_ns=0.92871 hold_slack_ns=0.18812
+
+The chip's synthesis began at 06:12 on the mended flow; its floorplan
+reads::
 
    floorplan: die_um = [3078.0, 3076.0]
    floorplan: io_fillers = 220
@@ -101,3 +107,19 @@ No marker of a gap or of a corner is left. What stays:
   Metal1 pin shapes of the kit's layout off the 5 nm grid (e.g. x =
   0.865 um, y = 18.957 um in the cell). The project does not edit the
   kit's cells.
+
+The chip's database after its first detailed route (``drt.odb`` at
+07:54, 0 violations, before the routed repair), streamed the same way,
+with the signal wires into the pads, gives the same markers::
+
+   ring_drc: ... 75 pad cells, 220 I/O fillers, 4 corners, 12430 instances and 2564 shapes
+   main deck: 591 rules, 1012 markers on 7 rules, 934 s on 2 threads
+     Pad.fR_M2 583, Pad.fR_M3 75, Pad.fR_M4 75, Pad.fR_M5 75, Pad.fR_TM1 75,
+     Pad.fR_TM2 105, metal1_pin_Offgrid 24
+   maximal deck: 272 rules, 667 markers on 2 rules, 1489 s on 2 threads
+     Pad.d1R 91, Pad.kR 576
+   FAIL ring_drc: markers on 9 rules in the pad ring
+
+The routed repair that follows changes cells of the core and their wires;
+the ring's cells, buses and bond pads are fixed from the floorplan and
+the power grid on.

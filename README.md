@@ -57,15 +57,16 @@ Open on r27 (not a release; the rows also stand in `signoff/pending`):
   the own check `make ring-drc` runs both decks on the ring. The flow of
   commit c1e13fc puts every side on whole 1 um I/O sites (die 3078.00 x
   3076.00 um) and stops the floorplan on any gap or overlap. On run
-  r31's chip of that flow, streamed at its power grid stage with the
-  flow's stream, seal ring and fill, the check finds no marker of a gap
-  or a corner (run record `runs/r31-pad-ring.rst`). Two misses stay:
-  the bond pads break the kit's recommended pad rules (Pad.fR 988,
-  Pad.d1R 91 and Pad.kR 576 markers), which need a bond pad of the
-  project's own, and the kit's 30 mA output pad cell has Metal1 pin
-  shapes off the 5 nm grid (metal1_pin_Offgrid, 24 markers in its
-  clamp sub-cells), which the project does not edit. No chip of that flow
-  has reached its final GDS yet.
+  r31's chip of that flow, streamed at its power grid stage and after
+  its first detailed route with the flow's stream, seal ring and fill,
+  the check finds no marker of a gap or a corner (run record
+  `runs/r31-pad-ring.rst`). Two misses stay: the bond pads break the
+  kit's recommended pad rules (Pad.fR 988, Pad.d1R 91 and Pad.kR 576
+  markers), which need a bond pad of the project's own, and the kit's
+  30 mA output pad cell has Metal1 pin shapes off the 5 nm grid
+  (metal1_pin_Offgrid, 24 markers in its clamp sub-cells), which the
+  project does not edit. No chip of that flow has reached its final GDS
+  yet.
 - Chip setup +0.239 ns at func slow, floor +0.279 ns. r27's worst path
   was not read before its build folder was lost. On run r30's routed
   chip the worst path is frame buffer 0's BIST collar (`expect_read[1]`
@@ -104,8 +105,15 @@ route of the chip's routed repair took about 15 minutes on 8 threads,
 and it was stopped in repair round 2, since it could not reach sign-off
 before the session's end (run record
 `runs/r30-clean-make.rst`). So `runs/signoff.csv` and the table below
-hold run r27, and r30's `corr` is not part of a finished pair. Commit
-7365179 runs the chip's stages on 12 threads; no run has built it yet.
+hold run r27, and r30's `corr` is not part of a finished pair.
+
+Run r31 builds the flow of commit c1e13fc (the pad ring on whole I/O
+sites) by the same target from an empty folder. Its `corr` is SIGNOFF
+PASS with the figures of run r30, recorded in the run's clone. Its chip,
+on 12 threads (commit 7365179), reached its first detailed route with
+0 violations at 07:54 UTC, 1 h 42 min after its synthesis began, and was
+in its routed repair when these figures were written; it has no sign-off
+yet, so the table below stays on run r27.
 
 No ECO script or metal patch is kept outside the flow: every layout
 change is a stage of `make`. Dynamic supply drop is not analysed;
@@ -138,7 +146,7 @@ cover are listed in the verification notes.
 | antenna ratio, strict reading of the kit's deck | none over 200 | none | not run | open |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 violations | 0 violations | met |
 | DRC and LVS (sign-off's decks) | no marker | 0, LVS pass at both levels | 0, LVS pass at both levels | met |
-| pad ring by the kit's main and maximal decks (`make ring-drc`) | no marker | not run; the ring has the gaps below | not run; the ring has gaps under 1 um and the corner overlaps (rules in the open list) | open; run r31's ring (flow of c1e13fc, power grid stage): no gap or corner marker, bond pad rules Pad.fR 988, Pad.d1R 91, Pad.kR 576 and the kit's metal1_pin_Offgrid 24 |
+| pad ring by the kit's main and maximal decks (`make ring-drc`) | no marker | not run; the ring has the gaps below | not run; the ring has gaps under 1 um and the corner overlaps (rules in the open list) | open; run r31's ring (flow of c1e13fc, power grid stage and first detailed route): no gap or corner marker, bond pad rules Pad.fR 988, Pad.d1R 91, Pad.kR 576 and the kit's metal1_pin_Offgrid 24 |
 | wire length, `corr` / chip | reported | 1.905 / 2.592 m | 1.935 / 2.516 m | reported |
 
 The run records give every figure with its report and the slack per mode
