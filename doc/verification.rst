@@ -332,6 +332,18 @@ the same figures. Run r16, the same target from an empty build folder at
 7053cd9, built the same layouts again, and every check passed there with
 the same figures.
 
+The pad ring check, added after those runs, cuts the frame from the die
+edge to 340 um inside it out of the chip's GDS, keeping every instance and
+top-level shape that overlaps the frame whole, and runs the kit's main and
+maximal decks on it at once. It fails on any marker, and when a deck is
+missing, KLayout fails, a report is missing or holds no rule, or the cut
+holds no pad cells or not four corners. On the ring of the earlier
+floorplan code it failed on 27 rules, and with one filler left out of a
+ring without gaps (``--plant-gap``) on TM1.b and TM2.b. On run r31's chip
+(power grid stage and first detailed route) it fails on the bond pad's
+recommended rules and on off-grid pin shapes in the kit's output pad cell
+only (README, open list).
+
 Antenna probes outside ``make signoff``
 ---------------------------------------
 
