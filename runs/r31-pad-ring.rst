@@ -123,3 +123,11 @@ with the signal wires into the pads, gives the same markers::
 The routed repair that follows changes cells of the core and their wires;
 the ring's cells, buses and bond pads are fixed from the floorplan and
 the power grid on.
+
+The routed repair's first round met the shorts of runs r27 and r30: its
+detailed route ended with violations at 08:40, and the fallback reroute
+routed two nets again with 0 violations at 09:02
+(``gen_frame[1].u_frame_buffer/sram_bist_addr[6]`` and one other). Round
+2 was in its detailed route at 09:35, with the ECO finish's rounds still
+to come, when this record was written; the chip had no final GDS and no
+sign-off then.
