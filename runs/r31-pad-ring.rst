@@ -24,9 +24,10 @@ streamed with the kit's pad layouts. Both decks on it, by
      pSD.b 44, Pad.d1R 62, Pad.kR 576
    FAIL ring_drc: markers on 27 rules in the pad ring
 
-These are the rules and places of the faults that the decks find on the chip's GDS of those layouts,
-for example M3.b to M5.b at y = 1670.5 um on the west side and the
-contact rules at y = 2757.5 um under the north-west corner. Two causes:
+These are the rules and places of the faults that the decks find on the
+chip's GDS of those layouts, for example M3.b to M5.b at y = 1670.5 um
+on the west side and the contact rules at y = 2757.5 um under the
+north-west corner. Two causes:
 
 - Pads started on a 5 nm grid and fillers of 1 um and wider closed the
   sides, so gaps of less than 1 um stayed between cells. The kit's pad
