@@ -20,10 +20,7 @@ The die is 3078.00 x 3076.00 um, with ``sg13g2_Corner`` cells, pad cells
 80 um wide and 180 um deep, and a 70 um bond pad outside each pad. Each side
 takes at most 20 pads, and I/O fillers close the ring. Every cell of the
 ring starts on the kit's 1 um I/O site grid and abuts its neighbours, since
-the cells join their wells, implants and supply buses only by abutment. The
-layouts up to run r30, whose figures this document gives, have a die of
-3078.24 x 3076.92 um and gaps of less than 1 um in the ring, which break
-the kit's rules (release notes, Known faults). The ADC pads sit on the
+the cells join their wells, implants and supply buses only by abutment. The ADC pads sit on the
 west and south edges next to the lower-left keep-out, the output port takes
 the east edge and the host side takes the north edge. Signal pads are
 instances ``u_pad_<pin>`` in the RTL. Supply pads and corners are placed by

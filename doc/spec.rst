@@ -697,19 +697,16 @@ and seal ring add 360 um a side.
 The pad cells, I/O fillers and corner cells of a side join their wells,
 implants and supply buses only by abutment, so each side of the ring between
 its two corners is a whole number of the kit's 1 um I/O sites and every pad
-starts on that grid. The die is the outline at RTL freeze cut down to that:
-3078.00 x 3076.00 um instead of 3078.24 x 3076.92 um, with the core where
-it was. The layouts up to run r30 have a die of 3078.24 x 3076.92 um, and
-their rings have gaps of less than 1 um between cells and overlaps of
-1.165 and 0.365 um at the north corners (release notes, Known faults).
+starts on that grid. The die is the outline at RTL freeze cut down to that,
+with the core where it was.
 
 .. table:: Outline at RTL freeze
 
    ==================== ================================
    item                 value
    ==================== ================================
-   die                  3078.24 x 3076.92 um (9.471 mm2);
-                        3078.00 x 3076.00 um (9.468 mm2)
+   outline at freeze    3078.24 x 3076.92 um (9.471 mm2)
+   die                  3078.00 x 3076.00 um (9.468 mm2),
                         on whole I/O sites
    core square          2358.24 x 2358.72 um
    notch (lower left)   800.16 x 801.36 um
