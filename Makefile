@@ -365,6 +365,10 @@ ECO_EXTRACT := $(if $(ECO_SCRIPT),flow/common/eco_extract.tcl)
 # starts with ECO_ENV and ends with ECO_RETRY.
 ECO_ENV = $(if $(ECO_DRT_END_ITERATION),DRT_END_ITERATION=$(ECO_DRT_END_ITERATION))
 ECO_RETRY = $(if $(ECO_REROUTE),|| { $(ECO_ENV) $(OR_TCL) $(ECO_REROUTE) 2>&1 | tee -a $(BUILD_DIR)/eco_reroute.log; })
+# A level may end its routed repair with a round of its own,
+# flow/LEVEL/eco_last.tcl, which loads every corner on the kit's Liberty,
+# as the flat check reads it, and names its own steps.
+ECO_LAST := $(if $(ECO_SCRIPT),$(wildcard flow/$(LEVEL)/eco_last.tcl))
 
 # A level's own scan script, where it has one, finishes its chains after
 # stitching. The chip's gates the partition's scan inputs with test_mode.
@@ -436,7 +440,7 @@ $(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/cts.inputs FORCE
 	@$(STAMP) $@ --files $< flow/common/grt.tcl flow/common/sram_diodes.tcl $(GRT_HOOK) --vars $(GRT_VARS) SRAM_DIODE_DISTANCE SRAM_DIODE_MASTERS ANTENNA_CUM_RATIO
 
 $(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/grt.inputs FORCE
-	@$(STAMP) $@ --files $< flow/common/drt.tcl flow/common/decap.tcl $(DRT_SCRIPTS) $(ECO_SCRIPT) $(ECO_EXTRACT) $(if $(ECO_SCRIPT),$(PLATFORM_LIBS_SLOW) $(PLATFORM_LIBS_TYP) $(PLATFORM_LIBS_FAST)) \
+	@$(STAMP) $@ --files $< flow/common/drt.tcl flow/common/decap.tcl $(DRT_SCRIPTS) $(ECO_SCRIPT) $(ECO_EXTRACT) $(ECO_LAST) $(if $(ECO_SCRIPT),$(PLATFORM_LIBS_SLOW) $(PLATFORM_LIBS_TYP) $(PLATFORM_LIBS_FAST)) \
 	  --vars $(DRT_VARS) ANTENNA_CUM_RATIO DECAP_CELLS DECAP_SHARE ECO_ROUNDS ROUTED_ECO ECO_HOLD_MARGIN ECO_STEPS ECO_SETUP_SEQUENCE ECO_SETUP_MARGIN ECO_ELECTRICAL_MARGIN
 
 $(BUILD_DIR)/fill.inputs: $(BUILD_DIR)/drt.inputs FORCE
@@ -494,6 +498,10 @@ $(BUILD_DIR)/drt.odb: $(BUILD_DIR)/drt.inputs $(BUILD_DIR)/grt.odb
 	  $(OR_TCL) $(ECO_SCRIPT) 2>&1 | tee $(BUILD_DIR)/eco$$round.log $(ECO_RETRY); \
 	done)
 	$(ECO_FINISH)
+	$(if $(ECO_LAST),cp $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt_routed.odb; \
+	  $(ECO_ENV) CORNERS="slow typ fast" LIB_SLOW="$(KIT_LIBS_SLOW) $(LEVEL_LIBS_SLOW)" \
+	  LIB_TYP="$(KIT_LIBS_TYP) $(LEVEL_LIBS_TYP)" LIB_FAST="$(KIT_LIBS_FAST) $(LEVEL_LIBS_FAST)" \
+	  $(OR_TCL) $(ECO_LAST) 2>&1 | tee $(BUILD_DIR)/eco_last.log $(ECO_RETRY))
 
 $(BUILD_DIR)/fill.odb: $(BUILD_DIR)/fill.inputs $(BUILD_DIR)/drt.odb
 	$(OR_TCL) flow/common/fill.tcl $(LOG)
