@@ -14,116 +14,120 @@ registers. The chip has a pad ring of 75 pads, twelve 256x64 SRAMs, memory
 BIST and eight scan chains. It is built in two levels: the chip `rangiroa`
 and the hardened correlator partition `corr`.
 
+
 <img src="runs/img/chip-small.png" alt="chip layout" width="320">
 
-The picture is the routed chip of run r26 (the RTL of the current layouts,
-an earlier routed repair): `corr` at the top left, the eight frame buffers
-in a column below it and beside the ADC notch at the lower left, and the
-pad ring with its bond pads. No picture was made of run r27's GDS.
+The picture is run r31's chip (flow of commit c1e13fc) after its second
+routed repair round: `corr` at the top left, the eight frame buffers in
+a column below it and beside the ADC notch at the lower left, and the
+pad ring on whole I/O sites with its bond pads. It is not a finished
+layout (below).
 
 ## Status
 
-Release 1.1 (run r24, commit 71bf337) is the last stated release. Its RTL
-has two faults that commit d5985d6 mends: each detection slot takes K and
-its channel's enable once, so a `THRESH` or `CHAN_EN` write inside a slot
-no longer starts a false track on noise, and each spectrum window carries
-its own shift, so a `SPEC_WINDOW` write just after a window end no longer
-divides that window by the new size. The `corr` bench's run flip and the
-chip bench's run specwindow fail before the mends and pass after them.
+Release 1.1 (run r24, commit 71bf337) is the last stated release. The
+RTL since commit d5985d6 mends two of its faults: each detection slot
+takes K and its channel's enable once, so that a `THRESH` or `CHAN_EN`
+write inside a slot starts no false track on noise, and each spectrum
+window carries its own shift, so that a `SPEC_WINDOW` write just after a
+window end does not divide that window by the new size.
 
-The last finished layout pair of the mended RTL is run r27: flow of
-commit eaec6ac, made by `make signoff SIGNOFF_ARGS=--record` (run record
-`runs/r27-clean-make.rst`) and recorded in `runs/signoff.csv` at commit
-383aff6. The figures below are r27's unless a row names another run.
+The last finished layout pair of that RTL is run r27: flow of commit
+eaec6ac, built by `make signoff SIGNOFF_ARGS=--record` in three starts
+in one folder and recorded in `runs/signoff.csv` at commit 383aff6. Both
+levels are SIGNOFF PASS on it and `corr` PASS with `--release`. It is not
+a release, since it misses what the open list below gives; the table
+sets its figures against the targets.
+
+The flow at the head of `main` differs from r27's in three ways, each
+from the worst places that r27 to r31 showed:
+
+- the pad ring closes each side between its corners with whole 1 um I/O
+  sites and starts every pad on that grid (die 3078.00 x 3076.00 um), and
+  the floorplan stops on any gap, overlap or off-grid edge (commit
+  c1e13fc);
+- the output port round also sizes, for a port without a hold delay
+  cell, the lone buffer in front of its pad and the drive of its output
+  register (commit a7568a9);
+- a last routed repair round on the kit's Liberty makes each hold delay
+  cell on a setup path under 0.45 ns as fast as its paths' hold at every
+  corner allows, 0.12 ns over it (commit 0fee4fa).
+
+Run r31 builds that flow: its `corr` is SIGNOFF PASS (recorded in the
+run's folder) and meets every `corr` floor of release 1.1; its chip is in
+its routed repair and has no final GDS, so no finished pair of the
+current flow exists yet. Run record `runs/r31-pad-ring.rst` gives where
+it stands.
 
 Closed on r27: both levels SIGNOFF PASS and recorded, `corr` PASS with
 `--release`; the final-netlist benches (BIST, scan shift and capture,
-four-state reset) and every own check pass; `corr` meets its release 1.1
-setup, recovery and hold floors; the chip meets its hold floor and
-release 1.0's output port setup at every corner; flat hold meets its
-floor.
+four-state reset); `corr`'s release 1.1 setup, recovery and hold floors;
+the chip's hold floor and release 1.0's output port setup at every
+corner; flat hold; power, clock network power, IR drop, pad current,
+SRAM slack, TopMetal2 spacing and the other rows marked met below.
 
-Open on r27 (not a release; the rows also stand in `signoff/pending`):
+Open on r27 (the rows also stand in `signoff/pending`):
 
-- Pad ring DRC. The pad rings of every layout up to run r30, releases
-  1.0 and 1.1 included, have gaps of less than 1 um between their cells,
-  and the last filler of the west and east sides overlaps the north-west
-  corner by 1.165 um and the north-east one by 0.365 um. The kit's pad
-  cells join their wells, implants and supply buses only by abutment, so
-  the kit's main and maximal decks mark
-  M1.f, M3.b to M5.b, TM1.b, TM2.b, Act.b, pSD.b, NW.b, NW.b1, NBL.c,
-  NBL.d, Cnt.b, Cnt.b1, CntB.a to CntB.b2 and M1.c1 there. Sign-off's DRC
-  takes the kit's pad cells as black boxes and passed these layouts, so
-  the own check `make ring-drc` runs both decks on the ring. The flow of
-  commit c1e13fc puts every side on whole 1 um I/O sites (die 3078.00 x
-  3076.00 um) and stops the floorplan on any gap or overlap. On run
-  r31's chip of that flow, streamed at its power grid stage and after
-  its first detailed route with the flow's stream, seal ring and fill,
-  the check finds no marker of a gap or a corner (run record
-  `runs/r31-pad-ring.rst`). Two misses stay: the bond pads break the
-  kit's recommended pad rules (Pad.fR 988, Pad.d1R 91 and Pad.kR 576
-  markers), which need a bond pad of the project's own, and the kit's
-  30 mA output pad cell has Metal1 pin shapes off the 5 nm grid
-  (metal1_pin_Offgrid, 24 markers in its clamp sub-cells), which the
-  project does not edit. No chip of that flow has reached its final GDS
-  yet.
-- Chip setup +0.239 ns at func slow, floor +0.279 ns. r27's worst path
-  was not read before its build folder was lost. On run r30's routed
-  chip the worst path is frame buffer 0's BIST collar (`expect_read[1]`
-  to `fail`), where three single-stage drivers each carry 0.31 to
-  0.33 pF of wire to the compare gates along the SRAM's data pins, as in
-  run r26; the repair (buffering those nets before routing) is not built.
+- Pad ring DRC. r27's ring, like every ring before the current flow's,
+  has gaps of less than 1 um between cells and overlaps of the west and
+  east sides' last fillers with the north corners. The kit's pad cells
+  join their wells, implants and supply buses only by abutment, so the
+  kit's main and maximal decks mark 27 rules there (the ring rebuilt
+  from r27's floorplan code), which sign-off's DRC, taking the pad cells
+  as black boxes, does not see. `make ring-drc` checks the ring with
+  both decks; r27's GDS was lost with its build folder, so it has not
+  run on r27 itself. On run r31's chip of the current flow (power grid
+  stage and first detailed route) it finds no gap or corner marker. Two
+  misses stay in every ring: the bond pads break the kit's recommended
+  pad rules (Pad.fR 988, Pad.d1R 91, Pad.kR 576 markers on r31), which
+  needs a bond pad of the project's own, and the kit's 30 mA output pad
+  cell has Metal1 pin shapes off the 5 nm grid (metal1_pin_Offgrid, 24
+  markers), which the project does not edit.
+- Chip setup +0.239 ns at func slow, floor +0.279 ns. On run r31's
+  routed chip the worst path runs through frame buffer 0's BIST collar,
+  `expect_read[3]` to `fail` (-0.299 ns in the flow's timing before the
+  setup rounds): the collar's compare tree lies partly below the SRAM's
+  south edge and partly in its pin channel, so the path crosses the
+  785 um wide macro three times, and the `fail` register stands about
+  610 um north of the tree; four of the path's nets carry 0.21 to
+  0.41 pF each. Placing the compare tree and its register together is
+  not built.
 - Flat setup +0.043 ns at func slow (`u_channelizer.stage3_i[0]` to
-  `comb1_i[24]`), floor +0.173 ns. The path lies in the chip level, whose
-  own sign-off reads +0.239 ns at worst. The flat check times with the
-  kit's standard-cell Liberty, sign-off with the flow's copy of it, and
-  on long paths the kit's cell delays are 2 to 8% larger: on run r30's
-  routed chip the same channelizer path reads 0.206 ns less on the kit's
-  Liberty (run record `runs/r30-clean-make.rst`). The chip's setup
-  repair on the kit's Liberty must hold these paths over +0.173 ns.
+  `comb1_i[24]`), floor +0.173 ns. The flat check times with the kit's
+  standard-cell Liberty, 0.206 ns slower on this path than the flow's
+  copy that sign-off reads, and the path ends in a `dlygate4sd3_1` from
+  the hold repair before routing: on r31's routed chip it takes 0.664 ns
+  at the slow corner while the register's hold at the fast corner is
+  +0.415 ns with it. The current flow's last round trims such cells. On
+  r31's database after repair round 2, where this path read +0.478 ns
+  on the kit's Liberty, its step made the 9 delay cells on paths under
+  0.45 ns faster without rerouting (those paths from +0.195 to +0.426 ns
+  to +0.68 to +1.52 ns) and kept every path through them at least
+  0.12 ns over hold.
 - Output port hold +1.058 / +0.929 / +0.936 ns (slow, typical, fast),
-  under release 1.0's +1.134 / +1.006 / +1.064 ns. The port window (setup
-  plus hold, worst port of each) is narrower than release 1.0's at every
-  corner; the paths were not read, since no later chip reached its port
-  round.
+  under release 1.0's +1.134 / +1.006 / +1.064 ns. On run r31 the clock
+  tree stage gave no port a hold delay cell, so the port round had no
+  cell to size, and after repair round 1 ten ports read +1.005 to
+  +1.027 ns of fast hold while their slow setup had 0.35 ns or more to
+  spare. On that database the current flow's port round timing puts all
+  18 ports on or over all six floors (worst slow setup +3.310, fast hold
+  +1.068 ns).
 - `corr` utilization 49.45%, 0.45 points over the band of 46% +- 3, from
-  the 881 delay cells of its last hold round (margin 0.215 ns). Commit
-  3a0d588 sets the margin to 0.2 ns; run r29 built that `corr` at 48.94%
-  with hold +0.188 ns, and its chip did not finish (run record
-  `runs/r29-clean-make.rst`).
+  the 881 delay cells of its last hold round at 0.215 ns of margin. The
+  current flow repairs to 0.2 ns: r31's `corr` reads 48.94% and meets
+  every floor.
 - The chip's `--release` run and both antenna probes were not run on
-  r27.
-- `make signoff` of r27 passed in three starts in one folder, not one.
+  r27, and its `make signoff` ran in three starts in one folder.
 
-Run r30 builds both levels by `make signoff SIGNOFF_ARGS=--record` from
-an empty folder in a clean clone at commit 0d3d66b (`corr`'s 0.2 ns hold
-margin; the chip's hold rounds keep 0.3 ns of setup). Its `corr` is SIGNOFF
-PASS, recorded in the run's clone, and PASS with `--release`, and meets
-every `corr` floor of release 1.1: setup +0.929, recovery +2.985, hold
-+0.188 ns, utilization 48.94%. Its chip did not finish: each detailed
-route of the chip's routed repair took about 15 minutes on 8 threads,
-and it was stopped in repair round 2, since it could not reach sign-off
-before the session's end (run record
-`runs/r30-clean-make.rst`). So `runs/signoff.csv` and the table below
-hold run r27, and r30's `corr` is not part of a finished pair.
-
-Run r31 builds the flow of commit c1e13fc (the pad ring on whole I/O
-sites) by the same target from an empty folder. Its `corr` is SIGNOFF
-PASS with the figures of run r30, recorded in the run's clone. Its chip,
-on 12 threads (commit 7365179), reached its first detailed route with
-0 violations at 07:54 UTC, 1 h 42 min after its synthesis began, and was
-in its routed repair when these figures were written; it has no sign-off
-yet, so the table below stays on run r27.
-
-No ECO script or metal patch is kept outside the flow: every layout
-change is a stage of `make`. Dynamic supply drop is not analysed;
-sign-off's drop is static. Mutant survivors and what the benches do not
-cover are listed in the verification notes.
+Every layout change is a stage of `make`; no ECO script or metal patch
+is kept outside the flow. Dynamic supply drop is not analysed; sign-off's
+drop is static. Mutant survivors and what the benches do not cover are
+listed in the verification notes.
 
 | target | limit | release 1.1 (r24) | run r27 | state on r27 |
 |---|---|---|---|---|
 | sign-off, both levels | SIGNOFF PASS, `--record` and `--release` | PASS, recorded, and PASS with `--release` at both levels | SIGNOFF PASS at both levels, recorded; `corr` PASS with `--release`; chip `--release` not run | chip `--release` open |
-| `make signoff` from a clean checkout | passes in one start | passed (13,384 s) at 71bf337 | every step passed, in three starts in one folder | open |
+| `make signoff` from a clean checkout | passes in one start | passed (13,384 s) at 71bf337 | every step passed then, in three starts in one folder; `ring-drc` was not yet a step | open |
 | decision latency, cycles per sample period (bench) | at most 38; 213 | 36; 200 | 36; 200 | met |
 | total power with `corr` (sign-off's `power_mw`) | at most 140 mW | 125.59 mW (`corr` 72.10) | 125.81 mW (`corr` 73.13) | met |
 | clock network power, `corr` / chip | at most half of 1.0's (11.61 / 17.87 mW) | 8.20 mW, 645 cells / 11.09 mW, 1,396 cells | 8.283 mW, 647 cells / 10.422 mW, 1,380 cells | met |
@@ -146,14 +150,14 @@ cover are listed in the verification notes.
 | antenna ratio, strict reading of the kit's deck | none over 200 | none | not run | open |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 violations | 0 violations | met |
 | DRC and LVS (sign-off's decks) | no marker | 0, LVS pass at both levels | 0, LVS pass at both levels | met |
-| pad ring by the kit's main and maximal decks (`make ring-drc`) | no marker | not run; the ring has the gaps below | not run; the ring has gaps under 1 um and the corner overlaps (rules in the open list) | open; run r31's ring (flow of c1e13fc, power grid stage and first detailed route): no gap or corner marker, bond pad rules Pad.fR 988, Pad.d1R 91, Pad.kR 576 and the kit's metal1_pin_Offgrid 24 |
+| pad ring by the kit's main and maximal decks (`make ring-drc`) | no marker | faults as r27's (ring of the same code) | not run on r27's GDS (lost); its floorplan code's ring marks 27 rules | open |
 | wire length, `corr` / chip | reported | 1.905 / 2.592 m | 1.935 / 2.516 m | reported |
 
 The run records give every figure with its report and the slack per mode
-and corner. The integration notes, the BIST and scan description and the
-specification's layout figures give release 1.1's and run r26's figures,
-and the hand-off views were last written for run r26: the reports of
-run r27 that they need were lost with its build folder.
+and corner. The integration notes, the BIST and scan description, the
+specification's layout figures and the hand-off views give run r26's
+figures (the layout before r27 with the same RTL), since the reports of
+r27 that they need were lost with its build folder.
 
 ## Tools
 
