@@ -4,8 +4,9 @@ Rangiroa-SYNC release notes
 
 Rangiroa-SYNC finds LDACS frames on eight channels at once and measures the
 occupancy of the DME band. Release 1.0 was the first full chip, an 80-lead
-QFN part on IHP SG13G2 with a die of 3078.24 x 3076.92 um, a 1.2 V core
-clocked at 133.125 MHz and 3.3 V pads. It holds the chip ``rangiroa`` with
+QFN part on IHP SG13G2 with a die of 3078.24 x 3076.92 um (the current
+flow's is 3078.00 x 3076.00 um), a 1.2 V core clocked at 133.125 MHz and
+3.3 V pads. It holds the chip ``rangiroa`` with
 its pad ring and eight frame buffer SRAMs, and the hardened correlator
 partition ``corr`` with its four history bank SRAMs. All twelve SRAMs are
 tested by BIST after every reset, and eight scan chains run through both
@@ -48,61 +49,47 @@ sample period in 200 of its 213 cycles.
 
 The last finished layout pair of the mended RTL is run r27, laid out by
 the flow of commit eaec6ac and recorded in ``runs/signoff.csv`` at commit
-383aff6 (run record ``runs/r27-clean-make.rst``). Both levels are SIGNOFF
-PASS and recorded, ``corr`` is PASS with ``--release``, and the
-final-netlist benches and every own check pass. These floors of release
-1.1 are missed, so the pair is not stated as a release:
+383aff6. Both levels are SIGNOFF PASS and recorded, ``corr`` is PASS with
+``--release``, and the final-netlist benches pass. It is not stated as a
+release, since it misses these:
 
-- Chip setup +0.239 ns at the slow corner (floor +0.279 ns).
-- Flat setup +0.043 ns (floor +0.173 ns), on a channelizer path that the
-  chip's own sign-off reads with more slack, since the flat check takes
-  the kit's standard-cell Liberty, whose cell delays are larger on long
-  paths, and sign-off the flow's copy of it.
-- Output port hold +1.058 / +0.929 / +0.936 ns (slow, typical, fast),
-  under release 1.0's +1.134 / +1.006 / +1.064 ns.
-- ``corr``'s final utilization 49.45%, over the band of 46% +- 3.
+- its pad ring breaks the kit's design rules (Known faults);
+- chip setup +0.239 ns at the slow corner (floor +0.279 ns);
+- flat setup +0.043 ns (floor +0.173 ns);
+- output port hold +1.058 / +0.929 / +0.936 ns (slow, typical, fast),
+  under release 1.0's +1.134 / +1.006 / +1.064 ns;
+- ``corr``'s final utilization 49.45%, over the band of 46% +- 3;
+- the chip's ``--release`` run, both antenna probes and ``make signoff``
+  in one start were not run on it.
 
-The chip's ``--release`` run, both antenna probes and ``make signoff`` in
-one start were not run on r27.
-
-Runs r29 and r30 build the flow of commit 0d3d66b from an empty folder.
-Their ``corr`` meets every ``corr`` floor of release 1.1 within the
-utilization band (48.94%); neither chip reached sign-off before its
-session ended (run records ``runs/r29-clean-make.rst`` and
-``runs/r30-clean-make.rst``). The README's table sets every figure of
-run r27 against release 1.1; ``signoff/pending`` lists the misses.
+The README gives the causes found and the flow's repairs; no layout of
+the current flow is finished yet. ``signoff/pending`` lists the misses.
 
 Known faults
 ============
 
-The pad rings of every layout up to run r30, releases 1.0 and 1.1
+The pad rings of every finished layout, releases 1.0 and 1.1 and run r27
 included, have gaps of less than 1 um between their cells, and the last
 filler of the west and east sides overlaps the north-west corner by
 1.165 um and the north-east one by 0.365 um. The kit's pad cells join
-their wells, implants and supply buses only by abutment, and the kit's main and maximal decks mark the gaps and the
-overlaps (M1.f, M3.b to M5.b, TM1.b, TM2.b, Act.b, pSD.b, NW.b, NW.b1,
-NBL.c, NBL.d, Cnt.b, Cnt.b1, CntB.a to CntB.b2, M1.c1). Sign-off's DRC
-takes the kit's pad cells as black boxes and passed these layouts. The
-flow of commit c1e13fc puts every side of the ring on whole 1 um I/O
-sites (die 3078.00 x 3076.00 um) and stops the floorplan on any gap or
-overlap, and the own check ``make ring-drc`` runs both decks on the ring
-(verification notes). On run r31's chip of that flow, at its power grid
-stage and after its first detailed route, the check finds no marker of
-a gap or a corner. No layout of that
-flow has been signed off yet (README).
+their wells, implants and supply buses only by abutment, and the kit's
+main and maximal decks mark the gaps and the overlaps (M1.f, M3.b to
+M5.b, TM1.b, TM2.b, Act.b, pSD.b, NW.b, NW.b1, NBL.c, NBL.d, Cnt.b,
+Cnt.b1, CntB.a to CntB.b2, M1.c1). Sign-off's DRC takes the kit's pad
+cells as black boxes and passed these layouts. The current flow puts
+every side of the ring on whole 1 um I/O sites (die 3078.00 x
+3076.00 um), and ``make ring-drc`` runs both decks on the ring.
 
 The bond pads of every layout break three recommended rules of the kit's
-decks: Pad.fR (at least 7 um of exit metal from the passivation opening), Pad.d1R
-(11.2 um from the opening to active area inside the chip) and Pad.kR (no
-TopVia2 under the opening). The bond pad is the flow platform's 70 um
-view, joined to the pad cell by abutment; meeting them takes a bond pad
-of the project's own. On run r31's ring the decks give 988 Pad.fR, 91
-Pad.d1R and 576 Pad.kR markers.
+decks: Pad.fR (at least 7 um of exit metal from the passivation
+opening), Pad.d1R (11.2 um from the opening to active area inside the
+chip) and Pad.kR (no TopVia2 under the opening). The bond pad is the
+flow platform's 70 um view, joined to the pad cell by abutment; meeting
+them takes a bond pad of the project's own.
 
 The kit's output pad cell ``sg13g2_IOPadOut30mA`` has Metal1 pin shapes
 off the 5 nm drawing grid in its clamp sub-cells, which the main deck
-marks (metal1_pin_Offgrid, 24 markers on run r31's ring, east and north
-sides). The project does not edit the kit's cells.
+marks (metal1_pin_Offgrid). The project does not edit the kit's cells.
 
 Release 1.1
 ===========
