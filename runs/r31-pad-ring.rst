@@ -132,3 +132,93 @@ routed two nets again with 0 violations at 09:02
 2 was in its detailed route at 09:35, with the ECO finish's rounds still
 to come, when this record was written; the chip had no final GDS and no
 sign-off then.
+
+The routed repair resumed
+-------------------------
+
+The run's build folder outlived the session that started it, with the
+database of repair round 1 (``drt.odb``, 09:02). ``make`` would take that
+database as the finished routing stage, since the stage writes it after
+each round, so the rest of the stage's recipe ran by hand in a fresh
+clone at commit 085e48a, in the Makefile's environment: the rounds loop
+from round 2, then the ECO finish, with the same 12 threads. Round 2
+started at 10:33 and ended at 11:10 with 0 routing violations after two
+antenna rounds; the flow's timing before round 3 read worst setup
+-0.299 ns and hold +0.067 ns (slow and fast corners, flow Liberty).
+
+Readings on the routed databases
+--------------------------------
+
+Three of release 1.1's floors were missed by run r27. Their paths, read
+on this run's routed databases by OpenSTA in sessions of one corner on
+the flow's extraction (scripts kept outside the tree):
+
+- Chip setup. After round 2 the worst setup path runs through frame
+  buffer 0's BIST collar, from ``u_collar.expect_read[3]`` to
+  ``u_collar.fail`` (-0.299 ns, slow corner, flow Liberty). The SRAM
+  stands at y = 461 to 580 um (MX, pins up); the path's cells lie at
+  y = 423 to 446 um (below its south edge: ``expect_read[3]``, its
+  fanout buffers, ``_820_``, ``_829_``, ``_852_``, ``_853_``) and at
+  y = 597 to 616 um (its pin channel: ``_817_``, ``_819_``, ``_854_``,
+  ``_855_``), so the path crosses the macro three times, and
+  ``_857_`` with ``fail`` stands at y = 1228 to 1247 um, about 610 um
+  north. Four of its nets carry 0.21 to 0.41 pF (``expect_read[3]``
+  0.277 pF, ``_819_`` 0.227, ``_853_`` 0.211, the repair buffer
+  ``eco_buffer_3`` 0.409 with 0.43 ns of wire). Launch and capture
+  clocks differ by 0.45 ns against the path. The cause is placement:
+  the collar's compare tree and its register are not kept together.
+- Flat setup. The channelizer path into ``comb1_i[24]`` ends in
+  ``hold12381``, a ``dlygate4sd3_1`` put on the register's D pin by the
+  hold repair before routing. After round 2 it takes 0.664 ns at the
+  slow corner; the path reads +0.684 ns on the flow's Liberty and
+  +0.478 ns on the kit's, which the flat check reads. At the fast corner
+  the register's hold is +0.415 ns with the cell in place (launch
+  1.311 ns, capture 1.680 ns), so most of that delay is not needed on
+  the routed wires.
+- Output port hold. The clock tree stage gave no port a hold delay cell
+  (``hold: 0 output ports delayed`` in all three of its sessions), so
+  the port round, which sizes only such cells, had nothing to size.
+  After round 1 the ports read (setup / hold, ns; floors 3.310 / 1.134,
+  3.953 / 1.006, 4.213 / 1.064)::
+
+     ports                        slow              typical           fast
+     out_data[0] to [7]           3.44-3.50 / 1.49-1.56  4.10-4.14 / 1.17-1.22  4.41-4.43 / 1.09-1.12
+     out_data[8] to [15], frame,  3.66-3.71 / 1.28-1.33  4.24-4.28 / 1.04-1.07  4.49-4.52 / 1.005-1.027
+     valid
+
+  Ten ports miss the fast hold floor by up to 59 ps with 0.35 ns or more
+  of slow setup to spare. Their output registers launch within 27 ps of
+  each other; the groups differ in the pad path.
+
+Flow changes taken by the run
+-----------------------------
+
+Both are inputs of the routing stage alone, so the stamps of the earlier
+stages stay as they were; the run's clone was moved to each commit, and
+the routing stage's stamp rewritten, before the round that uses it.
+
+- Commit a7568a9: the port round also times, for a port without a hold
+  delay cell, the lone buffer in front of its pad with each buffer and
+  delay cell, and its output register with each of its drive strengths.
+  Its timing on round 1's database, with the step's choice per port
+  (largest worst margin over the six floors): every port on or over
+  every floor, the least margin 0 ps (``out_data[13]``, a
+  ``dlygate4sd1_1``, slow setup +3.310 ns) and the worst fast hold
+  +1.068 ns. With the buffer alone four ports stayed up to 6 ps under
+  the fast hold floor.
+- Commit 0fee4fa: a last round (``flow/rangiroa/eco_last.tcl``) on the
+  kit's Liberty at all three corners gives each delay cell on a setup
+  path under 0.45 ns the fastest cell that keeps every path through it
+  0.12 ns over hold. Its step alone on round 2's database, without
+  rerouting::
+
+     trim: hold12860 sg13g2_dlygate4sd3_1 -> sg13g2_buf_1, setup +0.195 -> +0.694 ns, hold +0.658 -> +0.457 ns
+     trim: hold13065 sg13g2_dlygate4sd3_1 -> sg13g2_buf_1, setup +0.269 -> +1.522 ns, hold +0.329 -> +0.121 ns
+     trim: hold12204 sg13g2_dlygate4sd3_1 -> sg13g2_dlygate4sd1_1, setup +0.273 -> +0.683 ns, hold +0.297 -> +0.138 ns
+     ...
+     trim: 9 delay cells on paths under 0.45 ns, 9 made faster
+
+  The channelizer path (+0.478 ns then) was not under its margin on
+  that database.
+
+The collar's placement is not repaired in the flow.
