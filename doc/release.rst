@@ -49,9 +49,11 @@ sample period in 200 of its 213 cycles.
 
 The last finished layout pair of the mended RTL is run r27, laid out by
 the flow of commit eaec6ac and recorded in ``runs/signoff.csv`` at commit
-383aff6. Both levels are SIGNOFF PASS and recorded, ``corr`` is PASS with
-``--release``, and the final-netlist benches pass. It is not stated as a
-release, since it misses these:
+383aff6. Both levels were SIGNOFF PASS and recorded under the sign-off
+configurations of then, ``corr`` PASS with ``--release``, and the
+final-netlist benches pass. The chip's configuration now holds release
+1.1's setup floor as a goal. The pair is not stated as a release, since
+it misses these:
 
 - its pad ring breaks the kit's design rules (Known faults);
 - chip setup +0.239 ns at the slow corner (floor +0.279 ns);

@@ -318,21 +318,14 @@ as on a miss. Each was run once on a planted fault and failed.
                      written to ``doc/generated/``
    ================= =================================================== ====================================================
 
-The checks ran on the layouts of run r14 (``corr`` of run r13), and every
-one passes: memory BIST on the final netlists with both planted faults
-caught, scan capture (8 patterns, and 2 each with the slow and fast SDF, no bit differing or unknown), scan shift, four-state reset, floorplan,
-TopMetal2, supply pad current, IR split and the clock report, flat timing
-(setup +0.173 ns, hold +0.072 ns) and SRAM path slack (0.839 ns at
-worst). In run r13, the make run before the last routed-repair rounds,
-flat timing and SRAM slack failed on frame buffer 0's BIST compare path
-(-0.063 ns with the kit's Liberty), which run r14 sizes. Run r15, a
-``make signoff`` from an empty build folder, built the same layouts
-(byte-identical final databases) and every check passed there again with
-the same figures. Run r16, the same target from an empty build folder at
-7053cd9, built the same layouts again, and every check passed there with
-the same figures.
+On run r27's layouts, the last finished pair, ``make signoff`` ran every
+check then in it, and each passed. Against release 1.1's floors, which the
+flat check and the slack floor check now hold, two fail on r27's figures:
+flat setup +0.043 ns (floor +0.173 ns) and output port hold at every corner
+(README). The pad ring check was added later; r27's GDS was lost with its
+build folder, and the ring of its floorplan code fails the check (below).
 
-The pad ring check, added after those runs, cuts the frame from the die
+The pad ring check cuts the frame from the die
 edge to 340 um inside it out of the chip's GDS, keeping every instance and
 top-level shape that overlaps the frame whole, and runs the kit's main and
 maximal decks on it at once. It fails on any marker, and when a deck is

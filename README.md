@@ -35,9 +35,11 @@ window end does not divide that window by the new size.
 The last finished layout pair of that RTL is run r27: flow of commit
 eaec6ac, built by `make signoff SIGNOFF_ARGS=--record` in three starts
 in one folder and recorded in `runs/signoff.csv` at commit 383aff6. Both
-levels are SIGNOFF PASS on it and `corr` PASS with `--release`. It is not
-a release, since it misses what the open list below gives; the table
-sets its figures against the targets.
+levels were SIGNOFF PASS on it and `corr` PASS with `--release`, under the
+sign-off configurations of then; the chip's configuration now holds
+release 1.1's setup floor as a goal, which r27's chip misses. It is not a
+release, since it misses what the open list below gives; the table sets
+its figures against the targets.
 
 The flow at the head of `main` differs from r27's in three ways, each
 from the worst places that r27 to r31 showed:
@@ -59,8 +61,7 @@ its routed repair and has no final GDS, so no finished pair of the
 current flow exists yet. Run record `runs/r31-pad-ring.rst` gives where
 it stands.
 
-Closed on r27: both levels SIGNOFF PASS and recorded, `corr` PASS with
-`--release`; the final-netlist benches (BIST, scan shift and capture,
+Closed on r27: `corr` SIGNOFF PASS, recorded and with `--release`; the final-netlist benches (BIST, scan shift and capture,
 four-state reset); `corr`'s release 1.1 setup, recovery and hold floors;
 the chip's hold floor and release 1.0's output port setup at every
 corner; flat hold; power, clock network power, IR drop, pad current,
@@ -126,7 +127,7 @@ listed in the verification notes.
 
 | target | limit | release 1.1 (r24) | run r27 | state on r27 |
 |---|---|---|---|---|
-| sign-off, both levels | SIGNOFF PASS, `--record` and `--release` | PASS, recorded, and PASS with `--release` at both levels | SIGNOFF PASS at both levels, recorded; `corr` PASS with `--release`; chip `--release` not run | chip `--release` open |
+| sign-off, both levels | SIGNOFF PASS, `--record` and `--release` | PASS, recorded, and PASS with `--release` at both levels | SIGNOFF PASS at both levels, recorded, under the configurations of then; `corr` PASS with `--release`; chip `--release` not run | chip open: its setup misses the goal that its configuration now holds |
 | `make signoff` from a clean checkout | passes in one start | passed (13,384 s) at 71bf337 | every step passed then, in three starts in one folder; `ring-drc` was not yet a step | open |
 | decision latency, cycles per sample period (bench) | at most 38; 213 | 36; 200 | 36; 200 | met |
 | total power with `corr` (sign-off's `power_mw`) | at most 140 mW | 125.59 mW (`corr` 72.10) | 125.81 mW (`corr` 73.13) | met |
