@@ -75,6 +75,7 @@ fill. A record of each row is in the file that the first column names.
    r31-pad-ring (earlier ring)    rangiroa pad ring   n/a      n/a       n/a       none       27 rules    n/a
    r31-pad-ring (power grid)      rangiroa power grid n/a      n/a       n/a       none       9 rules     not recorded
    r31-pad-ring (routed)          rangiroa det. route n/a      n/a       n/a       0          9 rules     not recorded
+   r31-pad-ring (repair round 2)  rangiroa routed rp. -0.299   -0.299    +0.067    0          0 router    not recorded
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has
@@ -96,4 +97,6 @@ The DRC column of the r31 rows counts the rules that the kit's main and
 maximal decks break in the pad ring (``make ring-drc``): on the earlier
 floorplan code's ring, and on run r31's chip at its power grid stage
 and after its first detailed route, where only the bond pad's recommended rules and the kit's off-grid pin
-shapes are left.
+shapes are left. Its repair round 2 row is the flow's timing (slow and
+fast corners, flow Liberty, OpenRCX extraction) read at the start of
+round 3.
