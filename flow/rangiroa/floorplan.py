@@ -124,16 +124,33 @@ def plan(fp):
     # A macro blocks Metal1 to Metal4, so nothing crosses the column. The
     # pairs stand back to back with only their halos between them, because
     # cells placed there could reach their own pin channel only around the
-    # column's end; the spare height goes below and above the column.
+    # column's end.
     column_x = fp.snap(core[2] - east_margin - sram_w, 0.48)
     column_top = corr_box[1] - corr_halo
     back_gap = 2 * halo
     spare = (column_top - core[1] - 3 * pair_h - 2 * back_gap) / 2
     if spare < 2 * halo:
         raise SystemExit(f"floorplan: frame buffer column does not fit ({spare:.1f} um spare)")
-    for pair in range(3):
-        y = fp.snap(core[1] + spare + pair * (pair_h + back_gap), row_h)
+    pair_y = [fp.snap(core[1] + spare + pair * (pair_h + back_gap), row_h) for pair in range(3)]
+    for pair, y in enumerate(pair_y):
         place_pair(frame_buffers[2 * pair + 1], frame_buffers[2 * pair], column_x, y)
+
+    # The spare height below and above each stack of pairs holds no rows,
+    # for the same reason: the placer counts a cell there as near the outer
+    # macro's pin channel, straight through the macro, while its wires reach
+    # that channel only round the stack's end. Without rows there, the
+    # channel logic that does not fit its channel, such as parts of a BIST
+    # collar's compare tree, and any repair or clock buffer legalized out of
+    # a full channel stay at the channel's ends.
+    spare_strips = [
+        (column_x - halo, core[1], column_x + sram_w + halo, pair_y[0] - halo),
+        (column_x - halo, pair_y[2] + pair_h + halo, column_x + sram_w + halo, column_top),
+        (core[0], notch[3], core[0] + sram_w + halo, strip_y - halo),
+        (core[0], strip_y + pair_h + halo, core[0] + sram_w + halo, corr_box[1] - corr_halo),
+    ]
+    for x0, y0, x1, y1 in spare_strips:
+        if y1 > y0:
+            fp.add_obstacle((x0, y0, x1, y1))
 
     rows = fp.cut_rows()
     registers = sum(fp.place_pin_registers(inst, "A_DOUT", pin_halo, depth=register_rows + 1)
