@@ -222,3 +222,30 @@ the routing stage's stamp rewritten, before the round that uses it.
   that database.
 
 The collar's placement is not repaired in the flow.
+
+The clock round and the stop
+----------------------------
+
+Round 3 ended at 11:36 with no net rerouted, and the clock round (typical
+corner) at 11:58. It buffered ten registers whose clock pins were over the
+150 ps limit, eight of them in frame buffer 0 and 1's pin channel, with
+slews of 0.25 to 0.60 ns. Their leaf, ``clkbuf_leaf_339_clk_pad_regs``
+(in the channel at y = 601 um), had been split by round 2 for its nine
+loads, and its loads included registers and antenna cells on both sides of
+frame buffer 0's SRAM. The buffers were put beside the pins and legalized
+out of the full channel into the free rows below the SRAM (y = 423 to
+446 um), so that each drove its register round the macro::
+
+   clkbuf_eco_2   sg13g2_buf_4   (2002.1, 423.4)  ->  read_data_q[13]  (2002.1, 593.5)
+   fast corner: clkbuf_eco_2/X 0.253 pF, 0.889 ns, register clock at 2.793 ns
+   (other registers of the clock at 1.3 to 1.7 ns)
+
+After that round the flow's timing at the slow corner read setup
+-1.000 ns (frame buffer 0's collar) and -0.012 ns (frame buffer 1's), and
+removal -0.339 ns at the fast corner into frame buffer 0's read registers.
+The setup round started at 11:58 from that database. The damage lies in
+the clock tree and in placement, which no later round of this flow
+repairs, so the run was stopped at 12:15, in the setup round's detailed
+route; its last database is the clock round's (``drt.odb``, 11:58). The
+chip has no final GDS. Run r32 builds the floorplan that removes the
+cause (commit f71679d).
