@@ -76,6 +76,8 @@ fill. A record of each row is in the file that the first column names.
    r31-pad-ring (power grid)      rangiroa power grid n/a      n/a       n/a       none       9 rules     not recorded
    r31-pad-ring (routed)          rangiroa det. route n/a      n/a       n/a       0          9 rules     not recorded
    r31-pad-ring (repair round 2)  rangiroa routed rp. -0.299   -0.299    +0.067    0          0 router    not recorded
+   r31-pad-ring (clock round)     rangiroa routed rp. -1.000   n/a       -0.339    0          0 router    not recorded
+   r32-spare-rows (trial)         rangiroa clock tree +0.226   0.00      +0.088    none       not run     not recorded
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has
@@ -99,4 +101,6 @@ floorplan code's ring, and on run r31's chip at its power grid stage
 and after its first detailed route, where only the bond pad's recommended rules and the kit's off-grid pin
 shapes are left. Its repair round 2 row is the flow's timing (slow and
 fast corners, flow Liberty, OpenRCX extraction) read at the start of
-round 3.
+round 3; its clock round row is read the same way, setup at the slow
+corner and removal at the fast, after which the run was stopped. The
+r32 trial row is the flow's timing on the clock tree database.

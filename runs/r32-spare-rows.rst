@@ -1,0 +1,43 @@
+r32: no rows behind the frame buffer stacks
+===========================================
+
+Run r31 showed that the free rows below the frame buffer column draw
+channel logic and legalized buffers round the bottom SRAM (run record
+``runs/r31-pad-ring.rst``). Commit f71679d takes the rows out of the spare
+height below and above each stack of pairs. This run builds the chip with
+it, together with the port round's lone pad buffers (a7568a9) and the last
+round that trims hold delay cells on setup paths (0fee4fa).
+
+Trial at the clock tree stage
+-----------------------------
+
+The floorplan change ran first from floorplan to clock tree in this run's
+folder (12:16 to 12:22 UTC, 12 threads), with ``corr``'s views and the
+chip's synthesis copied from run r31's folder, whose inputs are the same.
+The flow's timing on the clock tree database (placement estimate, slow
+corner, flow Liberty)::
+
+   collar path into u_collar.fail   r31      r32
+   frame buffer 0                   +2.056   +2.730
+   frame buffer 1                   +2.090   +2.723
+   frame buffer 2                   +3.089   +2.939
+   frame buffer 3                   +2.547   +3.104
+   frame buffer 4                   +3.127   +3.098
+   frame buffer 5                   +2.792   +3.080
+   frame buffer 6                   +3.551   +3.559
+   frame buffer 7                   +3.007   +3.973
+   worst setup                      +0.538   +0.226
+
+The worst setup path of r32 at that stage is the channelizer's, from
+``integrator3_q[175]`` to ``integrator3_q[23]``: three ``dlygate4sd3_1``
+hold cells of the clock tree stage's repair lie on it (2.0 ns), and its
+launch clock arrives 0.40 ns after its capture clock. The last routed
+repair round trims such cells where hold allows.
+
+The run
+-------
+
+``make signoff SIGNOFF_ARGS=--record`` started at 12:30 in a clean clone
+at f71679d, with ``build/`` the folder of the trial. The comment that
+commit f71679d added to the floorplan script differs from the trial's, so
+the chip's floorplan and every later stage ran again.
