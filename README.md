@@ -41,7 +41,7 @@ release 1.1's setup floor as a goal, which r27's chip misses. It is not a
 release, since it misses what the open list below gives; the table sets
 its figures against the targets.
 
-The flow at the head of `main` differs from r27's in three ways, each
+The flow at the head of `main` differs from r27's in four ways, each
 from the worst places that r27 to r31 showed:
 
 - the pad ring closes each side between its corners with whole 1 um I/O
@@ -53,13 +53,18 @@ from the worst places that r27 to r31 showed:
   register (commit a7568a9);
 - a last routed repair round on the kit's Liberty makes each hold delay
   cell on a setup path under 0.45 ns as fast as its paths' hold at every
-  corner allows, 0.12 ns over it (commit 0fee4fa).
+  corner allows, 0.12 ns over it (commit 0fee4fa);
+- the spare height below and above each stack of frame buffer pairs has
+  no rows, so that no channel logic or legalized buffer lands behind an
+  SRAM (commit f71679d).
 
-Run r31 builds that flow: its `corr` is SIGNOFF PASS (recorded in the
-run's folder) and meets every `corr` floor of release 1.1; its chip is in
-its routed repair and has no final GDS, so no finished pair of the
-current flow exists yet. Run record `runs/r31-pad-ring.rst` gives where
-it stands.
+Run r31 built the first three: its `corr` is SIGNOFF PASS with every
+`corr` floor of release 1.1 met, and its chip was stopped in its routed
+repair, after its clock round had legalized clock buffers behind frame
+buffer 0's SRAM (run record `runs/r31-pad-ring.rst`). Run r32 builds all
+four with r31's `corr` and was in its chip's layout when this was
+written (run record `runs/r32-spare-rows.rst`). No finished pair of the
+current flow exists yet.
 
 Closed on r27: `corr` SIGNOFF PASS, recorded and with `--release`; the final-netlist benches (BIST, scan shift and capture,
 four-state reset); `corr`'s release 1.1 setup, recovery and hold floors;
@@ -91,8 +96,12 @@ Open on r27 (the rows also stand in `signoff/pending`):
   south edge and partly in its pin channel, so the path crosses the
   785 um wide macro three times, and the `fail` register stands about
   610 um north of the tree; four of the path's nets carry 0.21 to
-  0.41 pF each. Placing the compare tree and its register together is
-  not built.
+  0.41 pF each. The free rows below the column drew that part of the
+  tree, and later r31's clock round buffers too. The current flow has no
+  rows there; at the clock tree stage of run r32 the collar paths of
+  frame buffers 0 and 1 read +2.73 and +2.72 ns in the flow's estimate,
+  against +2.06 and +2.09 ns on r31. The `fail` register's place is not
+  repaired.
 - Flat setup +0.043 ns at func slow (`u_channelizer.stage3_i[0]` to
   `comb1_i[24]`), floor +0.173 ns. The flat check times with the kit's
   standard-cell Liberty, 0.206 ns slower on this path than the flow's
