@@ -132,8 +132,8 @@ Open on r27 (the rows also stand in `signoff/pending`):
   `corr` to its views 1 h 46 min, the chip to its first detailed route
   1 h 42 min, the chip's eleven routed repair rounds about 25 to
   40 minutes each, then GDS, sign-off and the own checks (runs r31 and
-  r32). A session of this project's machine ends at 8 hours, so no
-  single start has finished; fewer or shorter rounds are not built.
+  r32). No start of it has run to its end yet; fewer or shorter rounds
+  are not built.
 
 Every layout change is a stage of `make`; no ECO script or metal patch
 is kept outside the flow. Dynamic supply drop is not analysed; sign-off's
