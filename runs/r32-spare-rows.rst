@@ -41,3 +41,23 @@ The run
 at f71679d, with ``build/`` the folder of the trial. The comment that
 commit f71679d added to the floorplan script differs from the trial's, so
 the chip's floorplan and every later stage ran again.
+
+The chip's floorplan, placement and clock tree gave the trial's databases
+again (the clock tree stage's reports are the same to the last digit). Its
+global route ended at 13:08 with no overflow. At that stage (global route
+parasitics, slow corner, flow Liberty) against run r31's::
+
+   collar path into u_collar.fail   r31      r32
+   frame buffer 0                   +0.426   +2.570
+   frame buffer 1                   +2.152   +2.568
+   frame buffer 4                   +0.855   +2.758
+   other frame buffers              +2.565 to +3.349   +2.721 to +3.378
+   worst setup                      -0.015   -0.122
+
+Every collar path now reads within 0.8 ns of the others. The worst paths
+of r32 at that stage are the channelizer's (``stage3_i[23]`` -0.122 ns,
+``stage3_i[24]`` -0.086 ns, eight more under +0.1 ns): each carries two
+or three ``dlygate4sd3_1`` hold cells of the clock tree stage's repair
+(0.68 to 0.70 ns each), on registers of the gated ``integrator3`` clock
+branches. The routed repair's setup rounds size on these paths, and its
+last round trims their hold cells where hold allows.
