@@ -98,10 +98,11 @@ Open on r27 (the rows also stand in `signoff/pending`):
   610 um north of the tree; four of the path's nets carry 0.21 to
   0.41 pF each. The free rows below the column drew that part of the
   tree, and later r31's clock round buffers too. The current flow has no
-  rows there; at the clock tree stage of run r32 the collar paths of
-  frame buffers 0 and 1 read +2.73 and +2.72 ns in the flow's estimate,
-  against +2.06 and +2.09 ns on r31. The `fail` register's place is not
-  repaired.
+  rows there; at run r32's global route every collar path reads
+  +2.57 ns or more in the flow's estimate (r31: +0.43 ns for frame
+  buffer 0), and r32's worst paths there are the channelizer's, down to
+  -0.122 ns, each with two or three hold delay cells of the clock tree
+  stage on it, which the last round trims where hold allows.
 - Flat setup +0.043 ns at func slow (`u_channelizer.stage3_i[0]` to
   `comb1_i[24]`), floor +0.173 ns. The flat check times with the kit's
   standard-cell Liberty, 0.206 ns slower on this path than the flow's
