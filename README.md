@@ -58,16 +58,17 @@ from the worst places that r27 to r31 showed:
   no rows, so that no channel logic or legalized buffer lands behind an
   SRAM (commit f71679d).
 
-Run r31 built the first three: its `corr` is SIGNOFF PASS with every
-`corr` floor of release 1.1 met, and its chip was stopped in its routed
-repair, after its clock round had legalized clock buffers behind frame
-buffer 0's SRAM (run record `runs/r31-pad-ring.rst`). Run r32 builds all
+Run r31 built the first of them, with the next two set for the rounds
+that it did not reach: its `corr` is SIGNOFF PASS with every `corr`
+floor of release 1.1 met, and its chip was stopped in its routed repair,
+after its clock round had legalized clock buffers behind frame buffer
+0's SRAM (run record `runs/r31-pad-ring.rst`). Run r32 builds all
 four with r31's `corr` and was in its chip's layout when this was
 written (run record `runs/r32-spare-rows.rst`). No finished pair of the
 current flow exists yet.
 
-Closed on r27: `corr` SIGNOFF PASS, recorded and with `--release`; the final-netlist benches (BIST, scan shift and capture,
-four-state reset); `corr`'s release 1.1 setup, recovery and hold floors;
+Closed on r27: `corr` SIGNOFF PASS, recorded and with `--release`; the
+final-netlist benches (BIST, scan shift and capture, four-state reset); `corr`'s release 1.1 setup, recovery and hold floors;
 the chip's hold floor and release 1.0's output port setup at every
 corner; flat hold; power, clock network power, IR drop, pad current,
 SRAM slack, TopMetal2 spacing and the other rows marked met below.
