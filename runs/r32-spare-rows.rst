@@ -61,3 +61,16 @@ or three ``dlygate4sd3_1`` hold cells of the clock tree stage's repair
 (0.68 to 0.70 ns each), on registers of the gated ``integrator3`` clock
 branches. The routed repair's setup rounds size on these paths, and its
 last round trims their hold cells where hold allows.
+
+``corr``
+--------
+
+``corr``'s stages are run r31's (copied, inputs the same). Its sign-off
+in this make run (``--record``, into the run clone's
+``runs/signoff.csv``) passed at 12:59 with r31's figures::
+
+   SIGNOFF PASS corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   cell_area_um2 576605, wire_length_um 1.92565e+06, power_mw 72.5693,
+   setup_slack_ns 0.928705, hold_slack_ns 0.188124
+
+Its ``--release`` run, with its own output folder, followed.
