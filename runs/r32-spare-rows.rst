@@ -67,7 +67,7 @@ last round trims their hold cells where hold allows.
 
 ``corr``'s stages are run r31's (copied, inputs the same). Its sign-off
 in this make run (``--record``, into the run clone's
-``runs/signoff.csv``) passed at 12:59 with r31's figures::
+``runs/signoff.csv``) passed at 13:12 with r31's figures::
 
    SIGNOFF PASS corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    cell_area_um2 576605, wire_length_um 1.92565e+06, power_mw 72.5693,
