@@ -249,3 +249,10 @@ repairs, so the run was stopped at 12:15, in the setup round's detailed
 route; its last database is the clock round's (``drt.odb``, 11:58). The
 chip has no final GDS. Run r32 builds the floorplan that removes the
 cause (commit f71679d).
+
+The last round (commit 0fee4fa) then ran end to end once, as the
+Makefile's recipe runs it but on 3 threads, on a copy of the clock
+round's database in a scratch folder (12:30 to 13:50): the same 9 delay
+cells made faster, 19 nets rerouted, 0 routing violations after one
+antenna round, database saved. It decides nothing about timing, since
+that database carries the clock round's damage.

@@ -73,4 +73,7 @@ in this make run (``--record``, into the run clone's
    cell_area_um2 576605, wire_length_um 1.92565e+06, power_mw 72.5693,
    setup_slack_ns 0.928705, hold_slack_ns 0.188124
 
-Its ``--release`` run, with its own output folder, followed.
+Its ``--release`` run, with its own output folder, followed and passed
+at 14:06::
+
+   SIGNOFF PASS corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
