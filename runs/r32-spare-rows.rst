@@ -77,3 +77,23 @@ Its ``--release`` run, with its own output folder, followed and passed
 at 14:06::
 
    SIGNOFF PASS corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+First detailed route
+--------------------
+
+The chip's first detailed route ended at 14:20 with 0 violations (after
+the antenna rounds; 47,734 decaps placed, 1.417 nF). The flow's timing
+on it (OpenRCX extraction, slow corner, flow Liberty)::
+
+   worst setup -0.430 ns, hold +0.212 ns (slow); repair round 1 read -0.430 / +0.012 ns at slow and fast
+   collar paths: frame buffers 0 to 7 at +1.503 to +3.165 ns
+   channelizer: stage3_i[23] +0.355 ns, integrator3_q[23] +0.447 ns
+   worst: frame buffer 1's SRAM A_BIST_DIN[22], [30], [38], [46] (-0.430 to -0.175 ns),
+          u_frame_streamer.written_count[9] and [11] (-0.179, -0.125 ns)
+
+The path into ``A_BIST_DIN[22]`` runs from the collar's
+``command[11]`` through seven ``dlygate4sd3_1`` cells of the hold
+repairs before routing (4.8 ns together; one drives 0.189 pF in
+1.73 ns) and a mux to the SRAM pin. The routed repair's setup rounds
+buffer the slow single-size stage, and the last round trims delay cells
+that the pin's hold does not need.
