@@ -62,9 +62,9 @@ Run r31 built the first of them, with the next two set for the rounds
 that it did not reach: its `corr` is SIGNOFF PASS with every `corr`
 floor of release 1.1 met, and its chip was stopped in its routed repair,
 after its clock round had legalized clock buffers behind frame buffer
-0's SRAM (run record `runs/r31-pad-ring.rst`). Run r32 builds all
+0's SRAM (run record r31). Run r32 builds all
 four with r31's `corr` and was in its chip's layout when this was
-written (run record `runs/r32-spare-rows.rst`). No finished pair of the
+written (run record r32). No finished pair of the
 current flow exists yet.
 
 Closed on r27: `corr` SIGNOFF PASS, recorded and with `--release`; the
