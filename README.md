@@ -62,10 +62,12 @@ Run r31 built the first of them, with the next two set for the rounds
 that it did not reach: its `corr` is SIGNOFF PASS with every `corr`
 floor of release 1.1 met, and its chip was stopped in its routed repair,
 after its clock round had legalized clock buffers behind frame buffer
-0's SRAM (run record r31). Run r32 builds all
-four with r31's `corr` and was in its chip's layout when this was
-written (run record r32). No finished pair of the
-current flow exists yet.
+0's SRAM (run record r31). Run r32 builds all four with r31's `corr`,
+which is SIGNOFF PASS there, recorded in the run's clone and with
+`--release`. Its chip's first detailed route ended
+with 0 violations and every BIST collar path at +1.50 ns or more, and
+the chip was in its routed repair when this was written (run record
+r32). No finished pair of the current flow exists yet.
 
 Closed on r27: `corr` SIGNOFF PASS, recorded and with `--release`; the
 final-netlist benches (BIST, scan shift and capture, four-state reset); `corr`'s release 1.1 setup, recovery and hold floors;
