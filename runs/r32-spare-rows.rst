@@ -97,3 +97,19 @@ repairs before routing (4.8 ns together; one drives 0.189 pF in
 1.73 ns) and a mux to the SRAM pin. The routed repair's setup rounds
 buffer the slow single-size stage, and the last round trims delay cells
 that the pin's hold does not need.
+
+Routed repair
+-------------
+
+Each round's figures are the flow's timing at its start (OpenRCX
+extraction, flow Liberty at the slow and fast corners unless the round
+names the kit's)::
+
+   round     start   worst setup   worst hold   what it changed
+   1         14:21   -0.430        +0.012       33 drivers upsized, 135 nets rerouted, 0 violations
+   2         14:50   -0.011        +0.088       1 net rerouted, 0 violations after 1 antenna round
+   3         15:15   +0.092        +0.088       nothing rerouted
+   clock     15:26   +1.261 (typ)  +0.171 (typ) u_corr's clock pin buffered (0.366 ns slew), 1 net
+   setup     15:37   -0.011 (kit)  +0.050 (kit) 10 single-size gates buffered, 45 nets rerouted
+
+Round 1's detailed route ended with 0 violations, unlike run r31's.
