@@ -111,5 +111,10 @@ names the kit's)::
    3         15:15   +0.092        +0.088       nothing rerouted
    clock     15:26   +1.261 (typ)  +0.171 (typ) u_corr's clock pin buffered (0.366 ns slew), 1 net
    setup     15:37   -0.011 (kit)  +0.050 (kit) 10 single-size gates buffered, 45 nets rerouted
+   hold      15:49   +0.396        +0.088       1 endpoint under the margin, nothing rerouted
+   hold fast 15:59   +1.763 (fast) +0.092 (fast) nothing rerouted
+   flat hold 16:07   +0.195 (kit)  +0.044 (kit) 5 endpoints under 0.08 ns, nothing inserted
+             (the hold repair keeps 0.2 ns of setup on the kit's Liberty)
+   flat hold, fast 16:18  +1.740 (kit, fast)  +0.084  13 nets rerouted
 
 Round 1's detailed route ended with 0 violations, unlike run r31's.
