@@ -117,4 +117,13 @@ names the kit's)::
              (the hold repair keeps 0.2 ns of setup on the kit's Liberty)
    flat hold, fast 16:18  +1.740 (kit, fast)  +0.084  13 nets rerouted
 
+The clock tree stage of this run gave 17 of the 18 output ports a hold
+delay cell (``port_hold_func_slow_*``); the eighteenth (``out_data``'s
+pad behind ``place6986``, a buffer after a mux) has a lone pad buffer.
+The port windows (16:47) timed every candidate at each corner, and the
+port round's choice puts each port over all six of release 1.0's floors
+in the round's own timing, the least margin +0.027 ns (``place6986``
+``buf_8`` to ``dlygate4sd1_1`` with its mux ``mux2_2`` to ``mux2_1``),
+the others +0.042 to +0.071 ns; 35 cells changed.
+
 Round 1's detailed route ended with 0 violations, unlike run r31's.
