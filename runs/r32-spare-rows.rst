@@ -118,8 +118,8 @@ names the kit's)::
    flat hold, fast 16:18  +1.740 (kit, fast)  +0.084  13 nets rerouted
 
 The clock tree stage of this run gave 17 of the 18 output ports a hold
-delay cell (``port_hold_func_slow_*``); the eighteenth (``out_data``'s
-pad behind ``place6986``, a buffer after a mux) has a lone pad buffer.
+delay cell (``port_hold_func_slow_*``); the eighteenth, ``out_data[0]``,
+has a lone buffer in front of its pad (``place6986``, after a mux).
 The port windows (16:47) timed every candidate at each corner, and the
 port round's choice puts each port over all six of release 1.0's floors
 in the round's own timing, the least margin +0.027 ns (``place6986``
