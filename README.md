@@ -125,7 +125,9 @@ Open on r27 (the rows also stand in `signoff/pending`):
   +1.027 ns of fast hold while their slow setup had 0.35 ns or more to
   spare. On that database the current flow's port round timing puts all
   18 ports on or over all six floors (worst slow setup +3.310, fast hold
-  +1.068 ns).
+  +1.068 ns). On run r32 the clock tree stage gave 17 ports a delay cell,
+  and the port round's own timing put every port over all six floors,
+  the least margin +0.027 ns; sign-off has not read it yet.
 - `corr` utilization 49.45%, 0.45 points over the band of 46% +- 3, from
   the 881 delay cells of its last hold round at 0.215 ns of margin. The
   current flow repairs to 0.2 ns: r31's `corr` reads 48.94% and meets
