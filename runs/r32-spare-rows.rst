@@ -126,4 +126,16 @@ in the round's own timing, the least margin +0.027 ns (``place6986``
 ``buf_8`` to ``dlygate4sd1_1`` with its mux ``mux2_2`` to ``mux2_1``),
 the others +0.042 to +0.071 ns; 35 cells changed.
 
+The last round (17:00, kit Liberty at the slow, typical and fast
+corners) started at worst setup +0.195 ns and hold +0.083 ns, and made 8
+of the 10 delay cells on paths under 0.45 ns faster::
+
+   trim: hold12333 sg13g2_dlygate4sd3_1 -> sg13g2_buf_1, setup +0.195 -> +1.622 ns, hold +0.339 -> +0.131 ns
+   trim: hold12235 sg13g2_dlygate4sd3_1 -> sg13g2_dlygate4sd1_1, setup +0.216 -> +1.525 ns, hold +0.280 -> +0.123 ns
+   trim: hold12297 sg13g2_dlygate4sd3_1 -> sg13g2_dlygate4sd1_1, setup +0.319 -> +1.596 ns, hold +0.323 -> +0.168 ns
+   ...
+   trim: 10 delay cells on paths under 0.45 ns, 8 made faster
+
+and rerouted their 16 nets.
+
 Round 1's detailed route ended with 0 violations, unlike run r31's.
