@@ -80,6 +80,19 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def wire_shapes(wire):
+    """Every segment and via box of a routed net's wire, in database units.
+    dbWire.getBBox() comes to Python as an unreadable std::optional, so the
+    wire's paths are walked instead."""
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            yield shape.shape.getBox()
+
+
 def cell_area(block):
     total = 0.0
     for inst in block.getInsts():
@@ -353,8 +366,7 @@ def check_rangiroa(stage, corr_lengths):
     for net in block.getNets():
         wire = net.getWire()
         if wire is not None and net.getSigType() not in ("POWER", "GROUND"):
-            box = wire.getBBox()
-            if box and overlaps(box_um(block, box), notch):
+            if any(overlaps(box_um(block, box), notch) for box in wire_shapes(wire)):
                 wires += 1
     check("notch wires", wires == 0, f"{wires} signal nets wired through the notch")
     blocked = set()
