@@ -139,3 +139,22 @@ of the 10 delay cells on paths under 0.45 ns faster::
 and rerouted their 16 nets.
 
 Round 1's detailed route ended with 0 violations, unlike run r31's.
+
+GDS and checks
+--------------
+
+The last round ended with 0 routing violations; fill, the final database
+and the GDS (with seal ring and fill) followed at 17:15. The layout checks
+and the chip's sign-off (``--record``) started then.
+
+.. image:: img/r32-chip-final.png
+   :width: 640
+
+The floorplan check stopped on the chip's final database with an
+AttributeError: this OpenROAD returns a wire's bounding box to Python as
+an unreadable ``std::optional``, and the notch wire test had not met a
+routed chip before. Commit a6fddef walks the wire's paths instead; run
+again by hand after the make step, the check passes on both final
+databases (chip L 47.77%, ``corr`` as in r31, 0 signal nets in the
+notch), and with the notch in ``floorplan.json`` laid over routed core it
+fails (4264 signal nets and the cell, row, grid and blockage tests).

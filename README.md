@@ -17,11 +17,11 @@ and the hardened correlator partition `corr`.
 
 <img src="runs/img/chip-small.png" alt="chip layout" width="320">
 
-The picture is run r31's chip (flow of commit c1e13fc) after its second
-routed repair round: `corr` at the top left, the eight frame buffers in
-a column below it and beside the ADC notch at the lower left, and the
-pad ring on whole I/O sites with its bond pads. It is not a finished
-layout (below).
+The picture is run r32's final chip (flow of commit f71679d): `corr` at
+the top left, the eight frame buffers in a column below it and beside
+the ADC notch at the lower left, and the pad ring on whole I/O sites
+with its bond pads. Its sign-off had not ended when this was written
+(below).
 
 ## Status
 
