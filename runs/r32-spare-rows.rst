@@ -158,3 +158,35 @@ again by hand after the make step, the check passes on both final
 databases (chip L 47.77%, ``corr`` as in r31, 0 signal nets in the
 notch), and with the notch in ``floorplan.json`` laid over routed core it
 fails (4264 signal nets and the cell, row, grid and blockage tests).
+
+The pad ring check on the final GDS (both decks, 4 threads each) found
+only the bond pads' recommended rules and the kit's off-grid pin shapes,
+with the counts of run r31's ring::
+
+   main deck: 591 rules, 1012 markers on 7 rules, 751 s on 4 threads
+     Pad.fR_M2 583, Pad.fR_M3 75, Pad.fR_M4 75, Pad.fR_M5 75, Pad.fR_TM1 75, Pad.fR_TM2 105,
+     metal1_pin_Offgrid 24
+   maximal deck: 272 rules, 667 markers on 2 rules, 1320 s on 4 threads
+     Pad.d1R 91, Pad.kR 576
+   FAIL ring_drc: markers on 9 rules in the pad ring
+
+Memory BIST (10,267 cycles; maps 0x0000, 0x0008, 0x0200), the four-state
+reset and scan shift (8 chains of 1,351 to 1,352 flops) passed on the
+final netlists, and TopMetal2 spacing found 0 violations.
+
+The chip's sign-off passed its timing, electrical and slack items first;
+worst slack per mode and corner (``scripts/slack_table.py``)::
+
+   mode   corner                      setup      recovery          hold       removal  output setup   output hold
+   func   fast_1p32V_m40C            +1.765        +3.225        +0.105        +0.466        +4.341        +1.094
+   func   slow_1p08V_125C            +0.474        +1.277        +0.270        +1.344        +3.350        +1.460
+   func   typ_1p20V_25C              +1.263        +2.553        +0.190        +0.788        +4.019        +1.170
+   shift  fast_1p32V_m40C           +25.695       +28.236        +0.105        +3.843       +24.935        +2.823
+   shift  slow_1p08V_125C           +19.849       +25.523        +0.270        +2.397       +17.805        +7.241
+   shift  typ_1p20V_25C             +23.692       +27.312        +0.190        +3.328       +22.451        +4.268
+
+(bist as func). Against release 1.1's floors: chip setup +0.474 ns
+(+0.279) and hold +0.105 ns (+0.083), output port setup and hold over
+release 1.0's at every corner (+3.350 / +1.460, +4.019 / +1.170,
++4.341 / +1.094 against +3.310 / +1.134, +3.953 / +1.006,
++4.213 / +1.064).
