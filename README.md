@@ -69,6 +69,21 @@ with 0 violations and every BIST collar path at +1.50 ns or more, and
 the chip was in its routed repair when this was written (run record
 r32). No finished pair of the current flow exists yet.
 
+Run r32, measured so far (run record r32; its chip's sign-off and the
+checks after it had not ended when this was written):
+
+| target | limit | run r32 | state |
+|---|---|---|---|
+| `corr` sign-off | SIGNOFF PASS, `--record` and `--release` | PASS, recorded in the run's clone; PASS with `--release` | met |
+| chip setup, hold (sign-off, every mode and corner) | +0.279, +0.083 ns | +0.474, +0.105 ns | met |
+| output port setup / hold, slow, typical, fast | at least 1.0's | +3.350 / +1.460, +4.019 / +1.170, +4.341 / +1.094 ns | met |
+| electrical, chip | slew, capacitance, fanout limits | every pin within its limits | met |
+| pad ring by the kit's decks (`make ring-drc`, final GDS) | no marker | Pad.fR 988, Pad.d1R 91, Pad.kR 576 (bond pads), metal1_pin_Offgrid 24 (kit pad cell); nothing else | the listed misses only |
+| memory BIST, scan shift, four-state reset (final netlists) | 12,000 cycles; 8 chains; no unknown | 10,267 cycles, maps 0x0008 / 0x0200; 8 chains of 1,351 to 1,352; met | met |
+| utilization of the L, `corr` | 46% +- 3 | 47.77%, 48.94% | met |
+| TopMetal2 spacing | 5 um | 0 violations | met |
+| chip sign-off verdict, flat timing, SRAM slack, power, IR, pad current, clock checks, antenna probes, `--release` | as in the table below | not ended or not run | open |
+
 Closed on r27: `corr` SIGNOFF PASS, recorded and with `--release`; the
 final-netlist benches (BIST, scan shift and capture, four-state reset); `corr`'s release 1.1 setup, recovery and hold floors;
 the chip's hold floor and release 1.0's output port setup at every
