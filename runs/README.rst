@@ -78,6 +78,10 @@ fill. A record of each row is in the file that the first column names.
    r31-pad-ring (repair round 2)  rangiroa routed rp. -0.299   -0.299    +0.067    0          0 router    not recorded
    r31-pad-ring (clock round)     rangiroa routed rp. -1.000   n/a       -0.339    0          0 router    not recorded
    r32-spare-rows (trial)         rangiroa clock tree +0.226   0.00      +0.088    none       not run     not recorded
+   r32-spare-rows                 corr     sign-off   +0.929   0.00      +0.188    0          0           576,605
+   r32-spare-rows (routed)        rangiroa det. route -0.430   n/a       +0.212    0          0 router    not recorded
+   r32-spare-rows (final GDS)     rangiroa pad ring   n/a      n/a       n/a       0          9 rules     n/a
+   r32-spare-rows (chip)          rangiroa sign-off   +0.474   0.00      +0.105    0          not ended   not recorded
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has
@@ -103,4 +107,9 @@ shapes are left. Its repair round 2 row is the flow's timing (slow and
 fast corners, flow Liberty, OpenRCX extraction) read at the start of
 round 3; its clock round row is read the same way, setup at the slow
 corner and removal at the fast, after which the run was stopped. The
-r32 trial row is the flow's timing on the clock tree database.
+r32 trial and routed rows are the flow's timing on the clock tree
+database and on the first detailed route. Its final GDS row counts the
+rules that the kit's decks mark in the pad ring: only the bond pads'
+recommended rules and the kit's off-grid pin shapes. Its chip row is
+sign-off's timing on the final layout; the run ended while sign-off's
+DRC ran, so it has no verdict or cell area.

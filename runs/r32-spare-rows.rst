@@ -190,3 +190,17 @@ worst slack per mode and corner (``scripts/slack_table.py``)::
 release 1.0's at every corner (+3.350 / +1.460, +4.019 / +1.170,
 +4.341 / +1.094 against +3.310 / +1.134, +3.953 / +1.006,
 +4.213 / +1.064).
+
+End of the run
+--------------
+
+The session ended at 18:25 while the chip's sign-off was still in its
+DRC item, with the scan capture bench still running beside it. The stop
+ended the make run, and the build folder was not kept for the next
+session. So r32 has no chip sign-off verdict, no DRC or LVS figure of
+sign-off's decks, no record in ``runs/signoff.csv``, and none of the
+checks that read the chip's sign-off run (flat timing, slack floors, SRAM
+slack, clock report and clock power, pad current, IR split); the chip's
+``--release`` run, both antenna probes and the hand-off views were not
+run. Its figures above stand as measured on its final layout. Run r33
+builds the same flow again from an empty folder.

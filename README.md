@@ -20,8 +20,7 @@ and the hardened correlator partition `corr`.
 The picture is run r32's final chip (flow of commit f71679d): `corr` at
 the top left, the eight frame buffers in a column below it and beside
 the ADC notch at the lower left, and the pad ring on whole I/O sites
-with its bond pads. Its sign-off had not ended when this was written
-(below).
+with its bond pads. Its chip sign-off did not end (below).
 
 ## Status
 
@@ -62,15 +61,21 @@ Run r31 built the first of them, with the next two set for the rounds
 that it did not reach: its `corr` is SIGNOFF PASS with every `corr`
 floor of release 1.1 met, and its chip was stopped in its routed repair,
 after its clock round had legalized clock buffers behind frame buffer
-0's SRAM (run record r31). Run r32 builds all four with r31's `corr`,
+0's SRAM (run record r31). Run r32 built all four with r31's `corr`,
 which is SIGNOFF PASS there, recorded in the run's clone and with
-`--release`. Its chip's first detailed route ended
-with 0 violations and every BIST collar path at +1.50 ns or more, and
-the chip was in its routed repair when this was written (run record
-r32). No finished pair of the current flow exists yet.
+`--release`. Its chip routed with 0 violations in every round and
+reached its final GDS with seal ring and fill. The session ended while
+the chip's sign-off ran its DRC, and the build folder was lost with it,
+so r32 has no chip verdict and no record, and the checks that read the
+chip's sign-off run were not run on it (run record r32). No finished
+pair of the current flow exists.
 
-Run r32, measured so far (run record r32; its chip's sign-off and the
-checks after it had not ended when this was written):
+Run r33 builds the flow of r32 again: `make signoff SIGNOFF_ARGS=--record`
+from an empty build folder in a clean clone at commit 4f11cc7 (the flow
+of r32 with the floorplan check of commit a6fddef), in one start.
+Its state is in its run record (r33).
+
+Run r32's figures on its final layout (run record r32):
 
 | target | limit | run r32 | state |
 |---|---|---|---|
@@ -100,10 +105,10 @@ Open on r27 (the rows also stand in `signoff/pending`):
   from r27's floorplan code), which sign-off's DRC, taking the pad cells
   as black boxes, does not see. `make ring-drc` checks the ring with
   both decks; r27's GDS was lost with its build folder, so it has not
-  run on r27 itself. On run r31's chip of the current flow (power grid
-  stage and first detailed route) it finds no gap or corner marker. Two
-  misses stay in every ring: the bond pads break the kit's recommended
-  pad rules (Pad.fR 988, Pad.d1R 91, Pad.kR 576 markers on r31), which
+  run on r27 itself. On run r32's final GDS of the current flow (with
+  seal ring and fill) it finds no gap or corner marker. Two misses stay
+  in every ring: the bond pads break the kit's recommended pad rules
+  (Pad.fR 988, Pad.d1R 91, Pad.kR 576 markers on r32), which
   needs a bond pad of the project's own, and the kit's 30 mA output pad
   cell has Metal1 pin shapes off the 5 nm grid (metal1_pin_Offgrid, 24
   markers), which the project does not edit.
@@ -120,7 +125,8 @@ Open on r27 (the rows also stand in `signoff/pending`):
   +2.57 ns or more in the flow's estimate (r31: +0.43 ns for frame
   buffer 0), and r32's worst paths there are the channelizer's, down to
   -0.122 ns, each with two or three hold delay cells of the clock tree
-  stage on it, which the last round trims where hold allows.
+  stage on it, which the last round trims where hold allows. r32's chip
+  sign-off read setup +0.474 ns on its final layout.
 - Flat setup +0.043 ns at func slow (`u_channelizer.stage3_i[0]` to
   `comb1_i[24]`), floor +0.173 ns. The flat check times with the kit's
   standard-cell Liberty, 0.206 ns slower on this path than the flow's
@@ -142,7 +148,8 @@ Open on r27 (the rows also stand in `signoff/pending`):
   18 ports on or over all six floors (worst slow setup +3.310, fast hold
   +1.068 ns). On run r32 the clock tree stage gave 17 ports a delay cell,
   and the port round's own timing put every port over all six floors,
-  the least margin +0.027 ns; sign-off has not read it yet.
+  the least margin +0.027 ns; r32's chip sign-off read +3.350 /
+  +1.460, +4.019 / +1.170 and +4.341 / +1.094 ns.
 - `corr` utilization 49.45%, 0.45 points over the band of 46% +- 3, from
   the 881 delay cells of its last hold round at 0.215 ns of margin. The
   current flow repairs to 0.2 ns: r31's `corr` reads 48.94% and meets
