@@ -15,5 +15,27 @@ the chip on its 12, as in r32.
 ``corr``
 --------
 
-``corr``'s synthesis to global route took 10 minutes, and its first
-detailed route started at 20:11.
+``corr``'s synthesis to global route took 10 minutes, its first detailed
+route started at 20:11, its routed repair rounds ended at 21:34 and its
+views were written at 21:37. Its sign-off (``--record``, into the run
+clone's ``runs/signoff.csv``) passed at 22:26 with the figures of runs
+r29 to r32, to the last digit::
+
+   SIGNOFF PASS corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   cell_area_um2=5.7661e+05 wire_length_um=1.9257e+06 power_mw=72.569
+   setup_slack_ns=0.92871 hold_slack_ns=0.18812
+
+Its ``--release`` run, with its own output folder and 2 cores beside the
+chip's stages, started at 22:27.
+
+Chip
+----
+
+The chip's synthesis and floorplan followed ``corr``'s views at 21:37;
+its global route ended with no overflow and its first detailed route
+started at 22:11.
+The first detailed route ended at 23:16 with 0 violations. Its flow
+timing and the first routed repair round's changes are run r32's to the
+last digit (worst setup -0.430 ns, hold +0.012 ns at the start of round
+1; 33 drivers upsized, 135 nets lost their wires), as were the global
+route's (worst setup -0.122 ns, no overflow).
