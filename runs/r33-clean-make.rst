@@ -26,7 +26,9 @@ r29 to r32, to the last digit::
    setup_slack_ns=0.92871 hold_slack_ns=0.18812
 
 Its ``--release`` run, with its own output folder and 2 cores beside the
-chip's stages, started at 22:27.
+chip's stages, passed at 23:50::
+
+   SIGNOFF PASS corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Chip
 ----
