@@ -82,6 +82,8 @@ fill. A record of each row is in the file that the first column names.
    r32-spare-rows (routed)        rangiroa det. route -0.430   n/a       +0.212    0          0 router    not recorded
    r32-spare-rows (final GDS)     rangiroa pad ring   n/a      n/a       n/a       0          9 rules     n/a
    r32-spare-rows (chip)          rangiroa sign-off   +0.474   0.00      +0.105    0          not ended   not recorded
+   r33-clean-make                 corr     sign-off   +0.929   0.00      +0.188    0          0           576,605
+   r33-clean-make (chip)          rangiroa routed rp. +0.396   n/a       +0.088    0          0 router    not recorded
    ============================== ======== ========== ======== ========= ========= ========== =========== ======================
 
 Overflow is the global router's, and "none" means that global routing has
@@ -113,3 +115,6 @@ rules that the kit's decks mark in the pad ring: only the bond pads'
 recommended rules and the kit's off-grid pin shapes. Its chip row is
 sign-off's timing on the final layout; the run ended while sign-off's
 DRC ran, so it has no verdict or cell area.
+The r33 chip row is the flow's timing at the start of its routed hold
+round (slow and fast corners, flow Liberty), the last round read before
+the run was stopped.

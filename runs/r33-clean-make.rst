@@ -41,3 +41,30 @@ timing and the first routed repair round's changes are run r32's to the
 last digit (worst setup -0.430 ns, hold +0.012 ns at the start of round
 1; 33 drivers upsized, 135 nets lost their wires), as were the global
 route's (worst setup -0.122 ns, no overflow).
+
+Each routed repair round ended at the time below with 0 routing
+violations, and each round's flow timing at its start is run r32's to
+the last digit (run record r32)::
+
+   round        ended   worst setup   worst hold
+   1            23:43   -0.430        +0.012
+   2            00:09   -0.011        +0.088
+   3            00:20   +0.092        +0.088
+   clock        00:31   +1.261 (typ)  +0.171 (typ)
+   setup        00:43   -0.011 (kit)  +0.050 (kit)
+   hold         00:54   +0.396        +0.088
+   hold fast    01:00   +1.763 (fast) +0.092 (fast)
+   flat hold    01:10   (kit Liberty; 13 nets rerouted in the fast round that followed)
+
+End of the run
+--------------
+
+The session's time ran out while the chip was in its kit Liberty hold
+round at the fast corner, with the output port round, the last round,
+fill, GDS, the chip's sign-off and the own checks still ahead (at r32's
+pace about 45 minutes to the GDS and an hour and a half more). The make
+run was stopped there. The build folder holds ``corr``'s final stages,
+views and sign-off runs, and the chip's stages up to global route with
+``drt_routed.odb``, the input of the round that was running; the
+recorded ``corr`` figures are in that clone's ``runs/signoff.csv`` and
+equal the ones above. r33 is not a finished pair.

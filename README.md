@@ -73,7 +73,11 @@ pair of the current flow exists.
 Run r33 builds the flow of r32 again: `make signoff SIGNOFF_ARGS=--record`
 from an empty build folder in a clean clone at commit 4f11cc7 (the flow
 of r32 with the floorplan check of commit a6fddef), in one start.
-Its state is in its run record (r33).
+Its `corr` repeated r29 to r32 to the last digit (SIGNOFF PASS,
+recorded in the run's clone and with `--release`), and its chip matched
+r32 at every step through its routed hold rounds, each with 0 routing
+violations. The session's time ran out before the chip's output port
+round, GDS and sign-off, so r33 is not finished either (run record r33).
 
 Run r32's figures on its final layout (run record r32):
 
@@ -156,12 +160,12 @@ Open on r27 (the rows also stand in `signoff/pending`):
   every floor.
 - The chip's `--release` run and both antenna probes were not run on
   r27, and its `make signoff` ran in three starts in one folder. From an
-  empty folder the current flow takes about 9.5 hours in one start:
-  `corr` to its views 1 h 46 min, the chip to its first detailed route
-  1 h 42 min, the chip's eleven routed repair rounds about 25 to
-  40 minutes each, then GDS, sign-off and the own checks (runs r31 and
-  r32). No start of it has run to its end yet; fewer or shorter rounds
-  are not built.
+  empty folder the current flow takes about 8.5 hours in one start,
+  longer than the sessions that build it: `corr` to its views 1 h
+  36 min, the chip to its first detailed route 1 h 39 min, the chip's
+  routed repair rounds and GDS about 3 h, then the chip's sign-off (about
+  an hour) and the own checks (runs r32 and r33). No start of it has run
+  to its end yet; fewer or shorter rounds are not built.
 
 Every layout change is a stage of `make`; no ECO script or metal patch
 is kept outside the flow. Dynamic supply drop is not analysed; sign-off's
