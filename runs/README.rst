@@ -116,5 +116,5 @@ recommended rules and the kit's off-grid pin shapes. Its chip row is
 sign-off's timing on the final layout; the run ended while sign-off's
 DRC ran, so it has no verdict or cell area.
 The r33 chip row is the flow's timing at the start of its routed hold
-round (slow and fast corners, flow Liberty), the last round read before
-the run was stopped.
+round (slow and fast corners, flow Liberty); the run was stopped later,
+in its output port round.

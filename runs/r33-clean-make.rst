@@ -54,15 +54,22 @@ the last digit (run record r32)::
    setup        00:43   -0.011 (kit)  +0.050 (kit)
    hold         00:54   +0.396        +0.088
    hold fast    01:00   +1.763 (fast) +0.092 (fast)
-   flat hold    01:10   (kit Liberty; 13 nets rerouted in the fast round that followed)
+   flat hold    01:10   +0.195 (kit)  +0.044 (kit)
+   flat hold, fast 01:30 +1.740 (kit, fast) +0.084
+
+The port windows (01:38) timed 17 delay cells and the lone pad buffer of
+``out_data[0]``, and the port round made r32's choice::
+
+   port: place6986 sg13g2_buf_8 -> sg13g2_dlygate4sd1_1, _20498_ sg13g2_mux2_2 -> sg13g2_mux2_1, worst margin over the floors +0.027 ns
+   port: 18 delay cells, 35 cells changed
 
 End of the run
 --------------
 
-The session's time ran out while the chip was in its kit Liberty hold
-round at the fast corner, with the output port round, the last round,
-fill, GDS, the chip's sign-off and the own checks still ahead (at r32's
-pace about 45 minutes to the GDS and an hour and a half more). The make
+The session's time ran out while the chip's output port round rerouted
+its nets, with the last round, fill, GDS, the chip's sign-off and the own
+checks still ahead (at r32's pace about 30 minutes to the GDS and an hour
+and a half more). The make
 run was stopped there. The build folder holds ``corr``'s final stages,
 views and sign-off runs, and the chip's stages up to global route with
 ``drt_routed.odb``, the input of the round that was running; the

@@ -75,9 +75,9 @@ from an empty build folder in a clean clone at commit 4f11cc7 (the flow
 of r32 with the floorplan check of commit a6fddef), in one start.
 Its `corr` repeated r29 to r32 to the last digit (SIGNOFF PASS,
 recorded in the run's clone and with `--release`), and its chip matched
-r32 at every step through its routed hold rounds, each with 0 routing
-violations. The session's time ran out before the chip's output port
-round, GDS and sign-off, so r33 is not finished either (run record r33).
+r32 at every step through its routed hold rounds and the output port
+round's choice, each round with 0 routing violations. The session's time
+ran out before the chip's last round, GDS and sign-off, so r33 is not finished either (run record r33).
 
 Run r32's figures on its final layout (run record r32):
 
